@@ -1,0 +1,121 @@
+Design review
+=============
+
+The architecture plan was worked through with concrete cases before design work, and each fault that a case could
+show was fixed in the plan. The table keeps each finding with the run that covers it. A status of planned means
+that the run has not yet been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - The kit's model of ``fakeram_256x128`` ORs a write into the old line. A value of 0x00000005 written over an
+       unknown line reads X in every zero bit, and 0x0000000A written over it in the next tile reads 0x0000000F,
+       so every self-checking run fails.
+     - serious
+     - The project's own model of the macro overwrites, as the Liberty view describes, and the sign-off
+       configuration names it as the macro's model.
+     - bench runs ``full`` and ``workload``, which write and read every line in successive tiles, on RTL and
+       netlists
+     - planned
+   * - R2
+     - A slot taken as a 6-bit sequence number modulo 24 fails at the wrap. Sequences 40 to 63 hold slots 16 to 23
+       and 0 to 15, and sequence 0 then takes slot 0 while sequence 48 still holds it. No binary width wraps at a
+       multiple of 24, so rows are reordered wrongly or the retire pointer deadlocks.
+     - serious
+     - Slots come from their own counter that wraps at ``ROB_DEPTH``, and a count of reserved slots stops issue.
+     - Murphi pipeline model at depth 3 (``make model``), bench run ``backpressure``, which wraps the slot counter
+       many times
+     - planned
+   * - R3
+     - "Accept the next tile once its last position has issued" has no trigger. A tile that keeps no row hangs
+       the ingress, and a tile whose last rows left in an earlier full word gives the egress no beat to carry
+       ``tlast``.
+     - serious
+     - A tile-end marker follows the last group through Q, G0 and G1 and closes the tile at the egress, with a
+       null beat (``tkeep`` = 0) where no row is left.
+     - bench runs ``sparse`` (empty tile, rows kept only in row beat 100) and ``lane15`` (tile that ends in a
+       replay)
+     - planned
+   * - R4
+     - The drain after ``tlast`` through P, B1, B2, K, Q, G0 and G1 holds the next tile's first column beat 8 to 9
+       cycles, so a tile takes 1,032 to 1,033 cycles against 1,034. With 24 entries, three egress stalls in a tile
+       reach 1,035.
+     - serious
+     - The next tile's column fill overlaps the drain under a line interlock and a read-first rule. The egress has
+       a two-beat output queue, and depths above 24 are allowed to absorb stalls.
+     - bench run ``workload`` (``tile_cycles`` at most 1,034), bench run ``backpressure`` (figure recorded)
+     - planned
+   * - R5
+     - Toggle handshakes break when one side is reset alone. After ``apb_presetn`` alone the APB toggle returns to
+       0 while the ``clk`` side holds 1, which takes a false transfer and loads reset values mid-tile. After
+       ``rst_n`` alone, a write that was answered with an error is applied when the reset ends.
+     - serious
+     - Four-phase level handshakes. The APB side drops its request while the main domain is in reset, and a
+       request that is already high when ``rst_n`` ends is answered with an error and has no effect.
+     - bench runs ``reset_main``, ``reset_apb`` and ``registers``, Murphi message model (``make model``)
+     - planned
+   * - R6
+     - A latency monitor that keeps the largest G0-to-exit time fails correct hardware. With only lane 15 kept,
+       positions 47 and 63 lose arbitration to 15 and 31 and take 8 cycles.
+     - serious
+     - The monitor counts only positions that issue at their first try, up to the reorder write.
+     - bench run ``latency`` on RTL and the final netlist, bench run ``lane15`` for the replay path
+     - planned
+   * - R7
+     - ``rst_n`` alone at row beat 300 misframes every later tile. Upstream sends row beat 301 where the block
+       expects a column beat, and its ``tlast`` lands on beat 210 of the block's count. Downstream holds a tile
+       with no ``tlast``.
+     - serious
+     - Tiles are framed on ``tlast`` as well as the count. After ``rst_n`` a tile starts only on a column beat, a
+       malformed tile sets a sticky error and is dropped up to its ``tlast``, and the egress consumer is reset
+       with ``rst_n`` (see "Integration notes").
+     - bench runs ``reset_main`` and ``malformed``
+     - planned
+   * - R8
+     - A 196 um box sized for 48% overall puts the datapath band at about 59% and its east third at about 75%,
+       because channels, short rows and the south gap hold little of the datapath.
+     - serious
+     - Utilization is defined over the area outside the bank channels, so the trial box grows to 210 um. The
+       reorder buffer and egress get the east 100 um of the band, and gather control moves to the centroid of
+       the read pins.
+     - utilization check (both figures), floorplan check
+     - planned
+   * - R9
+     - Each upright pair's 10 um channel has 311 row pieces, too short for the stock tap placement, so about 750
+       cells in each channel break the 30 um tap rule.
+     - serious
+     - The floorplan script places a tap in every channel row. The column between bank 1 and the notch is
+       blocked.
+     - early sign-off run (tap rule on the placed design), floorplan check
+     - planned
+   * - R10
+     - The rotated banks 2 and 3 have their M4 supply stripes running north to south, parallel to M5, so M5 straps
+       land on them only by chance. A single V4 cut at 7.1 mA drops 84 mV against the 14 mV allowed.
+     - serious
+     - Horizontal M6 straps cross banks 2 and 3, with vias down to M4.
+     - sign-off checks ``macros``, ``grid`` and ``ir``
+     - planned
+   * - R11
+     - A macro clock 50 ps early at SS leads by about 25 ps at FF, less about 14 ps of OCV, which saves only about
+       one of the five hold cells of each macro input.
+     - minor
+     - The lead is set to about 90 ps at SS and measured at the first clock tree. Delay cells make up the rest,
+       within a budget of about 5,500.
+     - sign-off check ``slack`` (hold at FF)
+     - planned
+   * - R12
+     - By min(4, ``ROB_DEPTH`` / 6), a depth above 24 adds no throughput, so 28 entries look like padding toward
+       50,000 cells.
+     - minor
+     - Not taken. ``ROB_DEPTH`` is the requirements' sizing parameter, set within 24 to 28 from the first
+       synthesis cell count, and entries above 24 absorb egress backpressure at 25% selectivity (R4).
+     - bench run ``backpressure``, cell count of the first synthesis
+     - planned

@@ -1,0 +1,10 @@
+The scg block
+=============
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   integration
+   design_review

@@ -1,0 +1,364 @@
+Interface of the scg block
+==========================
+
+The scg block takes one tile of 8,192 rows at a time on a 512-bit AXI4-Stream, keeps the rows that the selection
+bitmap selects, joins each selected row to its value from a deferred 32-bit column, and sends the joined rows out in
+position order on a second 512-bit AXI4-Stream. An APB4 register file on its own clock gives you control, status,
+counters and a gather latency monitor. This page states everything that you can see at the ports and in the
+registers. It is the reference for the testbench and for the reference model.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - Main clock, 1.0 GHz in the functional mode.
+   * - ``rst_n``
+     - in
+     - async
+     - Main reset, active low. Assertion is asynchronous, release is synchronized inside the block.
+   * - ``s_axis_tvalid``
+     - in
+     - clk
+     - Ingress beat valid.
+   * - ``s_axis_tready``
+     - out
+     - clk
+     - Ingress ready. Driven from registers only, never from an input in the same cycle.
+   * - ``s_axis_tdata[511:0]``
+     - in
+     - clk
+     - Ingress data, 16 lanes of 32 bits, lane *i* in bits ``32i+31:32i``.
+   * - ``s_axis_tuser[16:0]``
+     - in
+     - clk
+     - Bit 0 is the beat type (0 column, 1 row). Bits 16:1 are the selection bitmap, bit 1 for lane 0. The bitmap is
+       read on row beats only.
+   * - ``s_axis_tlast``
+     - in
+     - clk
+     - Marks the last beat of a tile.
+   * - ``m_axis_tvalid``
+     - out
+     - clk
+     - Egress beat valid.
+   * - ``m_axis_tready``
+     - in
+     - clk
+     - Egress ready.
+   * - ``m_axis_tdata[511:0]``
+     - out
+     - clk
+     - Eight joined rows of 64 bits, row 0 in bits 63:0.
+   * - ``m_axis_tkeep[63:0]``
+     - out
+     - clk
+     - Byte enables, eight bits for each row that the beat carries. Rows are packed from row 0 upward.
+   * - ``m_axis_tlast``
+     - out
+     - clk
+     - Marks the last beat of a tile.
+   * - ``apb_pclk``
+     - in
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``.
+   * - ``apb_presetn``
+     - in
+     - async
+     - APB reset, active low.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``
+     - in
+     - apb_pclk
+     - APB4 request.
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - apb_pclk
+     - APB4 response.
+   * - ``scan_en``
+     - in
+     -
+     - Scan shift enable. Hold it at 0 in the functional mode.
+   * - ``scan_in[8:0]``
+     - in
+     -
+     - Scan chain inputs. Chains 0 to 7 are clocked by ``clk``, chain 8 by ``apb_pclk``.
+   * - ``scan_out[8:0]``
+     - out
+     -
+     - Scan chain outputs. They read 0 while ``scan_en`` is 0.
+
+Tile format
+-----------
+
+A tile is 8,192 rows and takes exactly 1,024 ingress beats: 512 column beats, then 512 row beats. ``s_axis_tlast``
+is 1 on row beat 511 and on no other beat.
+
+Column beat *k* (0 to 511) carries the deferred column values of rows 16k to 16k+15, lane *i* holding the value of
+row 16k+i. Row beat *k* carries the same rows, lane *i* holding ``{code_b[15:0], code_a[15:0]}`` of row 16k+i, and
+bit *i* of the bitmap (``s_axis_tuser[i+1]``) selects that row. The position of a row is its 13-bit row number, so the
+position of lane *i* of row beat *k* is 16k+i.
+
+Each selected row leaves on the egress as one 64-bit row ``{value[31:0], code_b[15:0], code_a[15:0]}``, where
+``value`` is the column value of the same position in the same tile. Rows leave in position order, eight to a beat.
+Every beat but the last one of a tile carries eight rows and has ``m_axis_tkeep`` all ones. The tile ends with exactly
+one beat that has ``m_axis_tlast`` = 1:
+
+- if the number of selected rows is not a multiple of 8, the last beat carries the remaining 1 to 7 rows in rows 0 and
+  up, with ``m_axis_tkeep`` set for those rows only and ``m_axis_tlast`` = 1;
+- otherwise (including a tile with no selected row) the tile ends with a null beat: ``m_axis_tkeep`` = 0,
+  ``m_axis_tlast`` = 1 and ``m_axis_tdata`` = 0.
+
+The data bytes of rows that ``m_axis_tkeep`` leaves out read 0.
+
+Stream handshakes
+-----------------
+
+Both streams follow AXI4-Stream: a beat moves on a rising edge of ``clk`` at which valid and ready are both 1. Once
+``m_axis_tvalid`` is 1 it stays 1, with ``m_axis_tdata``, ``m_axis_tkeep`` and ``m_axis_tlast`` unchanged, until the
+beat moves. The block never waits for ``m_axis_tready`` before it raises ``m_axis_tvalid``.
+
+``s_axis_tready`` falls only for these reasons:
+
+- ``rst_n`` is low, or the block is still leaving reset (see Resets);
+- the column write stage is full, because a column write waits for the gather (see Shared resources);
+- the word queue could overflow if another row beat entered, which happens above 25% selectivity or when the egress
+  is held off;
+- a row beat waits for the gather to finish the previous tile (see Shared resources);
+- ``CTRL.hold`` is 1 and no tile is in progress.
+
+With the egress always ready and at most 4 selected rows in each row beat, ``s_axis_tready`` stays 1 through the row
+beats of a tile, and a stream of back-to-back tiles takes at most 1,034 cycles a tile.
+
+Framing and errors
+------------------
+
+The ingress counts the beats of each tile and checks them against the tile format. It finds these faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Fault
+     - Seen on
+     - Sticky bit in ``STATUS``
+   * - Row beat where a column beat is expected
+     - column beat 0 to 511
+     - ``err_type``
+   * - Column beat where a row beat is expected
+     - row beat 0 to 511
+     - ``err_type``
+   * - ``s_axis_tlast`` on any beat before row beat 511
+     - that beat
+     - ``err_early``
+   * - ``s_axis_tlast`` = 0 on row beat 511
+     - row beat 511
+     - ``err_late``
+
+Where a beat has both a wrong type and an early ``tlast``, both bits are set.
+
+The beat with the fault is the faulty beat. The outcome of every fault is the same:
+
+1. The faulty beat and every later beat up to and including the next beat with ``s_axis_tlast`` = 1 are accepted and
+   dropped. If the faulty beat itself has ``s_axis_tlast`` = 1, only that beat is dropped.
+2. The rows selected by row beats before the faulty beat leave on the egress as usual.
+3. The tile then ends on the egress as any tile does, with exactly one beat that has ``m_axis_tlast`` = 1, so a
+   malformed tile still gives one tile on the egress.
+4. The next beat after the dropped ones starts a new tile and must be a column beat.
+5. ``TILES`` counts the tile and ``ERRORS`` counts one malformed tile.
+
+Column values written by the column beats of a malformed tile may overwrite the banks, but no row of that tile reads
+a position that its own column beats have not written.
+
+Performance and latency
+-----------------------
+
+The gather serves up to four positions a cycle. Values are fetched from four banks, each a pair of 256x128 SRAM
+macros. Position *p* lies in bank ``p[1:0]``, half ``p[4]``, line ``p[12:5]`` and word ``p[3:2]``.
+
+The gather latency of a position is the number of cycles from the cycle in which its group is first held in stage G0
+to the cycle in which its value is written into the reorder buffer, both counted. A position that wins the macro
+arbitration on its first try, while G1 takes its group in the next cycle, has a gather latency of exactly 7 cycles.
+The latency monitor (``LATENCY``) keeps the largest gather latency of any position that won on its first try. A
+position that lost once (a replay) is left out of the monitor.
+
+The fixed stage counts at the ports are, with the egress ready, an empty word queue and a word that the beat fills:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - From
+     - To
+   * - Rising edge at which a row beat moves on the ingress (edge *e*)
+     - first group of its word loaded into G0 at edge *e* + 6
+   * - Second group of the same word
+     - loaded into G0 at edge *e* + 7
+   * - Group loaded into G0 at edge *g*
+     - its values written into the reorder buffer at edge *g* + 7
+   * - Last value of a beat written at edge *w*
+     - ``m_axis_tvalid`` = 1 from edge *w* onward, so the beat can move at edge *w* + 1
+
+So a row beat with exactly eight selected rows, entering an idle block with no rows waiting in the packer, leaves as
+one full egress beat that can move at edge *e* + 15. The testbench derives the gather latency from port timing with
+these counts.
+
+Resets
+------
+
+Each reset acts on its own domain.
+
+**Main reset** (``rst_n``). While ``rst_n`` is low, and for three ``clk`` cycles after it rises, ``s_axis_tready`` and
+``m_axis_tvalid`` are low, and they fall as soon as ``rst_n`` falls, without a clock edge. The tile in progress is
+dropped, with no ``tlast`` on the egress, and the control, status and counter registers of the main domain return to
+their reset values. After the reset the ingress waits for a column beat: it accepts and drops row beats until one
+with ``s_axis_tlast`` = 1 has passed, without setting an error bit, and a column beat starts a new tile. The
+consumer on the egress must be reset with ``rst_n``, because a tile cut by the reset has no ``tlast``.
+
+APB accesses to a register of the main domain while the main domain is in reset complete with ``apb_pslverr`` = 1 and
+have no effect. A request that is in flight when ``rst_n`` falls completes with ``apb_pslverr`` = 1. If ``rst_n`` is
+low for too short a time to be seen on the APB side, the main domain answers the request that it finds waiting when
+it leaves reset with an error and no effect.
+
+**APB reset** (``apb_presetn``). While ``apb_presetn`` is low, the APB side returns to its defaults (``SCRATCH`` = 0,
+no request in flight), ``apb_pready`` is 0, and the datapath keeps running on its last control values. A write in
+flight when ``apb_presetn`` falls is applied whole or not at all. An access that starts in the first cycle after
+``apb_presetn`` rises completes normally, with wait states.
+
+Registers
+---------
+
+Addresses are byte addresses in ``apb_paddr``. An access to an address that is not listed completes with
+``apb_pslverr`` = 1 and no effect. ``apb_pstrb`` is ignored: every write writes all 32 bits. Reserved bits read 0
+and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 8 58
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Contents
+   * - 0x000
+     - ``ID``
+     - APB
+     - RO
+     - 0x5C470001.
+   * - 0x004
+     - ``SCRATCH``
+     - APB
+     - RW
+     - Free 32-bit register, reset 0.
+   * - 0x008
+     - ``CTRL``
+     - main
+     - RW
+     - Bit 0 ``hold``: while 1, the ingress starts no new tile. Reset 0.
+   * - 0x00C
+     - ``CMD``
+     - main
+     - WO
+     - Writing 1 to bit 0 clears ``TILES``, ``ROWS`` and ``ERRORS``; bit 1 clears ``LATENCY``; bit 2 clears the sticky
+       error bits of ``STATUS``. Reads 0.
+   * - 0x010
+     - ``STATUS``
+     - main
+     - RO
+     - Bit 0 ``busy``: a tile is in the block (accepted and not yet ended on the egress). Bit 1 ``held``: ``hold`` has
+       stopped the ingress. Bit 4 ``err_type``, bit 5 ``err_early``, bit 6 ``err_late``: sticky error bits.
+   * - 0x014
+     - ``TILES``
+     - main
+     - RO
+     - Tiles ended on the egress (beats that moved with ``m_axis_tlast`` = 1), 32 bits, wraps.
+   * - 0x018
+     - ``ROWS``
+     - main
+     - RO
+     - Rows that moved on the egress, 32 bits, wraps.
+   * - 0x01C
+     - ``ERRORS``
+     - main
+     - RO
+     - Malformed tiles, 16 bits in bits 15:0, saturates at 0xFFFF.
+   * - 0x020
+     - ``LATENCY``
+     - main
+     - RO
+     - Bits 3:0: largest gather latency of a first-try position since the last clear, saturating at 15. Bits 31:16:
+       number of positions that were replayed since the last clear, saturating at 0xFFFF.
+
+The first three errors of ``STATUS`` are set in the cycle in which the faulty beat moves. ``TILES`` and ``ROWS``
+count in the cycle in which the egress beat moves. A clear through ``CMD`` and a count in the same cycle give the
+cleared value.
+
+Every access to a register of the main domain crosses to ``clk`` through a four-phase handshake and takes from 3 to 6
+``apb_pclk`` cycles, with ``apb_pready`` low while it waits. A read of ``TILES``, ``ROWS``, ``ERRORS``, ``LATENCY``
+or ``STATUS`` returns a snapshot taken in one ``clk`` cycle during the access. Accesses to ``ID`` and ``SCRATCH``
+complete without a wait state.
+
+Shared resources
+----------------
+
+This section lists every place where two requests can meet on one address or resource, and the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Requests
+     - Outcome
+   * - Column write of the next tile against a read that is still pending for the current tile
+     - The next tile's column beats are accepted as soon as the current tile's last beat has moved. A column write
+       to line *L* waits in the column write stage while any position of an earlier tile that has not yet issued
+       lies on line *L* or below. The bound is the lowest valid position held in G1, else the position after the
+       last one that entered G1. It is lifted when the earlier tile's end marker leaves G1. While the write waits,
+       ``s_axis_tready`` falls once the column write stage is full.
+   * - Read and column write on one macro in the same cycle
+     - The read goes first. A column beat writes one macro in each bank, and the whole beat waits one cycle if any
+       of its four macros is read in that cycle.
+   * - A tile's own column writes against its own reads
+     - A column write reaches the macros 2 edges after its beat moves, and a row beat's first read 9 edges after.
+       Every write of a tile lands before the tile's first read.
+   * - First row beat of a tile against the previous tile's gather
+     - The first row beat of a tile is accepted only when the previous tile's end marker has left G1, so at most
+       one tile is in the gather at a time.
+   * - Two positions of one group on the same macro and line
+     - One read serves both (line merging).
+   * - Two positions of one group on the same macro, different lines
+     - The oldest position wins. The other stays in G1 as a replay and competes in the next cycle. G1 takes no new
+       group until every position that it holds has issued, so replays always go ahead of new positions. A replayed
+       value returns out of order, and the reorder buffer puts it back in place.
+   * - Slot reservation against retirement
+     - Reorder slots are reserved in position order, for a whole group as it enters G1, from a slot counter that
+       wraps at ``ROB_DEPTH``. A group enters G1 only if the slots reserved and not yet freed, plus the group's
+       rows, do not exceed ``ROB_DEPTH``. A slot that is freed in a cycle can be reserved again from the next cycle.
+       A row retires in the cycle in which its value is written if every older row has retired, and rows retire in
+       position order, up to eight a cycle and never across a beat boundary.
+   * - Tile end marker against the tile's rows
+     - The marker leaves G1 only when G1 holds no position and no earlier tile is still waiting to close at the
+       egress. The egress closes the tile when every row reserved before the marker has retired.
+   * - Egress beat against a full output queue
+     - The output queue holds two beats. While both are full, rows do not retire, slots are not freed, and the
+       gather stops issuing once ``ROB_DEPTH`` slots are reserved.
+   * - APB access to the main domain against ``rst_n``
+     - See Resets: the access completes with ``apb_pslverr`` = 1 and no effect.
+   * - Clear through ``CMD`` against a count in the same cycle
+     - The register reads the cleared value.
+
+Reorder buffer depth
+--------------------
+
+``ROB_DEPTH`` sets the reorder buffer's entries, from 16 to 28. A slot is held for six cycles from its reservation
+in G1 to its retirement, so the gather sustains ``min(4, ROB_DEPTH / 6)`` rows a cycle. Entries above 24 absorb
+egress backpressure without stalling the gather.

@@ -1,0 +1,299 @@
+Design plan of the scg block
+============================
+
+The scg block filters one tile of 8,192 rows at a time for a data-center analytics accelerator. It writes the
+tile's deferred 32-bit column into eight ``fakeram_256x128`` SRAM macros, packs the rows that the selection bitmap
+keeps, reads each kept row's column value back from the macros, and sends the joined 64-bit rows out in position
+order. It runs at 1.0 GHz on ASAP7 with about 50,000 standard cells, placed flat in an L-shaped outline. What you
+see at the ports and in the registers is specified in "Interface of the scg block". This page states how the block
+is built and derives its sizes and margins.
+
+Pipeline
+--------
+
+A row beat that moves at edge *e* is held in I at *e*, P at *e* + 1, B1 at *e* + 2, B2 at *e* + 3 and K at
+*e* + 4, and its word enters Q at *e* + 5. The word's first group of four rows is loaded into G0 at *e* + 6 and its
+second at *e* + 7. A group in G0 at edge *g* passes G1 at *g* + 1, the macro input registers (G2) at *g* + 2 and
+the macro read (G3) at *g* + 3, reaches the value register (G4) at *g* + 4 and G5 and G6 after it, and is written into
+the reorder buffer at *g* + 7. A column beat that moves at edge *c* is in W1 at *c* + 1, in the macro input
+registers at *c* + 2, and written at *c* + 3.
+
+======== ======================= ============ ==========================================================================
+Stage    Unit                    Registers    Work
+======== ======================= ============ ==========================================================================
+I        ingress                 540          Stream handshake, beat count, tile framing and error checks, ``CTRL.hold``,
+                                              word queue credits
+W1, W2   column write            540          Carries the column beat to the bank channels, writes one macro in every bank
+P        prefix popcount         600          Exclusive prefix sum of the bitmap gives each kept lane its packed lane,
+                                              and the survivor count
+B1, B2   compaction butterfly    1,200        Four stages of 2:1 lane moves by 1, 2, 4 and 8 lanes, two stages a cycle,
+                                              36 bits a lane (code pair and 4-bit lane number)
+K        offset carry, packer    1,100        3-bit running offset, rotation of the packed rows into a 24-lane window,
+                                              full 8-row words out, partial word and tile-end marker on ``tlast``
+Q        word queue              1,500        Four words of eight 45-bit rows (code pair and 13-bit position)
+G0 to G6 banked gather           900          Decode, arbitration, replay, slot reservation, macro access, word and bank
+                                              select, alignment
+R        reorder buffer          1,536        ``ROB_DEPTH`` entries of 64 bits in flip-flops (1,536 at 24 entries),
+                                              retirement in position order
+E        egress                  1,150        Eight rows a beat, ``tkeep`` and ``tlast``, tile close, two-beat output queue
+A        register file           450          APB slave, control, status, counters, latency monitor, crossings
+======== ======================= ============ ==========================================================================
+
+The planned total is about 9,500 flip-flops. A reorder entry costs about 770 cells (64 flip-flops, a 4-way write
+select and eight 24-way read selects), so the buffer is about 18,500 cells at 24 entries and each further four
+entries add about 3,100. The block is planned at 40,000 to 50,000 cells with 24 entries. ``ROB_DEPTH`` is set
+within 24 to 28 from the cell count of the first synthesis, to come nearest 50,000. The requirements accept 16
+to 28, but below 24 the throughput target is lost (see Throughput and latency).
+
+Every register group of 32 bits or more that shares an enable is clocked through an ICG cell behind the
+``scg_clock_gate`` wrapper, with its test enable on ``scan_en``. These are the reorder entries, the packer window,
+the word queue entries, the column write data and the egress data. SRAMs, clock gates and synchronizers are always
+instantiated through their wrappers.
+
+Memory map and gather
+---------------------
+
+Each bank is a pair of 256x128 macros (half 0 and half 1), so a bank holds 256 lines of 256 bits. A 13-bit
+position *p* is split as follows.
+
+======= ============ ==================================================
+Field   Bits         Selects
+======= ============ ==================================================
+bank    ``p[1:0]``   one of four banks
+word    ``p[3:2]``   one of four 32-bit words of a 128-bit macro line
+half    ``p[4]``     one macro of the bank's pair
+line    ``p[12:5]``  one of 256 lines
+======= ============ ==================================================
+
+Column beat *k* holds positions 16\ *k* to 16\ *k* + 15, so lane *i* goes to bank ``i[1:0]``, word ``i[3:2]``,
+half ``k[0]`` and line ``k[8:1]``. Bank *b* therefore receives lanes *b*, *b* + 4, *b* + 8 and *b* + 12 as words
+0 to 3 of one line, and every column beat writes exactly one macro in each bank (4 x 128 = 512 bits in one cycle).
+The other macro of each pair stays free for reads.
+
+Row beat *k* covers the same positions, which all lie in half ``k[0]`` and line ``k[8:1]``. The kept rows of one
+beat that fall in one bank share one macro and one line, and one read returns all their words (line merging). A
+conflict needs two positions of one group on the same macro but on different lines, which means rows of beats
+*k* and *k* + 2 or further apart in one group of four. That happens only when the beats in between keep almost
+nothing, so it is rare at 25% selectivity and common only at low selectivity, where the gather has time to spare.
+
+G1 arbitrates each macro among the positions of its group. The oldest position wins, positions on the winner's
+line are merged with it, and the others stay in G1 as replays that compete again in the next cycle. G1 takes no
+new group until it has issued every position it holds, so a conflict costs one gather cycle and replays always
+go first. A replayed value returns late, and the reorder buffer puts it back in order.
+
+Reorder slots are reserved for a whole group as it enters G1, in position order, from a slot counter that wraps
+at ``ROB_DEPTH``. A count of reserved slots, taken from registers, lets a group enter only if its rows still fit.
+A slot is never derived from a binary sequence number, because the range of a binary counter, a power of two, is
+never a multiple of 24 or 28. A row retires when its value is written and every older row has retired, up to
+eight rows a cycle and never across a beat.
+
+The next tile's column beats enter while the current tile drains. A column write waits while an unissued position
+of the earlier tile lies on its line or below, and a read of a macro goes ahead of a column write to it. The
+tile-end marker follows the last group through Q, G0 and G1 and lifts the wait when it leaves G1. The outcome of
+each of these meetings is stated in "Interface of the scg block", Shared resources. The replay, slot and fill
+rules are checked before their RTL by two Murphi models run by ``make model`` (one of the messages and one of the
+G0 to G6 pipeline), at two banks and a reorder depth of three.
+
+The kit's Verilog model of ``fakeram_256x128`` ORs a write into the old data. The project simulates with its own
+model, which overwrites as the Liberty view describes. The generated technology set-up lists only released
+macros and fails on any instance of the withdrawn ``fakeram7_256x256``.
+
+Throughput and latency
+----------------------
+
+The target is two 7.2 Gb/s pseudo-channels of 32 bits, 2 x 32 x 7.2 = 460.8 Gb/s, with about 10% to spare, so
+the block must take 460.8 x 1.1 = 506.9 Gb/s. A tile is 1,024 beats of 512 bits, 524,288 bits, which at
+506.9 Gb/s is 1,034.3 ns. At 1.0 GHz a tile may therefore take at most 1,034 cycles (507.0 Gb/s, 10.0% above
+460.8). The ideal 1,024 cycles would leave 11.1%.
+
+A slot is reserved in G1 at *g* + 1 and freed when its row retires at *g* + 7, six cycles later. With
+``ROB_DEPTH`` slots the gather sustains ``ROB_DEPTH`` / 6 rows a cycle, and a group holds at most four
+positions, so the rate is min(4, ``ROB_DEPTH`` / 6). At 25% selectivity a tile keeps 2,048 rows. At 24 entries
+the gather takes them in 512 cycles, exactly the row beats' pace. At 16 entries it needs 768 cycles and the tile
+takes about 1,280, and at 20 entries about 1,126, so 24 is the smallest depth that meets 1,034. Entries above
+24 add no rate, but every four of them absorb one more cycle of egress backpressure before the gather stalls.
+
+At 25% the ingress sets the pace. A tile takes its 1,024 beats plus the cycles that the next tile's first column
+writes lose to the current tile's last reads. The first column write reaches the macros at *e* + 4 after the last
+row beat at *e*, and the last group reads at about *e* + 10, so they overlap for about six cycles. A column beat
+that meets a read of one of its four macros waits one cycle. At 25% the reads alternate between the halves as the
+column writes do, so one wait puts the following writes out of step with the reads. The estimate is about 1,028
+cycles a tile, six cycles (0.6%) inside the limit. A stage added in front of the gather, or a conflict at the tile
+boundary, spends this margin. Above 25% the gather sets the pace at four rows a cycle, and a tile with every row
+kept takes about 512 + 8,192 / 4 = 2,560 cycles.
+
+The gather latency of a first-try position is seven cycles, from its group's load into G0 at *g* to its write at
+*g* + 7, which is the requirements' limit. There is no room for a register between a pair's two macros and the
+word select, so the read cycle from the macro clock to the value register carries the macro's clock-to-output,
+the word select in the channel, the wire to the value register and the bank select. The value register sits at
+the centroid of the four pairs' read pins, about (75, 83) um in the trial outline, at most about 130 um from any
+pair. The budget at the slow corner is an estimate, because the macro has only a typical timing view.
+
+================================================================= ======
+Read cycle at SS (estimate)                                       ps
+================================================================= ======
+Macro clock-to-output, 218 ps typical with the 10% macro derate   240
+Word select of eight words in the channel                         70
+Wire of up to 130 um with repeaters on M6 and M7                  120
+Bank select, 4 to 1                                               60
+Value register setup and setup uncertainty                        70
+Total, against 1,000 ps plus the 90 ps macro clock lead           560
+================================================================= ======
+
+The offset carry is the other long path. The packed rows are 16 lanes of 45 bits, 720 bits, rotated by 0 to 7
+lanes into the 24-lane window. A window of 24 lanes holds the worst case of 7 waiting rows plus 16 new ones, and
+K emits 0, 1 or 2 full words a cycle. Each of the three offset bits selects one 2:1 stage of the rotator, between
+720 and 23 x 45 = 1,035 bits wide, so each bit drives about 1,000 mux inputs in the cycle in which the offset
+updates. The offset register and its 3-bit add are therefore copied for each group of four lanes, each copy beside
+its lanes, and each copy drives about 260 inputs through about three buffer levels. The path is estimated at
+about 500 ps at SS.
+
+Clocks, resets and modes
+------------------------
+
+============== ============================ ================================ ===========================
+Clock          Mode                         Period                           Uncertainty (setup, hold)
+============== ============================ ================================ ===========================
+``clk``        ``func``                     1.0 ns                           30 ps, 8 ps
+``apb_pclk``   ``func``                     10 ns, asynchronous to ``clk``   30 ps, 8 ps
+both           ``shift`` (``scan_en`` = 1)  10 ns                            30 ps, 8 ps
+============== ============================ ================================ ===========================
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. Cells and nets are derated by 5% early and late,
+and the macros by 10%, because their only timing view is typical. SLVT cells are at most 32% of the cell count.
+In ``func`` the specification budgets only the stream and APB ports. ``scan_out`` is gated to 0 while ``scan_en``
+is 0, and ``scan_in`` carries a functional input budget of the block's own, because the scan flip-flops keep their
+scan-input setup checks.
+
+Every multi-bit value that crosses between ``clk`` and ``apb_pclk`` uses a four-phase handshake with level request
+and acknowledge. Control values cross toward ``clk`` and counter snapshots toward ``apb_pclk``. A toggle
+handshake is not used, because a reset of one side alone would make the other side see a false request. Single
+bits cross through a two-flop synchronizer behind the ``scg_sync`` wrapper. Each crossing path is bounded with
+``set_max_delay -ignore_clock_latency`` of 1.0 ns and cut for hold with ``set_false_path -hold``. No clock group
+is declared, so a crossing that is not bounded shows up as a failing path.
+
+Each reset acts on its own domain, with the outcomes in "Interface of the scg block", Resets. ``rst_n`` is asserted
+asynchronously and released through a two-flop reset synchronizer. Main-domain control flip-flops use a
+synchronous reset from the synchronizer's output, because ASAP7's scan flip-flops have no asynchronous reset.
+Datapath registers have no reset. ``s_axis_tready`` and ``m_axis_tvalid`` are gated with the synchronizer output,
+so they fall with ``rst_n`` without a clock edge. ``apb_presetn`` has its own synchronizer in the APB domain.
+
+Scan replaces every flip-flop except those of the synchronizers and reset synchronizers. Chains 0 to 7 are
+clocked by ``clk`` and chain 8 by ``apb_pclk``, so no chain changes clock. The chains are stitched by location
+after the first global placement, and no chain ends on a synchronizer's first stage. If about 9,350 of the
+9,500 flip-flops are in the main domain, chains 0 to 7 hold about 1,170 each (an estimate until stitching).
+
+Floorplan
+---------
+
+The trial die is the bounding box, 210 x 210 um, with a core 1.08 um inside it. The northeast quarter (x and y
+above 105 um) belongs to the neighbouring scan-filter block. It gets no rows, a hard blockage on every layer and a
+1 um keep-out, and the power grid stops at its edge. The outline is frozen at RTL freeze.
+
+======================== ================================= =================================================
+Region                   Trial position (um)               Content
+======================== ================================= =================================================
+Banks 0 and 1, upright   x 1.1 to 44.5 and 46.5 to 90.0,   Northwest quarter against the north edge
+                         y 124.9 to 208.9
+Banks 2 and 3, rotated   x 1.1 to 85.1 and 125.0 to 209.0, Lower leg against the south edge
+                         y 1.1 to 44.5
+Datapath band            full width, y 45.5 to 105, and    Ingress, popcount, butterfly and packer in the west,
+                         the strip below banks 0 and 1     gather control and value registers at the read-pin
+                                                           centroid, reorder buffer and egress in the east 100 um
+South gap                x 86 to 124, y 1 to 45            APB register file, reset synchronizers, clock entry
+Blocked column           x 91 to 104, y 124 to 209         Placement blockage between bank 1 and the notch
+======================== ================================= =================================================
+
+A bank is its two macros (16.72 x 84 um each) facing a 10 um channel, so a pair is 43.44 x 84 um with a 1 um halo
+outside. The macro pins are all on one long edge on M4, and each macro turns that edge into the channel. Both
+macros of a pair put the read-data end of the edge on the same side, toward the value register. The channel holds
+the bank's macro input registers, write data register, word select and hold cells. An upright channel has 311 rows
+of 10 um (84 / 0.27), too short for the stock tap placement, so the floorplan script places a tap in every channel
+row and the floorplan check looks for them. Taps elsewhere are at most 25 um apart, within the 30 um rule.
+
+Banks 2 and 3 are turned so that their long side runs along the south edge, which keeps the band between them
+and the notch 59.5 um high. The butterfly's lanes are stacked across the band's height, so its 8-lane stage runs
+north to south and spans about 30 um instead of half the band's length. The reorder buffer and egress, about
+2,600 um2 of cells, get the east 100 um of the band, 100 x 59.5 = 5,950 um2, which puts them at about 44%.
+
+=============== ====================================== ====== ======== =============================================
+Edge            Ports                                  Pins   Layers   Space
+=============== ====================================== ====== ======== =============================================
+West            ingress, by lane, a lane's bits        532    M4, M6   78.4 um between bank 2 and bank 0,
+                together                                               a pin every 295 nm on each layer
+East, lower leg egress, by row                         579    M4, M6   58.5 um between bank 3 and the notch,
+                                                                       a pin every 202 nm on each layer
+South, middle   APB, scan, ``clk``, ``rst_n``          108    M5, M7   37.9 um, a pin every 700 nm on each layer
+=============== ====================================== ====== ======== =============================================
+
+The supplier's pin order is a committed file that the flow reads. Signals route on M1 to M7, and M8 and M9 carry
+only the power grid. The cell rails on M1 and M2 are strapped by vertical M5 and horizontal M6 straps in the
+standard-cell area, under a mesh of horizontal M8 and vertical M9 straps over the whole L. The M9 straps are the
+block's power pins. Over upright banks 0 and 1, vertical M5 straps cross the macros' horizontal M4 supply stripes.
+Over rotated banks 2 and 3 those stripes run north to south, so horizontal M6 straps cross them with vias down to
+M4.
+
+Sign-off feeds the grid at the M9 pins and checks a static drop within 2% per rail, 14 mV of the typical 0.7 V. In a
+hierarchy the drops of the levels add, so the limit is divided between them. The block keeps 0.5% (3.5 mV) for its
+own drop from the M9 pins to any cell, and the chip's grid down to the pins gets 1.5% (10.5 mV). Each macro draws 5
+mW in the drop analysis, 7.1 mA at 0.7 V, and the eight draw 40 mW of a block estimate of about 70 mW (57%). A V4
+cut of 11.8 ohm would drop 84 mV at 7.1 mA, so each macro gets at least two straps of each rail, each crossing all
+110 of that rail's stripes, which spreads the current over at least 220 cuts on each via level (about 0.4 mV a
+level).
+
+The macros' clock pins lead the channel registers that drive them by about 90 ps at SS, which shrinks to about
+50 ps at FF. At FF that covers the macros' 50 ps input hold, and at SS it adds 90 ps to the read cycle. The
+channel registers still have about 1,000 - 90 - 50 - 30 = 830 ps to reach the macro inputs a few microns away.
+Where the measured lead falls short, delay cells in the channel make up the hold. Without any lead an input needs
+about 40 ps at FF, about five delay cells, so the budget is 8 x 138 inputs x 5 = 5,520 cells, all in the channels.
+The lead and the hold figures rest on the typical-only macro model and are estimates.
+
+Utilization
+-----------
+
+The networks that limit routing live in the datapath band, so utilization is defined over the area that the
+datapath can use. It is the standard-cell area outside the bank channels divided by the placeable area outside
+them, which is the L-shaped core less the notch keep-out, macros, halos, channels and blocked column. At
+placement it must be 48%. The project's scripts also report the overall figure, all standard-cell area over the
+L-shaped core less the macros.
+
+The cell area is estimated from the planned counts. The 9,500 scan flip-flops of 0.3645 um2 take 3,460 um2, and
+40,500 other cells at an average of 0.10 um2 take 4,050 um2, 7,510 um2 in all. The channels hold about 590 of the
+flip-flops (215 um2), which leaves about 7,300 um2 outside them. At 48% that needs 7,300 / 0.48 = 15,200 um2 of
+placeable area.
+
+============================================ ============ ============
+Area of the trial outline (um2)              196 um box   210 um box
+============================================ ============ ============
+L-shaped core                                28,180       32,400
+Notch keep-out                               190          210
+Macros, 8 x 16.72 x 84                       11,240       11,240
+Channels, 4 x 10 x 84                        3,360        3,360
+Halos, 1 um around each pair                 1,040        1,040
+Blocked column                               510          1,110
+Placeable area outside the channels          11,840       15,450
+Utilization with 7,300 um2 of cells          62%          47%
+============================================ ============ ============
+
+Solving for 15,200 um2 gives a box of 209.1 um, so the trial box is 210 um. The overall figure at 210 um is
+about 7,830 / 21,160 = 37% with the hold cells. The box is resized at RTL freeze so that the measured figure at
+placement is 48%, because placement buffering grows the cell area.
+
+Figures from later runs
+-----------------------
+
+========================================== =========================== ==============================================
+Figure                                     Value                       Run that gives it
+========================================== =========================== ==============================================
+Cell count by unit                         not yet measured            first synthesis
+``ROB_DEPTH``                              not yet measured (24 to 28) first synthesis cell count
+Frozen outline                             not yet measured            placement at RTL freeze, utilization check
+Utilization at placement, both figures     not yet measured            utilization check
+Scan chain lengths                         not yet measured            stitching after the first global placement
+Macro clock lead at SS and FF, hold cells  not yet measured            first clock tree
+Read cycle and offset carry slack at SS    not yet measured            first clock tree, then sign-off ``slack``
+Tile cycles at 25%                         not yet measured            bench ``workload`` run
+Gather latency                             not yet measured            bench ``latency`` run on RTL and the final
+                                                                       netlist
+Static drop per rail                       not yet measured            sign-off ``ir``
+========================================== =========================== ==============================================
