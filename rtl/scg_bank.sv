@@ -1,0 +1,86 @@
+// Gather bank: macro pair and word select
+module scg_bank (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [1:0]   read_enable,
+  input  logic [15:0]  read_line,
+  input  logic [1:0]   write_enable,
+  input  logic [7:0]   write_line,
+  input  logic         write_load,
+  input  logic [127:0] write_data,
+  input  logic [31:0]  lane_select,
+  output logic [127:0] lane_word
+);
+
+  logic [1:0]   chip_enable;
+  logic [1:0]   macro_write;
+  logic [7:0]   address [2];
+  logic [127:0] write_register;
+  logic         write_clock;
+  logic [31:0]  select_issued;
+  logic [31:0]  select_read;
+  logic [127:0] read_data [2];
+
+  // Load the macro controls
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chip_enable <= '0;
+      macro_write <= '0;
+    end else begin
+      chip_enable <= read_enable | write_enable;
+      macro_write <= write_enable & ~read_enable;
+    end
+  end
+
+  // Load the macro addresses
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      address[h] <= read_enable[h] ? read_line[8*h +: 8] : write_line;
+    end
+  end
+
+  // Hold the column data for the write
+  // Load it on every waiting request rather than on the accept: the macro samples the value of the accepting edge.
+  scg_clock_gate write_gate (
+    .clk       (clk),
+    .enable    (write_load),
+    .scan_en   (scan_en),
+    .gated_clk (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_register <= write_data;
+  end
+
+  // Align the lane selects with the read data
+  always_ff @(posedge clk) begin
+    select_issued <= lane_select;
+    select_read <= select_issued;
+  end
+
+  // Macro pair
+  for (genvar h = 0; h < 2; h++) begin : half
+    scg_sram macro (
+      .clk          (clk),
+      .chip_enable  (chip_enable[h]),
+      .write_enable (macro_write[h]),
+      .address      (address[h]),
+      .write_data   (write_register),
+      .read_data    (read_data[h])
+    );
+  end
+
+  // Select each lane's word straight from the macro outputs
+  always_comb begin
+    lane_word = '0;
+    for (int j = 0; j < 4; j++) begin
+      for (int h = 0; h < 2; h++) begin
+        for (int w = 0; w < 4; w++) begin
+          lane_word[32*j +: 32] = lane_word[32*j +: 32] | ({32{select_read[8*j + 4*h + w]}} & read_data[h][32*w +: 32]);
+        end
+      end
+    end
+  end
+
+endmodule
