@@ -1,0 +1,216 @@
+# Steps common to the flow stages
+
+source [file join [file dirname [info script]] settings.tcl]
+
+proc read_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_physical_libraries {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::tech_cell_lefs $::tech_macro_lefs] {
+    read_lef $lef
+  }
+}
+
+# Read the constraints and stop on any warning, since a warning there
+# means an object that matches nothing or a command that does nothing.
+proc read_constraints {} {
+  tee -variable messages [list read_sdc $::sdc_file]
+  if {[regexp {WARNING|ERROR} $messages]} {
+    error "constraints: $::sdc_file gives warnings (see above)"
+  }
+  set_dont_use $::dont_use_cells
+  source $::platform_dir/setRC.tcl
+}
+
+# Stop on endpoints that no constraint reaches
+proc check_constraints {} {
+  tee -variable messages {check_setup -unconstrained_endpoints -no_clock -verbose}
+  if {[regexp {There (is|are) ([0-9]+)} $messages -> verb count] && $count > 0} {
+    error "constraints: $count unconstrained endpoints or unclocked registers"
+  }
+  puts "constraints: every endpoint is constrained"
+}
+
+proc load_stage {name} {
+  read_libraries
+  read_db $::build_dir/$name.odb
+  read_constraints
+}
+
+proc save_stage {name args} {
+  write_db $::build_dir/$name.odb
+  if {"def" in $args} {
+    write_def $::build_dir/$name.def
+  }
+  if {"verilog" in $args} {
+    write_verilog $::build_dir/$name.v
+  }
+  puts "saved stage $name"
+}
+
+# Every supply pin of every instance must sit on its net. Before the cells are
+# legal their rails miss the grid, so the grid alone is checked then.
+proc check_supply_pins {{stage legal}} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "supplies: [llength $open] supply pins unconnected, such as [lrange $open 0 4]"
+  }
+  set mode [expr {$stage eq "legal" ? {} : {-floorplanning}}]
+  check_power_grid -net VDD {*}$mode
+  check_power_grid -net VSS {*}$mode
+  puts "supplies: every supply pin is connected and both grids are whole"
+}
+
+proc macro_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Every macro fixed, inside the core, clear of the notch, on the grid and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  lassign [lmap v $::notch_area {ord::microns_to_dbu $v}] nx0 ny0 nx1 ny1
+  set faults {}
+  set macros [macro_instances]
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {[$box xMax] > $nx0 && [$box yMax] > $ny0} {
+      lappend faults "$name reaches into the neighbouring block's quarter"
+    }
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      set obox [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+          [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "macros: [join $faults {; }]"
+  }
+  puts "macros: [llength $macros] fixed inside the core, on the grid, apart"
+}
+
+# A macro's bank and half, from its instance name
+proc macro_bank_half {inst} {
+  if {![regexp $::macro_bank_regexp [$inst getName] -> bank half]} {
+    error "macros: cannot tell the bank and half of [$inst getName]"
+  }
+  return [list $bank $half]
+}
+
+# The channel between the facing edges of a bank's two macros, in microns
+proc channel_box {first second} {
+  set a [$first getBBox]
+  set b [$second getBBox]
+  if {[$a xMax] <= [$b xMin] || [$b xMax] <= [$a xMin]} {
+    set box [list [expr {min([$a xMax], [$b xMax])}] [expr {max([$a yMin], [$b yMin])}] \
+      [expr {max([$a xMin], [$b xMin])}] [expr {min([$a yMax], [$b yMax])}]]
+  } else {
+    set box [list [expr {max([$a xMin], [$b xMin])}] [expr {min([$a yMax], [$b yMax])}] \
+      [expr {min([$a xMax], [$b xMax])}] [expr {max([$a yMin], [$b yMin])}]]
+  }
+  return [lmap v $box {ord::dbu_to_microns $v}]
+}
+
+# Channel boxes of the placed banks, by bank
+proc bank_channels {} {
+  foreach inst [macro_instances] {
+    lassign [macro_bank_half $inst] bank half
+    set pair($bank,$half) $inst
+  }
+  set channels [dict create]
+  foreach bank {0 1 2 3} {
+    if {![info exists pair($bank,0)] || ![info exists pair($bank,1)]} {
+      error "macros: bank $bank lacks a macro"
+    }
+    dict set channels $bank [channel_box $pair($bank,0) $pair($bank,1)]
+  }
+  return $channels
+}
+
+# A bank's channel logic: the cells of its bank instance (macro controls,
+# addresses, write data, select alignment) and the word select, which is every
+# gate behind the bank's read data whose inputs all come from the bank itself
+proc bank_channel_cells {bank} {
+  set block [ord::get_db_block]
+  set pattern [string map [list %b $bank] $::bank_cell_pattern]
+  set own [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      dict set own $inst 1
+    }
+  }
+  set cells [lmap inst [dict keys $own] {expr {[[$inst getMaster] isBlock] ? [continue] : $inst}}]
+  set frontier [dict keys $own]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach driver $frontier {
+      foreach output [$driver getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          set inst [$load getInst]
+          set master [$inst getMaster]
+          if {[dict exists $own $inst] || [$master isSequential] || [$master isBlock] || ![$load isInputSignal]} {
+            continue
+          }
+          set inside 1
+          foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+              continue
+            }
+            set source [[$input getNet] getFirstDriverInst]
+            if {$source ne "NULL" && ![dict exists $own $source]} {
+              set inside 0
+              break
+            }
+          }
+          if {$inside} {
+            dict set own $inst 1
+            lappend cells $inst
+            lappend next $inst
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $cells
+}

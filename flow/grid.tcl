@@ -1,0 +1,45 @@
+# Power grid of the scg block
+
+# Connect the supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Build rails on M1 and M2, straps up to M9, block pins on M9
+define_pdn_grid -name core -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grids end half a micron from the macros, inside the rows' halo, so that
+# the core straps still reach the rails of the rows beside the macros
+set grid_halo 0.5
+
+# Cross the upright banks' M4 stripes with M5 straps
+define_pdn_grid -name upright_sram -macro -cells $macro_master -orient {R0 MY} -halo $grid_halo
+add_pdn_stripe -grid upright_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.9
+add_pdn_connect -grid upright_sram -layers {M4 M5}
+add_pdn_connect -grid upright_sram -layers {M5 M6}
+
+# Cross the rotated banks' stripes, which run north to south, with M6 straps
+define_pdn_grid -name rotated_sram -macro -cells $macro_master -orient {R90 R270} -halo $grid_halo
+add_pdn_stripe -grid rotated_sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.9
+add_pdn_connect -grid rotated_sram -layers {M4 M6}
+add_pdn_connect -grid rotated_sram -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# Give M8 and M9 the resistance that the platform leaves out, for drop analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,67 @@
+# Flow settings of the scg block
+
+# Inputs and outputs
+set design scg
+set flow_dir [file normalize [file dirname [info script]]]
+set netlist_file $::env(FLOW_NETLIST)
+set sdc_file $::env(FLOW_SDC)
+set build_dir [file normalize $::env(FLOW_BUILD)]
+file mkdir $build_dir
+
+# Technology set-up generated from the installed kit (released shapes only)
+source $::env(FLOW_TECH)
+set platform_dir $tech_platform
+set macro_master [lindex $tech_macros 0]
+set slow_libs [concat $tech_cell_libs(slow) $tech_macro_libs(slow)]
+
+# Cells that no repair may pick
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Floorplan: die, core and the neighbouring block's quarter. The die is the
+# bounding box of the L, and the core keeps whole rows and sites inside it.
+# A side of 217 um gives 48% in the datapath area at placement; the make
+# variable FLOW_DIE_SIZE overrides it.
+set site asap7sc7p5t
+set die_size [expr {[info exists ::env(FLOW_DIE_SIZE)] ? $::env(FLOW_DIE_SIZE) : 217.0}]
+set core_margin 1.08
+set die_area [list 0 0 $die_size $die_size]
+set core_area [list $core_margin $core_margin \
+  [expr {$core_margin + floor(($die_size - 2 * $core_margin) / 0.054 + 1e-6) * 0.054}] \
+  [expr {$core_margin + floor(($die_size - 2 * $core_margin) / 0.27 + 1e-6) * 0.27}]]
+set notch_area [list [expr {$die_size / 2}] [expr {$die_size / 2}] $die_size $die_size]
+set notch_keepout 1.0
+
+# Floorplan: banks, each a pair of macros that face a channel
+set channel_width 10.0
+set macro_halo 1.0
+set macro_bank_regexp {bank[^0-9]*([0-9]).*half[^0-9]*([0-9])}
+
+# Floorplan: each bank's own cells by instance name, %b standing for the bank
+set bank_cell_pattern {gather.bank?%b?.pair.*}
+
+# Floorplan: taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Floorplan: pins and routing layers
+set pin_order_file $::env(FLOW_PIN_ORDER)
+set min_signal_layer M2
+set max_signal_layer M7
+
+# Scan: flip-flops left alone are the synchronizers', found by instance name.
+# Bit synchronizers are instances named *_sync, reset synchronizers are
+# main_reset and apb_reset.
+set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_patterns {*_sync.* main_reset.* apb_reset.*}
+set scan_clocks {clk apb_pclk}
+set scan_chains(clk) {0 1 2 3 4 5 6 7}
+set scan_chains(apb_pclk) {8}
+set scan_band_height 5.4
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_order_file $build_dir/scan_chains.txt
+
+# Placement
+set place_density 0.62
+set setup_margin 0
