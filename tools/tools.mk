@@ -41,7 +41,7 @@ TECH_VT := L R SL
 # Helper that the constraints source for their port budgets
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
-.PHONY: techsetup techsetup-refuses-withdrawn synth equiv-synth equiv-refuses-mutant vt-share vt-share-refuses-slvt tools-force
+.PHONY: techsetup techsetup-refuses-withdrawn synth equiv-synth equiv-stitch print-tools equiv-refuses-mutant vt-share vt-share-refuses-slvt tools-force
 tools-force:
 
 # Write a content stamp, and touch it only when the listed content changes
@@ -100,6 +100,25 @@ $(EQUIV_DIR)/synth/pass: $(EQUIV_DIR)/synth/inputs.sha256
 	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" THREADS=$(THREADS) ROB_DEPTH="$(ROB_DEPTH)" \
 		$(EQUIV_RUN) $(SYNTH_DIR)/scg.v $(EQUIV_DIR)/synth $(TECH_DIR)/tech.tcl $(SYNTH_DIR)/stages $(RTL_FILES)
 	touch $@
+
+# Equivalence of the stitched netlist of the placement flow with the RTL
+equiv-stitch: $(EQUIV_DIR)/stitch/pass
+
+build/flow/4_scan_stitch.v: build/flow/4_scan_stitch.odb ;
+
+$(EQUIV_DIR)/stitch/inputs.sha256: build/flow/4_scan_stitch.v tools-force
+	$(call content_stamp,build/flow/4_scan_stitch.v $(RTL_FILES) design.json tools/equiv.tcl tools/equiv.job.in $(TECH_DIR)/tech.tcl,\
+		"$$($(SYNTH) --version)" "$$($(EQUIV) --version)" "rob_depth=$(ROB_DEPTH)")
+
+$(EQUIV_DIR)/stitch/pass: $(EQUIV_DIR)/stitch/inputs.sha256
+	rm -f $@
+	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" THREADS=$(THREADS) ROB_DEPTH="$(ROB_DEPTH)" \
+		$(EQUIV_RUN) build/flow/4_scan_stitch.v $(EQUIV_DIR)/stitch $(TECH_DIR)/tech.tcl - $(RTL_FILES)
+	touch $@
+
+# First words of the tool commands, for a check that the machine has them
+print-tools:
+	@echo $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV))
 
 # Show the equivalence check failing on a netlist with one AND gate turned into an OR gate
 equiv-refuses-mutant: $(SYNTH_DIR)/scg.v
