@@ -12,6 +12,9 @@ PNR := laypnr -exit -threads $(THREADS)
 # simulation
 SIM := poppy sim
 
+# Four-state gate-level simulation with the cells' timing off
+SIM_GATE_OPTIONS = -nospecify --threads $(THREADS)
+
 # equivalence
 EQUIV := eqcheck
 
