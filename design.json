@@ -53,7 +53,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random25",
+      "+test=backpressure",
+      "+test=full",
+      "+test=lane15",
+      "+test=sparse",
+      "+test=latency",
+      "+test=malformed",
+      "+test=reset_main",
+      "+test=reset_apb",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,5 @@
+-y rtl
++libext+.sv
+model/fakeram_256x128.v
+tb/cells/ICGx2_ASAP7_75t_R.v
+tb/scg_xcheck_tb.sv
