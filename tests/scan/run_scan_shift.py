@@ -280,13 +280,27 @@ def break_link(kind, netlist_path, chains_path, out):
     say(f"broken netlist in {out}")
 
 
+# Write the cell models that a netlist needs, for another gate-level bench
+def cells(netlist_path, out):
+    cell_dir = Path(os.environ["SCAN_CELL_DIR"])
+    if not (cell_dir / PHYSICAL_ONLY_MODELS).is_file():
+        fail(f"no cell models in {cell_dir}")
+    Path(out).parent.mkdir(parents=True, exist_ok=True)
+    masters = netlist_masters(Path(netlist_path).read_text())
+    write_cell_models(masters, cell_dir, os.environ.get("SCAN_OWN_CELLS", "").split(),
+                      os.environ.get("SCAN_MACRO_MODELS", "").split(), out)
+
+
 def main(argv):
     if len(argv) == 4 and argv[0] == "run":
         run(*argv[1:])
+    elif len(argv) == 3 and argv[0] == "cells":
+        cells(*argv[1:])
     elif len(argv) == 5 and argv[0] == "break":
         break_link(*argv[1:])
     else:
         sys.exit("usage: run_scan_shift.py run NETLIST CHAINS WORK_DIR\n"
+                 "       run_scan_shift.py cells NETLIST OUT_MODELS\n"
                  "       run_scan_shift.py break cut|cross|skip|swap|ungated NETLIST CHAINS OUT_NETLIST")
 
 
