@@ -119,6 +119,27 @@ $(EQUIV_DIR)/stitch/pass: $(EQUIV_DIR)/stitch/inputs.sha256
 		$(EQUIV_RUN) build/flow/4_scan_stitch.v $(EQUIV_DIR)/stitch $(TECH_DIR)/tech.tcl - $(RTL_FILES)
 	touch $@
 
+# Four-state check that no control output is unknown after reset, on the RTL and on a netlist
+XCHECK_DIR := build/xcheck
+XCHECK_NETLIST ?= build/synth/scg.v
+
+.PHONY: xcheck xcheck-rtl xcheck-netlist
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	@mkdir -p $(XCHECK_DIR)
+	$(SIM) -f tb/scg_xcheck_tb.f --top scg_xcheck_tb --seed 1 2>&1 | tee $(XCHECK_DIR)/rtl.log
+	grep -q '^BENCH PASS' $(XCHECK_DIR)/rtl.log
+
+xcheck-netlist: $(XCHECK_NETLIST) $(TECH_DIR)/tech.mk
+	@mkdir -p $(XCHECK_DIR)
+	SCAN_CELL_DIR="$$(sed -n 's/^TECH_PLATFORM := //p' $(TECH_DIR)/tech.mk)/verilog/stdcell" \
+		SCAN_OWN_CELLS="tb/cells/ICGx2_ASAP7_75t_R.v" SCAN_MACRO_MODELS="model/fakeram_256x128.v" \
+		python3 -B tests/scan/run_scan_shift.py cells $(XCHECK_NETLIST) $(XCHECK_DIR)/cells.v
+	$(SIM) $(SIM_GATE_OPTIONS) $(XCHECK_DIR)/cells.v model/fakeram_256x128.v $(XCHECK_NETLIST) \
+		tb/scg_xcheck_tb.sv --top scg_xcheck_tb --seed 1 2>&1 | tee $(XCHECK_DIR)/netlist.log
+	grep -q '^BENCH PASS' $(XCHECK_DIR)/netlist.log
+
 # First words of the tool commands, for a check that the machine has them
 print-tools:
 	@echo $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV))
