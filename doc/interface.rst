@@ -117,7 +117,7 @@ one beat that has ``m_axis_tlast`` = 1:
 - otherwise (including a tile with no selected row) the tile ends with a null beat: ``m_axis_tkeep`` = 0,
   ``m_axis_tlast`` = 1 and ``m_axis_tdata`` = 0.
 
-The data bytes of rows that ``m_axis_tkeep`` leaves out read 0.
+The data bytes of rows that ``m_axis_tkeep`` leaves out read 0 in every beat. While ``m_axis_tvalid`` is 0, ``m_axis_tdata`` carries no meaning.
 
 Stream handshakes
 -----------------
@@ -133,7 +133,9 @@ beat moves. The block never waits for ``m_axis_tready`` before it raises ``m_axi
 - the word queue could overflow if another row beat entered, which happens above 25% selectivity or when the egress
   is held off;
 - a row beat waits for the gather to finish the previous tile (see Shared resources);
-- ``CTRL.hold`` is 1 and no tile is in progress.
+- ``CTRL.hold`` is 1 and no tile is in progress;
+- fifteen tile-end markers are in flight, which only a run of one-beat malformed tiles against a held egress can
+  cause.
 
 With the egress always ready and at most 4 selected rows in each row beat, ``s_axis_tready`` stays 1 through the row
 beats of a tile, and a stream of back-to-back tiles takes at most 1,034 cycles a tile.
@@ -359,6 +361,7 @@ This section lists every place where two requests can meet on one address or res
 Reorder buffer depth
 --------------------
 
-``ROB_DEPTH`` sets the reorder buffer's entries, from 16 to 28. A slot is held for six cycles from its reservation
-in G1 to its retirement, so the gather sustains ``min(4, ROB_DEPTH / 6)`` rows a cycle. Entries above 24 absorb
-egress backpressure without stalling the gather.
+``ROB_DEPTH`` sets the reorder buffer's entries, from 16 to 28, and is 28 by default. A slot is held for six cycles
+from its reservation in G1 to its retirement, and the reserved count is taken from registers, so a freed slot can
+be reserved again one cycle later. Each slot therefore serves one row every seven cycles, and the gather sustains
+``min(4, ROB_DEPTH / 7)`` rows a cycle. Four rows a cycle, the rate of 25% selectivity, need 28 entries.

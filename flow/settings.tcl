@@ -50,9 +50,9 @@ set max_signal_layer M7
 
 # Scan: flip-flops left alone are the synchronizers', found by instance name.
 # Bit synchronizers are instances named *_sync, reset synchronizers are
-# main_reset and apb_reset.
+# main_reset, apb_reset and the two port reset copies.
 set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set sync_patterns {*_sync.* main_reset.* apb_reset.*}
+set sync_patterns {*_sync.* main_reset.* apb_reset.* ingress_port_reset.* egress_port_reset.*}
 set scan_clocks {clk apb_pclk}
 set scan_chains(clk) {0 1 2 3 4 5 6 7}
 set scan_chains(apb_pclk) {8}

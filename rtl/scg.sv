@@ -44,12 +44,29 @@ module scg #(
 
   // resets
   logic main_rst_n;
+  logic ingress_port_rst_n;
+  logic egress_port_rst_n;
   logic apb_rst_n;
 
   scg_reset_sync main_reset (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .rst_out_n (main_rst_n)
+  );
+
+  // Gate each stream's ready or valid through a synchronizer copy of its own, which can sit by its port, so
+  // that the output path has one gate and does not reach the main reset's buffer tree. The copies assert and
+  // release in step with main_reset.
+  scg_reset_sync ingress_port_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (ingress_port_rst_n)
+  );
+
+  scg_reset_sync egress_port_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (egress_port_rst_n)
   );
 
   scg_reset_sync apb_reset (
@@ -71,6 +88,7 @@ module scg #(
   logic         row_end;
   logic [8:0]   row_beat;
   logic [15:0]  row_bitmap;
+  logic [4:0]   row_count;
   logic [511:0] beat_data;
   logic         cw_valid;
   logic [7:0]   cw_line;
@@ -104,6 +122,7 @@ module scg #(
     .row_end       (row_end),
     .row_beat      (row_beat),
     .row_bitmap    (row_bitmap),
+    .row_count     (row_count),
     .beat_data     (beat_data),
     .cw_valid      (cw_valid),
     .cw_line       (cw_line),
@@ -116,7 +135,7 @@ module scg #(
     .packer_extra  (packer_extra)
   );
 
-  assign s_axis_tready = ingress_ready && main_rst_n;
+  assign s_axis_tready = ingress_ready && ingress_port_rst_n;
 
   // prefix popcount
   logic         popcount_valid;
@@ -135,6 +154,7 @@ module scg #(
     .in_end       (row_end),
     .in_beat      (row_beat),
     .in_bitmap    (row_bitmap),
+    .in_count     (row_count),
     .in_codes     (beat_data),
     .out_valid    (popcount_valid),
     .out_end      (popcount_end),
@@ -332,7 +352,7 @@ module scg #(
     .e_tile_moved    (e_tile_moved)
   );
 
-  assign m_axis_tvalid = egress_valid && main_rst_n;
+  assign m_axis_tvalid = egress_valid && egress_port_rst_n;
 
   // register crossing
   logic        request;

@@ -101,8 +101,8 @@ module scg_apb (
         ready_flag <= 1'b1;
         main_pending <= 1'b0;
         request <= 1'b0;
-      end else if (raise) begin
-        request <= 1'b1;
+      end else begin
+        request <= request || raise;
       end
     end
   end

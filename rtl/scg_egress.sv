@@ -44,12 +44,13 @@ module scg_egress #(
   logic         close_pending;
   logic [5:0]   close_count;
   logic [5:0]   beat_start;
+  logic [7:0]   allowed;
+  logic [3:0]   allowed_rows;
+  logic         close_short;
 
   logic         space;
   logic         moved;
   logic [5:0]   limit;
-  logic [7:0]   allowed;
-  logic [3:0]   allowed_rows;
   logic         beat_full;
   logic         close_now;
   logic [7:0]   out_write;
@@ -60,11 +61,49 @@ module scg_egress #(
   assign moved = out_valid && m_axis_tready;
 
   // Limit the rows to those before the tile close
+  function automatic logic [7:0] open_rows(input logic pending, input logic [5:0] rows_left);
+    for (int r = 0; r < 8; r++) begin
+      open_rows[r] = !pending || (rows_left > 6'(r));
+    end
+  endfunction
+
+  function automatic logic [3:0] beat_rows(input logic pending, input logic [5:0] rows_left);
+    beat_rows = (!pending || rows_left >= 6'd8) ? 4'd8 : rows_left[3:0];
+  endfunction
+
   assign limit = close_count - beat_start;
 
-  always_comb begin
-    for (int r = 0; r < 8; r++) begin
-      allowed[r] = !close_pending || (limit > 6'(r));
+  // Decode the limit of the next cycle for each way the beat can end, so that the open rows, the beat's row
+  // count and the short-beat flag come from registers
+  logic       pending_after;
+  logic [5:0] count_after;
+  logic [5:0] limit_closed;
+  logic [5:0] limit_full;
+  logic [5:0] limit_kept;
+
+  assign pending_after = close_pending || g_marker_done;
+  assign count_after = g_marker_done ? g_close_count : close_count;
+  assign limit_closed = count_after - close_count;
+  assign limit_full = count_after - beat_start - 6'd8;
+  assign limit_kept = count_after - beat_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allowed <= 8'hFF;
+      allowed_rows <= 4'd8;
+      close_short <= 1'b0;
+    end else if (close_now) begin
+      allowed <= open_rows(g_marker_done, limit_closed);
+      allowed_rows <= beat_rows(g_marker_done, limit_closed);
+      close_short <= g_marker_done && (limit_closed < 6'd8);
+    end else if (beat_full) begin
+      allowed <= open_rows(pending_after, limit_full);
+      allowed_rows <= beat_rows(pending_after, limit_full);
+      close_short <= pending_after && (limit_full < 6'd8);
+    end else begin
+      allowed <= open_rows(pending_after, limit_kept);
+      allowed_rows <= beat_rows(pending_after, limit_kept);
+      close_short <= pending_after && (limit_kept < 6'd8);
     end
   end
 
@@ -74,11 +113,8 @@ module scg_egress #(
 
   // Complete a full beat, or close the tile once every open row is filled
   assign beat_full = r_retire[7];
-  assign close_now = close_pending && space && (limit < 6'd8) && ((e_open & ~r_retire) == 8'h00);
+  assign close_now = close_short && space && ((e_open & ~r_retire) == 8'h00);
   assign e_beat_done = beat_full || close_now;
-
-  // Count the rows that a completed beat holds
-  assign allowed_rows = (!close_pending || limit >= 6'd8) ? 4'd8 : limit[3:0];
 
   // Update the beat flags
   always_ff @(posedge clk) begin
@@ -137,13 +173,20 @@ module scg_egress #(
   end
 
   // Write the retiring rows, and move the spare rows forward with the output beat
-  // A row that retires while the output beat moves goes straight into the output beat.
+  // A row that retires while the output beat moves goes straight into the output beat. The output rows are
+  // also written in reset, when no row retires and no spare row is held, which clears them, so that a row
+  // outside tkeep always reads 0 without a mask after the register.
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      out_write[r] = moved || (!out_valid && r_retire[r]);
+      out_write[r] = !rst_n || moved || (!out_valid && r_retire[r]);
       spare_write[r] = out_valid && r_retire[r];
     end
   end
+
+  // Keep the spare rows that the beat holds, zero for the others
+  logic [7:0] spare_held;
+
+  assign spare_held = spare_valid ? spare_keep : filled;
 
   for (genvar r = 0; r < 8; r++) begin : row
     scg_clock_gate out_gate (
@@ -164,7 +207,7 @@ module scg_egress #(
     logic [63:0] spare_value;
 
     always_ff @(posedge out_clock[r]) begin
-      out_value <= (moved && (spare_valid || filled[r])) ? spare_row[r] : r_row_data[64*r +: 64];
+      out_value <= r_retire[r] ? r_row_data[64*r +: 64] : {64{spare_held[r]}} & spare_row[r];
     end
 
     always_ff @(posedge spare_clock[r]) begin
@@ -173,13 +216,17 @@ module scg_egress #(
 
     assign out_row[r] = out_value;
     assign spare_row[r] = spare_value;
+
+    // Check that a row outside tkeep reads 0
+    row_within_keep: assert property (@(posedge clk) disable iff (!rst_n)
+      (out_valid && !out_keep[r]) |-> (out_value == '0));
   end
 
   // Drive the ports from the output beat
   always_comb begin
     for (int r = 0; r < 8; r++) begin
       m_axis_tkeep[8*r +: 8] = {8{out_keep[r]}};
-      m_axis_tdata[64*r +: 64] = {64{out_keep[r]}} & out_row[r];
+      m_axis_tdata[64*r +: 64] = out_row[r];
     end
   end
 
@@ -194,5 +241,8 @@ module scg_egress #(
     !(g_marker_done && close_pending));
   close_within_depth: assert property (@(posedge clk) disable iff (!rst_n)
     close_pending |-> (32'(limit) <= ROB_DEPTH + 7));
+  limit_decoded: assert property (@(posedge clk) disable iff (!rst_n)
+    (allowed == open_rows(close_pending, limit)) && (allowed_rows == beat_rows(close_pending, limit))
+    && (close_short == (close_pending && (limit < 6'd8))));
 
 endmodule

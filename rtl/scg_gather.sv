@@ -40,6 +40,8 @@ module scg_gather #(
   logic        g0_valid;
   logic        g0_marker;
   logic [3:0]  g0_rows;
+  logic [3:0]  g0_last;
+  logic [2:0]  g0_size;
   logic [3:0]  g0_age;
   logic [12:0] g0_position [4];
   logic [31:0] g0_codes [4];
@@ -51,6 +53,7 @@ module scg_gather #(
   logic        g1_clear;
   logic        g1_first;
   logic [3:0]  g1_latency;
+  logic [2:0]  g1_losers;
   logic [12:0] g1_position [4];
   logic [31:0] g1_codes [4];
   logic [4:0]  g1_slot [4];
@@ -99,17 +102,17 @@ module scg_gather #(
 
   // Combinational signals
   logic [3:0]           head_rows;
+  logic [3:0]           head_last;
+  logic [2:0]           head_size;
   logic                 g0_load;
   logic                 g0_fill;
   logic                 g1_take;
   logic                 g1_ready;
   logic                 marker_leave;
-  logic [3:0]           last_row;
   logic [3:0]           slot_busy;
   logic                 slots_free;
   logic [ROB_DEPTH-1:0] reserve_mask;
   logic [ROB_DEPTH-1:0] tail_advanced;
-  logic [2:0]           group_size;
   logic [4:0]           tail_slot_advanced;
   logic [4:0]           g0_slot [4];
   logic [7:0]           g0_macro [4];
@@ -118,24 +121,45 @@ module scg_gather #(
   logic [3:0]           first_on_macro;
   logic [3:0]           issue;
   logic [3:0]           first_losers;
+  logic [3:0]           g0_first_on_macro;
+  logic [3:0]           g0_issue;
+  logic [2:0]           g0_losers;
   logic [7:0]           macro_read;
   logic [7:0]           macro_line [8];
   logic [1:0]           half_read;
-  logic [3:0]           pending_next;
-  logic [3:0]           conflict_next [4];
-  logic [7:0]           line_next [4];
+  logic [3:0]           remaining;
+  logic                 clear_taken;
+  logic                 clear_kept;
   logic                 clear_next;
   logic [8:0]           next_line;
+  logic [8:0]           bound_base;
+  logic [8:0]           bound_taken;
+  logic [8:0]           bound_kept;
   logic [8:0]           bound_next;
   logic [31:0]          lane_select [4];
   logic [127:0]         lane_word [4];
-  logic [1:0]           loser_count;
-  logic [16:0]          replay_sum;
+  logic [2:0]           loser_count;
+  logic [15:0]          replay_sum;
+  logic                 replays_saturate;
 
   // Take a group from the head of the word queue
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       head_rows[j] = !q_marker && (q_count > (head_second ? 4'(j + 4) : 4'(j)));
+    end
+  end
+
+  // Mark the group's last row and size ahead of G0, so that the slot check starts from registers
+  always_comb begin
+    head_last[0] = head_rows[0] && !head_rows[1];
+    head_last[1] = head_rows[1] && !head_rows[2];
+    head_last[2] = head_rows[2] && !head_rows[3];
+    head_last[3] = head_rows[3];
+    head_size = 3'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (head_last[k]) begin
+        head_size = 3'(k + 1);
+      end
     end
   end
 
@@ -149,6 +173,8 @@ module scg_gather #(
       g0_valid <= 1'b0;
       g0_marker <= 1'b0;
       g0_rows <= '0;
+      g0_last <= '0;
+      g0_size <= '0;
       g0_age <= '0;
     end else begin
       if (g0_fill) begin
@@ -158,6 +184,8 @@ module scg_gather #(
         g0_valid <= q_valid;
         g0_marker <= q_valid && q_marker;
         g0_rows <= q_valid ? head_rows : 4'b0000;
+        g0_last <= q_valid ? head_last : 4'b0000;
+        g0_size <= q_valid ? head_size : 3'd0;
         g0_age <= '0;
       end else if (g0_age != 4'd8) begin
         g0_age <= g0_age + 4'd1;
@@ -202,28 +230,22 @@ module scg_gather #(
     for (int k = 0; k < 4; k++) begin
       slot_busy[k] = |(reserved & rotate(tail, k));
     end
-    last_row[0] = g0_rows[0] && !g0_rows[1];
-    last_row[1] = g0_rows[1] && !g0_rows[2];
-    last_row[2] = g0_rows[2] && !g0_rows[3];
-    last_row[3] = g0_rows[3];
-    slots_free = !(|(last_row & slot_busy));
+    slots_free = !(|(g0_last & slot_busy));
   end
 
   // Prepare the reservation
   always_comb begin
     reserve_mask = '0;
     tail_advanced = tail;
-    group_size = 3'd0;
     for (int k = 0; k < 4; k++) begin
       if (g0_rows[k]) begin
         reserve_mask = reserve_mask | rotate(tail, k);
       end
-      if (last_row[k]) begin
+      if (g0_last[k]) begin
         tail_advanced = rotate(tail, k + 1);
-        group_size = 3'(k + 1);
       end
     end
-    tail_slot_advanced = (tail_slot + 5'(group_size) >= 5'(ROB_DEPTH)) ? tail_slot + 5'(group_size) - 5'(ROB_DEPTH) : tail_slot + 5'(group_size);
+    tail_slot_advanced = (tail_slot + 5'(g0_size) >= 5'(ROB_DEPTH)) ? tail_slot + 5'(g0_size) - 5'(ROB_DEPTH) : tail_slot + 5'(g0_size);
   end
 
   // Resolve the macro conflicts of G1
@@ -237,39 +259,56 @@ module scg_gather #(
     first_losers = g1_first ? (g1_pending & ~issue) : 4'b0000;
   end
 
+  // Count the positions of the group in G0 that will lose on their first try in G1, so that the replay count
+  // starts from a register rather than from the issue logic of G1
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      g0_first_on_macro[i] = g0_rows[i] && !(|(g0_rows & g0_older_macro[i]));
+    end
+    for (int j = 0; j < 4; j++) begin
+      g0_issue[j] = g0_rows[j] && !(|(g0_first_on_macro & g0_older_conflict[j]));
+    end
+    g0_losers = 3'd0;
+    for (int j = 0; j < 4; j++) begin
+      g0_losers = g0_losers + 3'(g0_rows[j] && !g0_issue[j]);
+    end
+  end
+
   // Advance G1
   assign marker_leave = g1_marker && !e_close_pending && !g_marker_done;
   assign g1_ready = g1_marker ? marker_leave : g1_clear;
   assign g1_take = g0_valid && g1_ready && (g0_marker || slots_free);
 
   // Look ahead at the next G1 contents, so that the clear flag and the column bound come from registers
+  // Both the group in G0 and the positions left in G1 are worked out, and g1_take, which arrives late, only
+  // picks one of them.
   always_comb begin
-    if (g1_take) begin
-      pending_next = g0_rows;
-      for (int j = 0; j < 4; j++) begin
-        conflict_next[j] = g0_older_conflict[j];
-        line_next[j] = g0_position[j][12:5];
-      end
-    end else begin
-      pending_next = g1_pending & ~issue;
-      for (int j = 0; j < 4; j++) begin
-        conflict_next[j] = g1_older_conflict[j];
-        line_next[j] = g1_position[j][12:5];
-      end
-    end
-    clear_next = 1'b1;
+    remaining = g1_pending & ~issue;
+    clear_taken = 1'b1;
+    clear_kept = 1'b1;
     for (int j = 0; j < 4; j++) begin
-      if (pending_next[j] && ((conflict_next[j] & pending_next) != 4'b0000)) begin
-        clear_next = 1'b0;
+      if (g0_rows[j] && ((g0_older_conflict[j] & g0_rows) != 4'b0000)) begin
+        clear_taken = 1'b0;
+      end
+      if (remaining[j] && ((g1_older_conflict[j] & remaining) != 4'b0000)) begin
+        clear_kept = 1'b0;
       end
     end
-    bound_next = (marker_leave || bound_zero) ? 9'd0 : next_line;
+    bound_base = (marker_leave || bound_zero) ? 9'd0 : next_line;
+    bound_taken = bound_base;
+    bound_kept = bound_base;
     for (int j = 3; j >= 0; j--) begin
-      if (pending_next[j]) begin
-        bound_next = {1'b0, line_next[j]};
+      if (g0_rows[j]) begin
+        bound_taken = {1'b0, g0_position[j][12:5]};
+      end
+      if (remaining[j]) begin
+        bound_kept = {1'b0, g1_position[j][12:5]};
       end
     end
   end
+
+  assign clear_next = g1_take ? clear_taken : clear_kept;
+  assign bound_next = g1_take ? bound_taken : bound_kept;
 
   // Find the line after the last position that entered G1
   always_comb begin
@@ -318,6 +357,7 @@ module scg_gather #(
   always_ff @(posedge clk) begin
     if (g1_take) begin
       g1_latency <= 4'd7 + g0_age;
+      g1_losers <= g0_losers;
     end
   end
 
@@ -334,7 +374,7 @@ module scg_gather #(
       g1_codes[j] <= g0_codes[j];
       g1_slot[j] <= g0_slot[j];
       g1_macro[j] <= g0_macro[j];
-      g1_last[j] <= last_row[j];
+      g1_last[j] <= g0_last[j];
       g1_older_macro[j] <= g0_older_macro[j];
       g1_older_conflict[j] <= g0_older_conflict[j];
     end
@@ -352,7 +392,7 @@ module scg_gather #(
         reserved <= (reserved & ~r_free) | reserve_mask;
         tail <= tail_advanced;
         tail_slot <= tail_slot_advanced;
-        reserve_count <= reserve_count + 6'(group_size);
+        reserve_count <= reserve_count + 6'(g0_size);
       end else begin
         reserved <= reserved & ~r_free;
       end
@@ -551,22 +591,31 @@ module scg_gather #(
   assign g_write_valid = g6_valid;
 
   // Count the replays and keep the largest first-try latency
-  assign loser_count = 2'(first_losers[0]) + 2'(first_losers[1]) + 2'(first_losers[2]) + 2'(first_losers[3]);
-  assign replay_sum = {1'b0, g_replays} + 17'(loser_count);
+  assign loser_count = g1_first ? g1_losers : 3'd0;
+  assign replay_sum = g_replays + 16'(loser_count);
+
+  // Find the saturation from the register bits rather than from the adder's carry
+  assign replays_saturate = (&g_replays[15:3]) && ({1'b0, g_replays[2:0]} + {1'b0, loser_count} > 4'd7);
 
   always_ff @(posedge clk) begin
     if (!rst_n || lat_clear) begin
       g_replays <= '0;
       g_latency_max <= '0;
     end else begin
-      g_replays <= replay_sum[16] ? 16'hFFFF : replay_sum[15:0];
+      g_replays <= replays_saturate ? 16'hFFFF : replay_sum;
       if (g6_timed[4] && (g6_timed[3:0] > g_latency_max)) begin
         g_latency_max <= g6_timed[3:0];
       end
     end
   end
 
+  // Check the replay count
+  losers_ahead: assert property (@(posedge clk) disable iff (!rst_n)
+    32'(loser_count) == $countones(first_losers));
+
   // Check the slot bookkeeping
+  last_from_rows: assert property (@(posedge clk) disable iff (!rst_n)
+    g0_last == (g0_rows & ~{1'b0, g0_rows[3:1]}));
   reserve_into_free: assert property (@(posedge clk) disable iff (!rst_n)
     (g1_take && !g0_marker) |-> ((reserve_mask & reserved) == '0));
   free_only_reserved: assert property (@(posedge clk) disable iff (!rst_n)

@@ -24,6 +24,7 @@ module scg_ingress #(
   output logic         row_end,
   output logic [8:0]   row_beat,
   output logic [15:0]  row_bitmap,
+  output logic [4:0]   row_count,
   output logic [511:0] beat_data,
 
   output logic         cw_valid,
@@ -41,8 +42,9 @@ module scg_ingress #(
   localparam logic [4:0] CREDIT_LIMIT = 5'(QUEUE_DEPTH);
   localparam logic [3:0] MARKER_LIMIT = 4'd15;
 
-  // framing state
+  // framing state, with the decoded count kept beside it
   logic [9:0] beat_count;
+  logic [3:0] count_marks;
   logic       dropping;
   logic       resync;
   logic [3:0] markers;
@@ -57,6 +59,8 @@ module scg_ingress #(
   logic         read_pointer;
   logic [511:0] entry_data [2];
   logic [8:0]   entry_column [2];
+  logic         head_valid;
+  logic [8:0]   head_column;
 
   // queue credits
   logic [4:0] credits;
@@ -75,6 +79,7 @@ module scg_ingress #(
     logic       tile_end;
     logic       starts;
     logic [9:0] beat_count;
+    logic [3:0] count_marks;
     logic       dropping;
     logic       resync;
   } outcome_t;
@@ -91,12 +96,18 @@ module scg_ingress #(
   logic at_row_first;
   logic at_last;
   logic [9:0] beat_count_plus;
+  logic [3:0] marks_plus;
 
-  assign at_zero = beat_count == 10'd0;
-  assign at_column_last = beat_count == 10'd511;
-  assign at_row_first = beat_count == 10'd512;
-  assign at_last = beat_count == 10'd1023;
+  // The count's marks (beat 0, column beat 511, row beat 0, row beat 511) are registers, decoded a cycle
+  // ahead, so that the fault checks do not wait for a compare of the count.
+  localparam logic [3:0] MARKS_ZERO = 4'b1000;
+
+  assign at_zero = count_marks[3];
+  assign at_column_last = count_marks[2];
+  assign at_row_first = count_marks[1];
+  assign at_last = count_marks[0];
   assign beat_count_plus = beat_count + 10'd1;
+  assign marks_plus = {1'b0, beat_count == 10'd510, at_column_last, beat_count == 10'd1022};
 
   // outcome of each kind of beat
   outcome_t  outcome [4];
@@ -120,6 +131,7 @@ module scg_ingress #(
       outcome[kind].tile_end = checking && (outcome[kind].fault || at_last);
       outcome[kind].starts = checking && at_zero;
       outcome[kind].beat_count = beat_count;
+      outcome[kind].count_marks = count_marks;
       outcome[kind].dropping = dropping;
       outcome[kind].resync = resync;
       forecast[kind].boundary = 1'b0;
@@ -135,13 +147,16 @@ module scg_ingress #(
         outcome[kind].resync = 1'b0;
         if (outcome[kind].fault) begin
           outcome[kind].beat_count = 10'd0;
+          outcome[kind].count_marks = MARKS_ZERO;
           outcome[kind].dropping = !is_last;
           forecast[kind].boundary = is_last;
         end else if (at_last) begin
           outcome[kind].beat_count = 10'd0;
+          outcome[kind].count_marks = MARKS_ZERO;
           forecast[kind].boundary = 1'b1;
         end else begin
           outcome[kind].beat_count = beat_count_plus;
+          outcome[kind].count_marks = marks_plus;
           forecast[kind].row_phase = beat_count[9] || at_column_last;
           forecast[kind].row_first = at_column_last;
         end
@@ -156,6 +171,7 @@ module scg_ingress #(
   always_comb begin
     idle = '0;
     idle.beat_count = beat_count;
+    idle.count_marks = count_marks;
     idle.dropping = dropping;
     idle.resync = resync;
     idle_forecast.boundary = at_zero && !dropping;
@@ -193,16 +209,21 @@ module scg_ingress #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count <= 10'd0;
+      count_marks <= MARKS_ZERO;
       dropping <= 1'b0;
       resync <= 1'b1;
       markers <= 4'd0;
     end else begin
       beat_count <= taken.beat_count;
+      count_marks <= taken.count_marks;
       dropping <= taken.dropping;
       resync <= taken.resync;
       markers <= markers_next;
     end
   end
+
+  marks_decoded: assert property (@(posedge clk) disable iff (!rst_n)
+    count_marks == {beat_count == 10'd0, beat_count == 10'd511, beat_count == 10'd512, beat_count == 10'd1023});
 
   // move a waiting column beat into W1
   logic       column_move;
@@ -228,8 +249,28 @@ module scg_ingress #(
     end
   end
 
+  // count the survivors of the beat on the port, so that the credit check starts from a register
+  logic [1:0] pair_count [8];
+  logic [2:0] quad_count [4];
+  logic [3:0] octet_count [2];
+  logic [4:0] beat_survivors;
+
+  always_comb begin
+    for (int pair = 0; pair < 8; pair++) begin
+      pair_count[pair] = {1'b0, s_axis_tuser[2 * pair + 1]} + {1'b0, s_axis_tuser[2 * pair + 2]};
+    end
+    for (int quad = 0; quad < 4; quad++) begin
+      quad_count[quad] = {1'b0, pair_count[2 * quad]} + {1'b0, pair_count[2 * quad + 1]};
+    end
+    for (int octet = 0; octet < 2; octet++) begin
+      octet_count[octet] = {1'b0, quad_count[2 * octet]} + {1'b0, quad_count[2 * octet + 1]};
+    end
+    beat_survivors = {1'b0, octet_count[0]} + {1'b0, octet_count[1]};
+  end
+
   // stage I data
-  logic beat_clk;
+  logic       beat_clk;
+  logic [4:0] survivors;
 
   scg_clock_gate beat_gate (
     .clk       (clk),
@@ -241,10 +282,12 @@ module scg_ingress #(
   always_ff @(posedge beat_clk) begin
     beat_data <= s_axis_tdata;
     row_bitmap <= taken.good_row ? s_axis_tuser[16:1] : 16'd0;
+    survivors <= taken.good_row ? beat_survivors : 5'd0;
     beat_number <= beat_count[8:0];
   end
 
   assign row_beat = beat_number;
+  assign row_count = survivors;
 
   // W1 entries
   logic [1:0] entry_write;
@@ -274,51 +317,61 @@ module scg_ingress #(
   end
 
   // W1 pointers
+  logic [1:0] valid_next;
+  logic       read_next;
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (entry_write[entry]) begin
+        valid_next[entry] = 1'b1;
+      end else if (entry_take && read_pointer == 1'(entry)) begin
+        valid_next[entry] = 1'b0;
+      end else begin
+        valid_next[entry] = entry_valid[entry];
+      end
+    end
+    read_next = read_pointer ^ entry_take;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= 2'b00;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
     end else begin
-      for (int entry = 0; entry < 2; entry++) begin
-        if (entry_write[entry]) begin
-          entry_valid[entry] <= 1'b1;
-        end else if (entry_take && read_pointer == 1'(entry)) begin
-          entry_valid[entry] <= 1'b0;
-        end
-      end
+      entry_valid <= valid_next;
       if (column_move) begin
         write_pointer <= !write_pointer;
       end
-      if (entry_take) begin
-        read_pointer <= !read_pointer;
-      end
+      read_pointer <= read_next;
     end
   end
 
-  assign cw_valid = entry_valid[read_pointer];
+  // Keep the head entry's flag and column in registers of their own. The read pointer also selects the
+  // 512 data bits, and its load would otherwise lie on the path through cw_accept to s_axis_tready.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= valid_next[read_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_write[read_next]) begin
+      head_column <= beat_number;
+    end else begin
+      head_column <= entry_column[read_next];
+    end
+  end
+
+  head_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    entry_valid[read_pointer] |-> (head_column == entry_column[read_pointer]));
+
+  assign cw_valid = head_valid;
   assign cw_data = entry_data[read_pointer];
-  assign cw_line = entry_column[read_pointer][8:1];
-  assign cw_half = entry_column[read_pointer][0];
-
-  // count the survivors of the beat in stage I
-  logic [1:0] pair_count [8];
-  logic [2:0] quad_count [4];
-  logic [3:0] octet_count [2];
-  logic [4:0] survivors;
-
-  always_comb begin
-    for (int pair = 0; pair < 8; pair++) begin
-      pair_count[pair] = {1'b0, row_bitmap[2 * pair]} + {1'b0, row_bitmap[2 * pair + 1]};
-    end
-    for (int quad = 0; quad < 4; quad++) begin
-      quad_count[quad] = {1'b0, pair_count[2 * quad]} + {1'b0, pair_count[2 * quad + 1]};
-    end
-    for (int octet = 0; octet < 2; octet++) begin
-      octet_count[octet] = {1'b0, quad_count[2 * octet]} + {1'b0, quad_count[2 * octet + 1]};
-    end
-    survivors = {1'b0, octet_count[0]} + {1'b0, octet_count[1]};
-  end
+  assign cw_line = head_column[8:1];
+  assign cw_half = head_column[0];
 
   // full words that the beat in stage I will give the word queue
   logic [4:0] packed_rows;
@@ -328,11 +381,23 @@ module scg_ingress #(
   assign beat_words = row_valid ? packed_rows[4:3] : 2'd0;
 
   // track queue entries in use or promised
-  logic [4:0] credits_base;
+  logic [4:0] credits_held;
   logic [4:0] credits_next;
 
-  assign credits_base = credits + {3'd0, beat_words} + {3'd0, packer_extra};
-  assign credits_next = credits_base - {4'd0, q_pop};
+  assign credits_held = credits + {3'd0, beat_words};
+
+  // Add the late terms by picking from sums made ahead
+  logic [4:0] credits_kept [4];
+  logic [4:0] credits_popped [4];
+
+  always_comb begin
+    for (int extra = 0; extra < 4; extra++) begin
+      credits_kept[extra] = credits_held + 5'(extra);
+      credits_popped[extra] = credits_held + 5'(extra) - 5'd1;
+    end
+  end
+
+  assign credits_next = q_pop ? credits_popped[packer_extra] : credits_kept[packer_extra];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -347,18 +412,22 @@ module scg_ingress #(
   end
 
   // Keep room for two row beats of 16 survivors, the one on the port now and the next one.
-  logic [2:0] fits_kept;
-  logic [2:0] fits_popped;
+  // The held credits are compared with every limit that packer_extra and q_pop can leave, since those two
+  // arrive late, and they only pick the result.
+  logic [2:0] fits_kept [4];
+  logic [2:0] fits_popped [4];
   logic [2:0] fits;
 
   always_comb begin
-    for (int reserve = 0; reserve < 3; reserve++) begin
-      fits_kept[reserve] = {1'b0, credits_base} + 6'(2 * reserve) <= {1'b0, CREDIT_LIMIT};
-      fits_popped[reserve] = {1'b0, credits_base} + 6'(2 * reserve) <= {1'b0, CREDIT_LIMIT} + 6'd1;
+    for (int extra = 0; extra < 4; extra++) begin
+      for (int reserve = 0; reserve < 3; reserve++) begin
+        fits_kept[extra][reserve] = int'(credits_held) <= int'(CREDIT_LIMIT) - extra - 2 * reserve;
+        fits_popped[extra][reserve] = int'(credits_held) <= int'(CREDIT_LIMIT) + 1 - extra - 2 * reserve;
+      end
     end
   end
 
-  assign fits = q_pop ? fits_popped : fits_kept;
+  assign fits = q_pop ? fits_popped[packer_extra] : fits_kept[packer_extra];
 
   // keep stage I free for the next beat
   logic w1_full;
@@ -389,7 +458,12 @@ module scg_ingress #(
 
       none = outcome[kind_index].tile_end ? markers_grown_none : markers_kept_none;
       full = outcome[kind_index].tile_end ? markers_grown_full : markers_kept_full;
-      queue_ok = fits[{1'b0, outcome[kind_index].good_row} + {1'b0, forecast[kind_index].row_phase}];
+      // Need room for one row beat more for each of the beat itself and the row phase that follows it
+      case ({outcome[kind_index].good_row, forecast[kind_index].row_phase})
+        2'b11: queue_ok = fits[2];
+        2'b00: queue_ok = fits[0];
+        default: queue_ok = fits[1];
+      endcase
       ready_kind[kind_index] = queue_ok && !full && !(outcome[kind_index].good_column && w1_full)
                                && !(forecast[kind_index].row_first && !none)
                                && !(hold && forecast[kind_index].boundary);

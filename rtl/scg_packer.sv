@@ -59,10 +59,17 @@ module scg_packer #(
   logic [ROW_BITS-1:0] window_next [LANES];
 
   always_comb begin
+    // Pick each lane's row by a constant index for every offset, so that no index can leave the array.
     for (int lane = 0; lane < LANES; lane++) begin
-      window_next[lane] = incoming[5'(lane + 7) - {2'b00, offset_copy[lane / 4]}];
+      window_next[lane] = '0;
+      for (int shift = 0; shift < 8; shift++) begin
+        if (offset_copy[lane / 4] == 3'(shift)) begin
+          window_next[lane] = incoming[lane + 7 - shift];
+        end
+      end
     end
-    for (int lane = 0; lane < 8; lane++) begin
+    // Lane 7 is never held, since the offset is at most 7.
+    for (int lane = 0; lane < 7; lane++) begin
       if (3'(lane) < offset_copy[lane / 4]) begin
         case (words_copy[lane / 4])
           2'd1: window_next[lane] = window[lane + 8];
@@ -88,10 +95,29 @@ module scg_packer #(
   assign room = QUEUE_LIMIT - queue_occupancy - {3'd0, full_words};
   assign want_partial = markers_pending != 4'd0 && partial_rows != 3'd0;
 
+  // Flag the small values of the room by compares of the occupancy with constants, one set for each count of
+  // full words, so that no subtraction lies ahead of the slot decisions
+  logic [2:0] room_is_by [4];
+  logic [2:0] room_is;
+  logic [1:0] extra_base;
+
   always_comb begin
-    extra_room = 2'd2 - full_words;
-    if (room < {3'd0, extra_room}) begin
-      extra_room = room[1:0];
+    for (int words = 0; words < 4; words++) begin
+      for (int left = 0; left < 3; left++) begin
+        room_is_by[words][left] = queue_occupancy == 5'(QUEUE_DEPTH - left - words);
+      end
+    end
+  end
+
+  assign room_is = room_is_by[full_words];
+  assign extra_base = 2'd2 - full_words;
+
+  always_comb begin
+    extra_room = extra_base;
+    for (int left = 0; left < 3; left++) begin
+      if (room_is[left] && 2'(left) < extra_base) begin
+        extra_room = 2'(left);
+      end
     end
     partial_taken = want_partial && extra_room != 2'd0;
     marker_room = extra_room - {1'b0, partial_taken};
@@ -138,6 +164,18 @@ module scg_packer #(
     assign word_position[13 * row +: 13] = window[row][44:32];
   end
 
+  // Work out the pending markers for each number taken, so that the late count only picks one
+  logic [3:0] markers_left [4];
+
+  always_comb begin
+    for (int taken = 0; taken < 4; taken++) begin
+      markers_left[taken] = markers_pending - 4'(taken) + {3'd0, in_valid && in_end};
+    end
+  end
+
+  room_flags: assert property (@(posedge clk) disable iff (!rst_n)
+    room_is == {room == 5'd2, room == 5'd1, room == 5'd0});
+
   // carry the offset in every copy
   logic [4:0] added_rows;
 
@@ -161,7 +199,7 @@ module scg_packer #(
         words_copy[group] <= partial_taken ? 2'd0 : 2'(({2'b00, offset_copy[group]} + added_rows) >> 3);
       end
       fill <= partial_taken ? 5'd0 : {2'b00, partial_rows} + added_rows;
-      markers_pending <= markers_pending - {2'd0, markers_taken} + {3'd0, in_valid && in_end};
+      markers_pending <= markers_left[markers_taken];
     end
   end
 

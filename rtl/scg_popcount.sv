@@ -8,6 +8,7 @@ module scg_popcount (
   input  logic         in_end,
   input  logic [8:0]   in_beat,
   input  logic [15:0]  in_bitmap,
+  input  logic [4:0]   in_count,
   input  logic [511:0] in_codes,
 
   output logic         out_valid,
@@ -19,15 +20,15 @@ module scg_popcount (
   output logic [511:0] out_codes
 );
 
-  // sum the unselected lanes at and below each lane
-  logic [4:0] level [5][16];
+  // sum the unselected lanes at and below each lane but the last, whose sum no shift needs
+  logic [4:0] level [5][15];
 
   always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
+    for (int lane = 0; lane < 15; lane++) begin
       level[0][lane] = {4'd0, !in_bitmap[lane]};
     end
     for (int step = 0; step < 4; step++) begin
-      for (int lane = 0; lane < 16; lane++) begin
+      for (int lane = 0; lane < 15; lane++) begin
         if (lane >= (1 << step)) begin
           level[step + 1][lane] = level[step][lane] + level[step][lane - (1 << step)];
         end else begin
@@ -39,14 +40,12 @@ module scg_popcount (
 
   // shift each survivor down by the unselected lanes below it
   logic [63:0] shift;
-  logic [4:0]  count;
 
   always_comb begin
     shift[3:0] = 4'd0;
     for (int lane = 1; lane < 16; lane++) begin
       shift[4 * lane +: 4] = level[4][lane - 1][3:0];
     end
-    count = 5'd16 - level[4][15];
   end
 
   // stage P control
@@ -58,7 +57,7 @@ module scg_popcount (
     end else begin
       out_valid <= in_valid;
       out_end <= in_valid && in_end;
-      out_count <= in_valid ? count : 5'd0;
+      out_count <= in_valid ? in_count : 5'd0;
     end
   end
 

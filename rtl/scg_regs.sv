@@ -60,22 +60,29 @@ module scg_regs (
       acknowledge <= 1'b0;
     end else begin
       armed <= armed || !request_seen;
-      if (perform) begin
-        acknowledge <= 1'b1;
-      end else if (!request_seen) begin
-        acknowledge <= 1'b0;
-      end
+      acknowledge <= perform || (acknowledge && request_seen);
     end
   end
 
   // decode the commands
   logic clear_counts;
+  logic counts_clear;
   logic clear_latency;
   logic clear_errors;
   logic write_ctrl;
 
   assign write_ctrl = write && request_index == INDEX_CTRL;
   assign clear_counts = write && request_index == INDEX_CMD && request_data[0];
+
+  // Clear the counters from a register, a cycle after the command, as the latency monitor is. The clear
+  // drives more than a hundred flip-flops, and no read can reach the counters within a cycle of the command.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counts_clear <= 1'b0;
+    end else begin
+      counts_clear <= clear_counts;
+    end
+  end
   assign clear_latency = write && request_index == INDEX_CMD && request_data[1];
   assign clear_errors = write && request_index == INDEX_CMD && request_data[2];
 
@@ -105,7 +112,7 @@ module scg_regs (
       end else begin
         sticky <= sticky | {fault_late, fault_early, fault_type};
       end
-      if (clear_counts) begin
+      if (counts_clear) begin
         errors <= 16'd0;
       end else if (tile_fault && errors != 16'hFFFF) begin
         errors <= errors + 16'd1;
@@ -113,43 +120,124 @@ module scg_regs (
     end
   end
 
-  // tile counter
-  logic [31:0] tiles;
-  logic        tiles_clk;
+  // The counters are split into halves. The carry out of the low half reaches the high half one cycle
+  // later, and a read takes the incremented high half while a carry is on its way, so that every snapshot
+  // gives the exact count. The incremented high half is kept in a register, so that neither the update nor
+  // the read waits for an adder.
 
-  scg_clock_gate tiles_gate (
+  // tile counter
+  logic [15:0] tiles_low;
+  logic [15:0] tiles_high;
+  logic [15:0] tiles_high_plus;
+  logic        tiles_carry;
+  logic [16:0] tiles_low_sum;
+  logic [31:0] tiles;
+  logic        tiles_low_clk;
+  logic        tiles_high_clk;
+
+  assign tiles_low_sum = {1'b0, tiles_low} + 17'd1;
+
+  scg_clock_gate tiles_low_gate (
     .clk       (clk),
-    .enable    (!rst_n || clear_counts || e_tile_moved),
+    .enable    (!rst_n || counts_clear || e_tile_moved),
     .scan_en   (scan_en),
-    .gated_clk (tiles_clk)
+    .gated_clk (tiles_low_clk)
   );
 
-  always_ff @(posedge tiles_clk) begin
-    if (!rst_n || clear_counts) begin
-      tiles <= 32'd0;
+  always_ff @(posedge tiles_low_clk) begin
+    if (!rst_n || counts_clear) begin
+      tiles_low <= 16'd0;
     end else begin
-      tiles <= tiles + 32'd1;
+      tiles_low <= tiles_low_sum[15:0];
     end
   end
+
+  scg_clock_gate tiles_high_gate (
+    .clk       (clk),
+    .enable    (!rst_n || counts_clear || tiles_carry),
+    .scan_en   (scan_en),
+    .gated_clk (tiles_high_clk)
+  );
+
+  always_ff @(posedge tiles_high_clk) begin
+    if (!rst_n || counts_clear) begin
+      tiles_high <= 16'd0;
+      tiles_high_plus <= 16'd1;
+    end else begin
+      tiles_high <= tiles_high_plus;
+      tiles_high_plus <= tiles_high_plus + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || counts_clear) begin
+      tiles_carry <= 1'b0;
+    end else begin
+      tiles_carry <= e_tile_moved && tiles_low_sum[16];
+    end
+  end
+
+  assign tiles = {tiles_carry ? tiles_high_plus : tiles_high, tiles_low};
 
   // row counter
+  logic [15:0] rows_low;
+  logic [15:0] rows_high;
+  logic [15:0] rows_high_plus;
+  logic        rows_carry;
+  logic [16:0] rows_low_sum;
   logic [31:0] rows;
-  logic        rows_clk;
+  logic        rows_low_clk;
+  logic        rows_high_clk;
 
-  scg_clock_gate rows_gate (
+  assign rows_low_sum = {1'b0, rows_low} + {13'd0, e_rows_moved};
+
+  scg_clock_gate rows_low_gate (
     .clk       (clk),
-    .enable    (!rst_n || clear_counts || e_beat_moved),
+    .enable    (!rst_n || counts_clear || e_beat_moved),
     .scan_en   (scan_en),
-    .gated_clk (rows_clk)
+    .gated_clk (rows_low_clk)
   );
 
-  always_ff @(posedge rows_clk) begin
-    if (!rst_n || clear_counts) begin
-      rows <= 32'd0;
+  always_ff @(posedge rows_low_clk) begin
+    if (!rst_n || counts_clear) begin
+      rows_low <= 16'd0;
     end else begin
-      rows <= rows + {28'd0, e_rows_moved};
+      rows_low <= rows_low_sum[15:0];
     end
   end
+
+  scg_clock_gate rows_high_gate (
+    .clk       (clk),
+    .enable    (!rst_n || counts_clear || rows_carry),
+    .scan_en   (scan_en),
+    .gated_clk (rows_high_clk)
+  );
+
+  always_ff @(posedge rows_high_clk) begin
+    if (!rst_n || counts_clear) begin
+      rows_high <= 16'd0;
+      rows_high_plus <= 16'd1;
+    end else begin
+      rows_high <= rows_high_plus;
+      rows_high_plus <= rows_high_plus + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || counts_clear) begin
+      rows_carry <= 1'b0;
+    end else begin
+      rows_carry <= e_beat_moved && rows_low_sum[16];
+    end
+  end
+
+  assign rows = {rows_carry ? rows_high_plus : rows_high, rows_low};
+
+  // Check the kept increments
+  tiles_plus_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    tiles_high_plus == tiles_high + 16'd1);
+  rows_plus_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    rows_high_plus == rows_high + 16'd1);
 
   // take the snapshot
   logic [31:0] read_value;

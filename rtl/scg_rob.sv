@@ -26,12 +26,14 @@ module scg_rob #(
   logic [ROB_DEPTH-1:0] entry_clock;
   logic [ROB_DEPTH-1:0] written;
   logic [ROB_DEPTH-1:0] base;
+  logic [ROB_DEPTH-1:0] free_base;
   logic [ROB_DEPTH-1:0] read_base;
 
   logic [ROB_DEPTH-1:0] lane_slot [4];
   logic [ROB_DEPTH-1:0] entry_write;
   logic [63:0]          entry_data [ROB_DEPTH];
-  logic [ROB_DEPTH-1:0] row_select [9];
+  logic [ROB_DEPTH-1:0] row_select [8];
+  logic [ROB_DEPTH-1:0] free_select [9];
   logic [ROB_DEPTH-1:0] read_select [8];
   logic [ROB_DEPTH-1:0] entry_ready;
   logic [3:0]           row_hit [8];
@@ -79,11 +81,12 @@ module scg_rob #(
 
   // Point each beat row at its slot
   always_comb begin
-    for (int r = 0; r < 9; r++) begin
-      row_select[r] = rotate(base, r);
-    end
     for (int r = 0; r < 8; r++) begin
+      row_select[r] = rotate(base, r);
       read_select[r] = rotate(read_base, r);
+    end
+    for (int r = 0; r < 9; r++) begin
+      free_select[r] = rotate(free_base, r);
     end
   end
 
@@ -125,7 +128,7 @@ module scg_rob #(
   always_comb begin
     r_free = '0;
     for (int r = 0; r < 8; r++) begin
-      r_free = r_free | ({ROB_DEPTH{r_retire[r]}} & row_select[r]);
+      r_free = r_free | ({ROB_DEPTH{r_retire[r]}} & free_select[r]);
     end
   end
 
@@ -133,30 +136,35 @@ module scg_rob #(
   assign beat_rows = e_filled | e_open;
 
   always_comb begin
-    base_next = row_select[8];
+    base_next = free_select[8];
     for (int r = 7; r >= 0; r--) begin
       if (!beat_rows[r]) begin
-        base_next = row_select[r];
+        base_next = free_select[r];
       end
     end
   end
 
-  // Keep a second copy of the base for the read selects, so that the retire path does not carry their load
+  // Keep copies of the base for the read selects and for the frees and the next base, so that the retire
+  // path through the ready rows carries none of their load
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       written <= '0;
       base <= ROB_DEPTH'(1);
+      free_base <= ROB_DEPTH'(1);
       read_base <= ROB_DEPTH'(1);
     end else begin
       written <= (written | entry_write) & ~r_free;
       if (e_beat_done) begin
         base <= base_next;
+        free_base <= base_next;
         read_base <= base_next;
       end
     end
   end
 
   // Check the entry bookkeeping
+  base_copies: assert property (@(posedge clk) disable iff (!rst_n)
+    (free_base == base) && (read_base == base));
   write_once: assert property (@(posedge clk) disable iff (!rst_n)
     (entry_write & written) == '0);
   lanes_apart: assert property (@(posedge clk) disable iff (!rst_n)

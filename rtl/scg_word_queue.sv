@@ -60,6 +60,17 @@ module scg_word_queue #(
   assign head_load = head_free && (!ring_empty || first_valid);
   assign written = {1'b0, first_valid} + {1'b0, second_valid};
   assign write_select_after = {write_select[RING-2:0], write_select[RING-1]};
+
+  // Advance the write pointer by the slots written
+  logic [RING-1:0] write_select_next;
+
+  always_comb begin
+    case (written)
+      2'd1: write_select_next = write_select_after;
+      2'd2: write_select_next = {write_select_after[RING-2:0], write_select_after[RING-1]};
+      default: write_select_next = write_select;
+    endcase
+  end
   assign write_first = first_valid ? write_select : '0;
   assign write_second = second_valid ? write_select_after : '0;
 
@@ -75,8 +86,10 @@ module scg_word_queue #(
       .gated_clk (entry_clk)
     );
 
+    // Select by the write pointer alone, since an entry that the second slot can write is never the one that
+    // the first slot writes, and second_valid arrives too late for the select of 365 bits.
     always_ff @(posedge entry_clk) begin
-      data <= write_second[entry] ? second_entry : first_entry;
+      data <= write_select_after[entry] ? second_entry : first_entry;
     end
 
     assign ring[entry] = data;
@@ -107,16 +120,40 @@ module scg_word_queue #(
     head <= ring_empty ? first_entry : ring_head;
   end
 
-  // pointers and counts, with q_pop choosing between sums made ahead
+  // pointers and counts, with the number written and q_pop choosing between sums made ahead
   logic [4:0] ring_count_kept;
   logic [4:0] ring_count_taken;
   logic [4:0] occupancy_kept;
   logic [4:0] occupancy_popped;
 
-  assign ring_count_kept = ring_count + {3'd0, written};
-  assign ring_count_taken = ring_count + {3'd0, written} - 5'd1;
-  assign occupancy_kept = occupancy + {3'd0, written};
-  assign occupancy_popped = occupancy + {3'd0, written} - 5'd1;
+  always_comb begin
+    case (written)
+      2'd1: begin
+        ring_count_kept = ring_count + 5'd1;
+        ring_count_taken = ring_count;
+        occupancy_kept = occupancy + 5'd1;
+        occupancy_popped = occupancy;
+      end
+      2'd2: begin
+        ring_count_kept = ring_count + 5'd2;
+        ring_count_taken = ring_count + 5'd1;
+        occupancy_kept = occupancy + 5'd2;
+        occupancy_popped = occupancy + 5'd1;
+      end
+      2'd3: begin
+        ring_count_kept = ring_count + 5'd3;
+        ring_count_taken = ring_count + 5'd2;
+        occupancy_kept = occupancy + 5'd3;
+        occupancy_popped = occupancy + 5'd2;
+      end
+      default: begin
+        ring_count_kept = ring_count;
+        ring_count_taken = ring_count - 5'd1;
+        occupancy_kept = occupancy;
+        occupancy_popped = occupancy - 5'd1;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,11 +167,7 @@ module scg_word_queue #(
       if (head_load) begin
         read_select <= {read_select[RING-2:0], read_select[RING-1]};
       end
-      case (written)
-        2'd1: write_select <= write_select_after;
-        2'd2: write_select <= {write_select_after[RING-2:0], write_select_after[RING-1]};
-        default: write_select <= write_select;
-      endcase
+      write_select <= write_select_next;
       ring_count <= head_load ? ring_count_taken : ring_count_kept;
       occupancy <= pop ? occupancy_popped : occupancy_kept;
     end
