@@ -355,6 +355,7 @@ module scg #(
   assign m_axis_tvalid = egress_valid && egress_port_rst_n;
 
   // register crossing
+  logic        pending_request;
   logic        request;
   logic        request_write;
   logic [3:0]  request_index;
@@ -364,52 +365,54 @@ module scg #(
   logic        response_error;
 
   scg_apb apb (
-    .apb_pclk       (apb_pclk),
-    .apb_rst_n      (apb_rst_n),
-    .scan_en        (scan_en),
-    .apb_psel       (apb_psel),
-    .apb_penable    (apb_penable),
-    .apb_pwrite     (apb_pwrite),
-    .apb_paddr      (apb_paddr),
-    .apb_pwdata     (apb_pwdata),
-    .apb_pstrb      (apb_pstrb),
-    .apb_prdata     (apb_prdata),
-    .apb_pready     (apb_pready),
-    .apb_pslverr    (apb_pslverr),
-    .request        (request),
-    .request_write  (request_write),
-    .request_index  (request_index),
-    .request_data   (request_data),
-    .acknowledge    (acknowledge),
-    .response_data  (response_data),
-    .response_error (response_error),
-    .main_rst_n     (main_rst_n)
+    .apb_pclk        (apb_pclk),
+    .apb_rst_n       (apb_rst_n),
+    .scan_en         (scan_en),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_pstrb       (apb_pstrb),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .pending_request (pending_request),
+    .request         (request),
+    .request_write   (request_write),
+    .request_index   (request_index),
+    .request_data    (request_data),
+    .acknowledge     (acknowledge),
+    .response_data   (response_data),
+    .response_error  (response_error),
+    .main_rst_n      (main_rst_n)
   );
 
   scg_regs regs (
-    .clk            (clk),
-    .rst_n          (main_rst_n),
-    .scan_en        (scan_en),
-    .request        (request),
-    .request_write  (request_write),
-    .request_index  (request_index),
-    .request_data   (request_data),
-    .acknowledge    (acknowledge),
-    .response_data  (response_data),
-    .response_error (response_error),
-    .hold           (hold),
-    .held           (held),
-    .tile_start     (tile_start),
-    .tile_fault     (tile_fault),
-    .fault_type     (fault_type),
-    .fault_early    (fault_early),
-    .fault_late     (fault_late),
-    .e_beat_moved   (e_beat_moved),
-    .e_rows_moved   (e_rows_moved),
-    .e_tile_moved   (e_tile_moved),
-    .g_latency_max  (g_latency_max),
-    .g_replays      (g_replays),
-    .lat_clear      (lat_clear)
+    .clk             (clk),
+    .rst_n           (main_rst_n),
+    .scan_en         (scan_en),
+    .pending_request (pending_request),
+    .request         (request),
+    .request_write   (request_write),
+    .request_index   (request_index),
+    .request_data    (request_data),
+    .acknowledge     (acknowledge),
+    .response_data   (response_data),
+    .response_error  (response_error),
+    .hold            (hold),
+    .held            (held),
+    .tile_start      (tile_start),
+    .tile_fault      (tile_fault),
+    .fault_type      (fault_type),
+    .fault_early     (fault_early),
+    .fault_late      (fault_late),
+    .e_beat_moved    (e_beat_moved),
+    .e_rows_moved    (e_rows_moved),
+    .e_tile_moved    (e_tile_moved),
+    .g_latency_max   (g_latency_max),
+    .g_replays       (g_replays),
+    .lat_clear       (lat_clear)
   );
 
 endmodule

@@ -14,6 +14,7 @@ module scg_apb (
   output logic        apb_pready,
   output logic        apb_pslverr,
 
+  output logic        pending_request,
   output logic        request,
   output logic        request_write,
   output logic [3:0]  request_index,
@@ -52,10 +53,12 @@ module scg_apb (
   logic [3:0] index;
   logic       defined;
   logic       main_address;
+  logic       main_access;
 
   assign index = apb_paddr[5:2];
   assign defined = apb_paddr[11:6] == 6'd0 && apb_paddr[1:0] == 2'd0 && index <= 4'd8;
   assign main_address = defined && index >= 4'd2;
+  assign main_access = main_address && main_up;
 
   // transfer state
   logic started;
@@ -70,15 +73,14 @@ module scg_apb (
   assign start = apb_psel && !started;
   assign complete = apb_psel && apb_penable && ready;
 
-  // raise the request only after the last one has been released
+  // Raise the request only after the last one has been released. Once an access has started, it
+  // always waits for the main domain's answer, which comes in reset as well. Completing it here on a
+  // late view of the main reset could report an error for a write that the main domain applied.
   logic raise;
   logic capture;
-  logic abort;
 
-  assign abort = main_pending && !main_up && !complete;
-  assign raise = main_up && !request && !acknowledge_seen
-                 && ((start && main_address) || (main_pending && !complete));
-  assign capture = main_pending && request && !acknowledge_seen && main_up;
+  assign raise = !request && !acknowledge_seen && ((start && main_access) || (main_pending && !complete));
+  assign capture = main_pending && request && !acknowledge_seen;
 
   always_ff @(posedge apb_pclk) begin
     if (!apb_rst_n) begin
@@ -94,13 +96,9 @@ module scg_apb (
         request <= 1'b0;
       end else if (start) begin
         started <= 1'b1;
-        ready_flag <= !main_address || !main_up;
-        main_pending <= main_address && main_up;
+        ready_flag <= !main_access;
+        main_pending <= main_access;
         request <= raise;
-      end else if (abort) begin
-        ready_flag <= 1'b1;
-        main_pending <= 1'b0;
-        request <= 1'b0;
       end else begin
         request <= request || raise;
       end
@@ -131,7 +129,7 @@ module scg_apb (
   logic [31:0] read_next;
   logic        error_next;
 
-  assign load_read = (start && !(main_address && main_up)) || abort || capture;
+  assign load_read = (start && !main_access) || capture;
 
   always_comb begin
     read_next = 32'd0;
@@ -190,6 +188,10 @@ module scg_apb (
       scratch <= apb_pwdata;
     end
   end
+
+  // Show the main domain every access that waits for it, raised or not, so that an access begun
+  // before a short main reset is answered with an error even if its request rises after the reset.
+  assign pending_request = main_pending;
 
   // response
   assign apb_prdata = read_data;

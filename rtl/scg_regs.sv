@@ -4,6 +4,7 @@ module scg_regs (
   input  logic        rst_n,
   input  logic        scan_en,
 
+  input  logic        pending_request,
   input  logic        request,
   input  logic        request_write,
   input  logic [3:0]  request_index,
@@ -37,8 +38,9 @@ module scg_regs (
   localparam logic [3:0] INDEX_ERRORS = 4'd7;
   localparam logic [3:0] INDEX_LATENCY = 4'd8;
 
-  // synchronize the request
+  // synchronize the request and the pending access
   logic request_seen;
+  logic pending_seen;
 
   scg_sync request_sync (
     .clk      (clk),
@@ -46,21 +48,40 @@ module scg_regs (
     .data_out (request_seen)
   );
 
-  // A request already high when the reset ends is answered with an error and no effect.
-  logic armed;
+  scg_sync pending_request_sync (
+    .clk      (clk),
+    .data_in  (pending_request),
+    .data_out (pending_seen)
+  );
+
+  // The acknowledge has no reset and follows the request in reset as well, so that every request is
+  // answered and the APB side never has to give up on one.
   logic perform;
-  logic write;
 
   assign perform = request_seen && !acknowledge;
+
+  always_ff @(posedge clk) begin
+    acknowledge <= request_seen;
+  end
+
+  // Arm only once neither a request nor a pending access has been seen for two cycles after the reset.
+  // Until then every request is answered with an error and no effect, since its access may have begun
+  // before the reset ended. The second cycle covers a pending access whose synchronizer resolves late.
+  logic idle;
+  logic idle_before;
+  logic armed;
+  logic write;
+
+  assign idle = !request_seen && !pending_seen;
   assign write = perform && armed && request_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      idle_before <= 1'b0;
       armed <= 1'b0;
-      acknowledge <= 1'b0;
     end else begin
-      armed <= armed || !request_seen;
-      acknowledge <= perform || (acknowledge && request_seen);
+      idle_before <= idle;
+      armed <= armed || (idle && idle_before);
     end
   end
 
@@ -265,7 +286,16 @@ module scg_regs (
 
   always_ff @(posedge response_clk) begin
     response_data <= armed ? read_value : 32'd0;
-    response_error <= !armed;
+  end
+
+  // Turn an answer that the APB side may not have taken yet into an error when the reset clears its
+  // effect. The data is left alone, so the error bit is the only one that can change under the APB capture.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_error <= 1'b1;
+    end else if (perform) begin
+      response_error <= !armed;
+    end
   end
 
 endmodule
