@@ -58,8 +58,11 @@ that the run has not yet been made.
        0 while the ``clk`` side holds 1, which takes a false transfer and loads reset values mid-tile. After
        ``rst_n`` alone, a write that was answered with an error is applied when the reset ends.
      - serious
-     - Four-phase level handshakes. The APB side drops its request while the main domain is in reset, and a
-       request that is already high when ``rst_n`` ends is answered with an error and has no effect.
+     - Four-phase level handshakes. The main domain answers every request, with an error and no effect while it
+       is in reset, and an open access is signalled through its own synchronizer so that a reset shorter than an
+       ``apb_pclk`` cycle still fails it. An earlier form, in which the APB side dropped its request on its own
+       late view of the main reset, reported an error for a write that the main domain had applied; a sweep of
+       short resets over every handshake phase found it, and it was replaced.
      - bench runs ``reset_main``, ``reset_apb`` and ``registers``, Murphi message model (``make model``)
      - planned
    * - R6

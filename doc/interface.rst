@@ -226,9 +226,10 @@ with ``s_axis_tlast`` = 1 has passed, without setting an error bit, and a column
 consumer on the egress must be reset with ``rst_n``, because a tile cut by the reset has no ``tlast``.
 
 APB accesses to a register of the main domain while the main domain is in reset complete with ``apb_pslverr`` = 1 and
-have no effect. A request that is in flight when ``rst_n`` falls completes with ``apb_pslverr`` = 1. If ``rst_n`` is
-low for too short a time to be seen on the APB side, the main domain answers the request that it finds waiting when
-it leaves reset with an error and no effect.
+have no effect. An access that has started and whose response the APB side has not yet taken when ``rst_n`` falls
+completes with ``apb_pslverr`` = 1 and no effect, however short the reset, even if its request reaches the main
+domain only after the reset has ended. An access whose response was taken before the reset completes normally, and
+the reset then clears its effect.
 
 **APB reset** (``apb_presetn``). While ``apb_presetn`` is low, the APB side returns to its defaults (``SCRATCH`` = 0,
 no request in flight), ``apb_pready`` is 0, and the datapath keeps running on its last control values. A write in
