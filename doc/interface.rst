@@ -190,7 +190,8 @@ The gather latency of a position is the number of cycles from the cycle in which
 to the cycle in which its value is written into the reorder buffer, both counted. A position that wins the macro
 arbitration on its first try, while G1 takes its group in the next cycle, has a gather latency of exactly 7 cycles.
 The latency monitor (``LATENCY``) keeps the largest gather latency of any position that won on its first try. A
-position that lost once (a replay) is left out of the monitor.
+position that lost once (a replay) is left out of the monitor. Cycles that a group waits in G0, behind a replay of
+the group ahead or for reorder slots, count in its latency, so the monitor reads 7 only while no group has waited.
 
 The fixed stage counts at the ports are, with the egress ready, an empty word queue and a word that the beat fills:
 
@@ -351,6 +352,9 @@ This section lists every place where two requests can meet on one address or res
    * - Tile end marker against the tile's rows
      - The marker leaves G1 only when G1 holds no position and no earlier tile is still waiting to close at the
        egress. The egress closes the tile when every row reserved before the marker has retired.
+   * - Tile close waiting for room against the next tile's rows
+     - While a close waits for a free entry of the output queue, no row retires. The close takes the first free
+       entry, so a tile's ``tlast`` beat always leaves before any row of the next tile.
    * - Egress beat against a full output queue
      - The output queue holds two beats. While both are full, rows do not retire, slots are not freed, and the
        gather stops issuing once ``ROB_DEPTH`` slots are reserved.
