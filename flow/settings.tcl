@@ -19,10 +19,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Floorplan: die, core and the neighbouring block's quarter. The die is the
 # bounding box of the L, and the core keeps whole rows and sites inside it.
-# A side of 217 um gives 48% in the datapath area at placement; the make
+# A side of 220 um gives 48% in the datapath area at placement of the frozen RTL; the make
 # variable FLOW_DIE_SIZE overrides it.
 set site asap7sc7p5t
-set die_size [expr {[info exists ::env(FLOW_DIE_SIZE)] ? $::env(FLOW_DIE_SIZE) : 217.0}]
+set die_size [expr {[info exists ::env(FLOW_DIE_SIZE)] ? $::env(FLOW_DIE_SIZE) : 220.0}]
 set core_margin 1.08
 set die_area [list 0 0 $die_size $die_size]
 set core_area [list $core_margin $core_margin \
