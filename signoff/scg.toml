@@ -43,3 +43,40 @@ input_ns = [0.0, 0.45]
 name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
+
+# Crossings between clk and apb_pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb.main_pending", "apb.request", "regs.acknowledge"]
+reason = "levels of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb.request_data", "apb.request_write", "apb.request_index"]
+reason = "request fields are held while the request is high and read only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.response_data", "regs.response_error"]
+reason = "the response is held while the acknowledge is high and read only after the acknowledge has passed its synchronizer"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the main reset asserts asynchronously and is released through its reset synchronizer and its two port copies"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+reason = "the APB reset asserts asynchronously and is released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["main_reset.rst_out_n"]
+reason = "the APB side sees the main domain's reset state through a two-flop synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pstrb"]
+reason = "the specification ignores apb_pstrb: every write writes all 32 bits"
