@@ -115,6 +115,10 @@ foreach inst [lsort -command {apply {{a b} {string compare [macro_bank_half $a] 
     set orient [expr {$half == 0 ? "R270" : "R90"}]
     place_macro -macro_name $name -location [list $x [expr {$y + $half * $pair_step}]] -orientation $orient -exact
     align_pins_to_tracks $inst M5 x
+
+    # The rotated pins share one row on M4, which must lie on an M4 track, or
+    # the router finds no way into any of them
+    align_pins_to_tracks $inst M4 y
   }
   $inst setPlacementStatus FIRM
   set macro_of($bank,$half) $inst

@@ -65,3 +65,36 @@ set scan_order_file $build_dir/scan_chains.txt
 # Placement
 set place_density 0.62
 set setup_margin 0
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Layout stages from the clock tree on: corners, with setup signed off at the
+# slow one and hold at both
+set timing_corners {slow fast}
+
+# Clock tree: LVT buffers of the x12 class, clock wires priced on M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+set min_clock_layer M4
+set clock_max_skew 30
+
+# Clock tree: the macros' clock pins lead the channel registers that launch
+# into them, which covers the macros' input hold and gives the read cycle time
+set macro_clock_lead 90
+set macro_clock_tap_buffer BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+
+# Repair after the tree and after global routing. The macros' clock pins
+# take the constraints' 8 ps of hold uncertainty and 20 ps more.
+set hold_margin 5
+set macro_hold_uncertainty 28
+
+# Global routing: capacity held back on each layer for detailed routing
+set routing_adjustment 0.25
+
+# Finishing: fill cells of each threshold flavour, since a gap takes the
+# flavour of its neighbours, and the cells without logic that the netlist
+# leaves out
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]

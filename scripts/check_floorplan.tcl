@@ -594,6 +594,7 @@ dict for {chain stages} $chains {
     incr position
   }
   set out_net [port_net_of "scan_out\[$chain\]"]
+  set out_net [expr {$out_net eq "NULL" ? "NULL" : [source_net $out_net]}]
   set gate [expr {$out_net eq "NULL" ? "NULL" : [$out_net getFirstDriverInst]}]
   set gated 0
   if {$gate ne "NULL"} {

@@ -1,0 +1,25 @@
+# Timing repair behind the clock tree
+
+source [file join [file dirname [info script]] layout_common.tcl]
+
+load_layout_stage 7_1_cts
+set block [ord::get_db_block]
+estimate_parasitics -placement
+report_corner_slacks "clock tree"
+
+# Repair setup at the slow corner, then hold at both
+set before [$block getInsts]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+puts "repair: [expr {[llength [$block getInsts]] - [llength $before]}] cells added behind the tree"
+
+# Legalize and report
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_corner_slacks "clock tree repair"
+report_macro_clock_lead
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout capacitance slew} -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
+report_design_area
+save_stage 7_2_cts_repair

@@ -1,0 +1,85 @@
+# Clock tree, routing, finishing, GDS and hand-off views
+
+LAYOUT_COMMON := flow/layout_common.tcl
+LAYOUT_VIEWS := $(FLOW_BUILD)/views
+KLAYOUT ?= klayout
+
+.PHONY: cts cts-repair global-route detail-route eco finish gds views layout final-picture gds-refuses-missing-cell
+
+cts: $(FLOW_BUILD)/7_1_cts.odb
+cts-repair: $(FLOW_BUILD)/7_2_cts_repair.odb
+global-route: $(FLOW_BUILD)/8_1_global_route.odb
+detail-route: $(FLOW_BUILD)/8_2_detail_route.odb
+eco: $(FLOW_BUILD)/8_3_eco.odb
+finish: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
+layout: finish gds views final-picture
+
+# Each stage is redone when its scripts change in content, or when the stage before it is redone.
+# A stage that fails removes its database, which some stages write before their last reports.
+$(FLOW_BUILD)/7_1_cts.stamp: FLOW_STAGE_INPUTS = $(LAYOUT_COMMON) flow/cts.tcl
+$(FLOW_BUILD)/7_1_cts.odb: $(FLOW_BUILD)/7_1_cts.stamp $(FLOW_BUILD)/6_detail_place.odb
+	$(PNR) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/7_1_cts.log || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/7_2_cts_repair.stamp: FLOW_STAGE_INPUTS = $(LAYOUT_COMMON) flow/cts_repair.tcl
+$(FLOW_BUILD)/7_2_cts_repair.odb: $(FLOW_BUILD)/7_2_cts_repair.stamp $(FLOW_BUILD)/7_1_cts.odb
+	$(PNR) flow/cts_repair.tcl 2>&1 | tee $(FLOW_BUILD)/7_2_cts_repair.log || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/8_1_global_route.stamp: FLOW_STAGE_INPUTS = $(LAYOUT_COMMON) flow/global_route.tcl
+$(FLOW_BUILD)/8_1_global_route.odb: $(FLOW_BUILD)/8_1_global_route.stamp $(FLOW_BUILD)/7_2_cts_repair.odb
+	$(PNR) flow/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/8_1_global_route.log || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/8_2_detail_route.stamp: FLOW_STAGE_INPUTS = $(LAYOUT_COMMON) flow/route.tcl
+$(FLOW_BUILD)/8_2_detail_route.odb: $(FLOW_BUILD)/8_2_detail_route.stamp $(FLOW_BUILD)/8_1_global_route.odb
+	$(PNR) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/8_2_detail_route.log || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/8_3_eco.stamp: FLOW_STAGE_INPUTS = $(LAYOUT_COMMON) flow/eco.tcl
+$(FLOW_BUILD)/8_3_eco.odb: $(FLOW_BUILD)/8_3_eco.stamp $(FLOW_BUILD)/8_2_detail_route.odb
+	$(PNR) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/8_3_eco.log || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/6_final.stamp: FLOW_STAGE_INPUTS = $(LAYOUT_COMMON) flow/finish.tcl
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/6_final.stamp $(FLOW_BUILD)/8_3_eco.odb
+	$(PNR) flow/finish.tcl 2>&1 | tee $(FLOW_BUILD)/6_final.log \
+		|| { rm -f $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v; exit 1; }
+
+# GDS: the routed DEF merged with the kit's cell layouts
+$(FLOW_BUILD)/6_final.gds.stamp: FLOW_STAGE_INPUTS = flow/gds.py $(FLOW_TECH)
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.gds.stamp $(FLOW_BUILD)/6_final.def
+	$(KLAYOUT) -zz -r flow/gds.py -rd tech=$(FLOW_TECH) -rd def_file=$(FLOW_BUILD)/6_final.def -rd gds_file=$@ \
+		2>&1 | tee $(FLOW_BUILD)/6_final_gds.log || { rm -f $@; exit 1; }
+
+# Show the GDS merge refusing a placed cell that has no layout, with the RVT cell layouts left out
+GDS_CASE := $(FLOW_BUILD)/cases/gds_missing_cell
+gds-refuses-missing-cell: $(FLOW_BUILD)/6_final.def
+	@echo "gds-refuses-missing-cell: merging without the RVT cell layouts, which must fail"
+	@mkdir -p $(GDS_CASE)
+	sed 's#[^ {]*asap7sc7p5t_28_R_[0-9a-z]*[.]gds##' $(FLOW_TECH) > $(GDS_CASE)/tech.tcl
+	@status=0; $(KLAYOUT) -zz -r flow/gds.py -rd tech=$(GDS_CASE)/tech.tcl -rd def_file=$(FLOW_BUILD)/6_final.def \
+		-rd gds_file=$(GDS_CASE)/scg.gds > $(GDS_CASE)/gds.log 2>&1 || status=$$?; \
+	grep '^gds: cells without' $(GDS_CASE)/gds.log | cut -c1-120; \
+	if [ $$status -ne 0 ] && grep -q '^gds: cells without a layout: .*_ASAP7_75t_R' $(GDS_CASE)/gds.log; then \
+		echo "gds-refuses-missing-cell: PASS, the merge stopped on the cells without a layout"; \
+	else \
+		echo "gds-refuses-missing-cell: FAIL, exit $$status without the expected refusal"; exit 1; \
+	fi
+
+# Hand-off views: each corner's timing model in a session of its own, from
+# constraints without the driving cells, then the abstract, netlist, SPEF and SDC
+VIEW_CORNERS := slow typical fast
+VIEW_SDC := $(LAYOUT_VIEWS)/scg_views.sdc
+
+$(VIEW_SDC): $(FLOW_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+
+$(LAYOUT_VIEWS)/scg_%.lib: $(FLOW_BUILD)/6_final.odb $(VIEW_SDC) flow/views.tcl $(LAYOUT_COMMON)
+	FLOW_VIEW=$* FLOW_VIEW_SDC=$(VIEW_SDC) $(PNR) flow/views.tcl 2>&1 | tee $(LAYOUT_VIEWS)/scg_$*.log
+
+$(LAYOUT_VIEWS)/scg.lef: $(FLOW_BUILD)/6_final.odb $(VIEW_SDC) flow/views.tcl $(LAYOUT_COMMON)
+	FLOW_VIEW=abstract FLOW_VIEW_SDC=$(VIEW_SDC) $(PNR) flow/views.tcl 2>&1 | tee $(LAYOUT_VIEWS)/scg_abstract.log
+
+views: $(LAYOUT_VIEWS)/scg.lef $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_VIEWS)/scg_$(corner).lib)
+
+# Layout picture of the routed block
+final-picture: $(FLOW_BUILD)/6_final.def
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -gui flow/final_picture.tcl 2>&1 | tail -3
