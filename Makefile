@@ -18,4 +18,13 @@ FORCE:
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
 
-all: synth place
+all: layout
+
+# Sign-off: every result from the checkout to GDS, the project's own checks, then the whole sign-off run
+.PHONY: signoff
+signoff: layout
+	$(MAKE) vt-share-refuses-slvt techsetup-refuses-withdrawn equiv-stitch scan-shift xcheck flow-cases
+	tclsh scripts/vt_share.tcl $(BUILD)/flow/6_final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/flow/6_final.v
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/flow/6_final.v
+	signoff run signoff/scg.toml -j $(THREADS)

@@ -30,20 +30,21 @@ B1, B2   compaction butterfly    1,200        Four stages of 2:1 lane moves by 1
                                               36 bits a lane (code pair and 4-bit lane number)
 K        offset carry, packer    1,100        3-bit running offset, rotation of the packed rows into a 24-lane window,
                                               full 8-row words out, partial word and tile-end marker on ``tlast``
-Q        word queue              1,500        Four words of eight 45-bit rows (code pair and 13-bit position)
+Q        word queue              2,900        Eight words of eight 45-bit rows (code pair and 13-bit position)
 G0 to G6 banked gather           900          Decode, arbitration, replay, slot reservation, macro access, word and bank
                                               select, alignment
-R        reorder buffer          1,536        ``ROB_DEPTH`` entries of 64 bits in flip-flops (1,536 at 24 entries),
+R        reorder buffer          1,900        ``ROB_DEPTH`` entries of 64 bits in flip-flops (1,792 at 28 entries),
                                               retirement in position order
 E        egress                  1,150        Eight rows a beat, ``tkeep`` and ``tlast``, tile close, two-beat output queue
 A        register file           450          APB slave, control, status, counters, latency monitor, crossings
 ======== ======================= ============ ==========================================================================
 
-The planned total is about 9,500 flip-flops. A reorder entry costs about 770 cells (64 flip-flops, a 4-way write
-select and eight 24-way read selects), so the buffer is about 18,500 cells at 24 entries and each further four
-entries add about 3,100. The block is planned at 40,000 to 50,000 cells with 24 entries. ``ROB_DEPTH`` is set
-within 24 to 28 from the cell count of the first synthesis, to come nearest 50,000. The requirements accept 16
-to 28, but below 24 the throughput target is lost (see Throughput and latency).
+The first estimate was about 9,500 flip-flops and 770 cells a reorder entry. Synthesis of the frozen RTL gives
+50,711 cells and 13,379 flip-flops at ``ROB_DEPTH`` = 28, with about 400 cells an entry (the first synthesis
+record in ``runs/`` has the count by unit). The word queue holds eight words rather than four, because its ready
+is registered: two beats of up to two words each are in flight before the ingress sees the queue fill, and about
+three entries are in use at 25%. ``ROB_DEPTH`` was set within 24 to 28 from that count, to come nearest 50,000,
+and the gather rate asks for 28 as well (see Throughput and latency).
 
 Every register group of 32 bits or more that shares an enable is clocked through an ICG cell behind the
 ``scg_clock_gate`` wrapper, with its test enable on ``scan_en``. These are the reorder entries, the packer window,
@@ -106,12 +107,16 @@ the block must take 460.8 x 1.1 = 506.9 Gb/s. A tile is 1,024 beats of 512 bits,
 506.9 Gb/s is 1,034.3 ns. At 1.0 GHz a tile may therefore take at most 1,034 cycles (507.0 Gb/s, 10.0% above
 460.8). The ideal 1,024 cycles would leave 11.1%.
 
-A slot is reserved in G1 at *g* + 1 and freed when its row retires at *g* + 7, six cycles later. With
-``ROB_DEPTH`` slots the gather sustains ``ROB_DEPTH`` / 6 rows a cycle, and a group holds at most four
-positions, so the rate is min(4, ``ROB_DEPTH`` / 6). At 25% selectivity a tile keeps 2,048 rows. At 24 entries
-the gather takes them in 512 cycles, exactly the row beats' pace. At 16 entries it needs 768 cycles and the tile
-takes about 1,280, and at 20 entries about 1,126, so 24 is the smallest depth that meets 1,034. Entries above
-24 add no rate, but every four of them absorb one more cycle of egress backpressure before the gather stalls.
+A slot is reserved as its group enters G1 at *g* + 1 and freed when its row retires at *g* + 7, six cycles
+later. The count of reserved slots that admits a group is taken from registers, so a slot freed at one edge is
+reserved again at the next edge at the earliest, and each slot serves one row every seven cycles. With
+``ROB_DEPTH`` slots the gather sustains ``ROB_DEPTH`` / 7 rows a cycle, and a group holds at most four positions,
+so the rate is min(4, ``ROB_DEPTH`` / 7). At 25% selectivity a tile keeps 2,048 rows, which the row beats bring at
+four a cycle. At 28 entries the gather keeps that pace. At 24 entries it takes 3.43 rows a cycle, and a smoke test
+of the gather measured 1,108 cycles a tile. Counting a cycle's frees in the same cycle would restore the six-cycle
+turnaround, but it puts the reorder buffer's retire logic on the word queue's pop path, across the band. The depth
+is therefore 28, the top of the accepted range, which is also the depth whose cell count comes nearest 50,000
+(see the first synthesis record in ``runs/``).
 
 At 25% the ingress sets the pace. A tile takes its 1,024 beats plus the cycles that the next tile's first column
 writes lose to the current tile's last reads. The first column write reaches the macros at *e* + 4 after the last

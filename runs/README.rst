@@ -1,0 +1,16 @@
+Runs
+====
+
+Each row is one run that decided something. Slacks are at the slow corner (SS) in the functional mode, and hold
+at the fast corner (FF), unless the row says otherwise. Placement rows use ideal clocks and placement wire
+estimates. The other files of this folder are the records of the runs.
+
+.. csv-table::
+   :header: Run, Commit, Stage reached, Box (um), WNS (ps), TNS (ps), Hold WNS (ps), Overflow, DRC, Cell area (um2), Record
+   :widths: 4, 8, 14, 6, 7, 7, 8, 8, 8, 9, 16
+
+   1, 8474cd8, synthesis (estimate), none, -7.9, -54.2, not run, not run, not run, "18,956 with macros", first_synthesis.rst
+   2, 9368359, detailed placement, 217, +79.2, 0, not run, 9 edges (by hand), not run, "9,457", first_placement.rst
+   3, 9b3ae5b, synthesis (estimate), none, +25.5, 0, not run, not run, not run, "18,994 with macros", first_synthesis.rst
+   4, c11b9b1, detailed placement, 220, +89.6, 0, not run, not run, not run, "9,560", outline.rst
+   5, 75b5911, "routed, GDS, whole sign-off", 220, +59.3, 0, +6.1, 39 edges at global route, "3,225 router, 5 DRC", "10,470", final_signoff.rst
