@@ -2,8 +2,9 @@ Design review
 =============
 
 The architecture plan was worked through with concrete cases before design work, and each fault that a case could
-show was fixed in the plan. The table keeps each finding with the run that covers it. A status of planned means
-that the run has not yet been made.
+show was fixed in the plan. The table keeps each finding with the run that covers it, and the status that the
+runs of the frozen RTL (commit 6478967) and its layout (commit 75b5911) give. R13 was found later, in the gather's
+own smoke test and in the Murphi pipeline model, and changed the reorder depth.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ that the run has not yet been made.
        configuration names it as the macro's model.
      - bench runs ``full`` and ``workload``, which write and read every line in successive tiles, on RTL and
        netlists
-     - planned
+     - passes: bench ``sparse`` on RTL and both netlists
    * - R2
      - A slot taken as a 6-bit sequence number modulo 24 fails at the wrap. Sequences 40 to 63 hold slots 16 to 23
        and 0 to 15, and sequence 0 then takes slot 0 while sequence 48 still holds it. No binary width wraps at a
@@ -33,7 +34,7 @@ that the run has not yet been made.
      - Slots come from their own counter that wraps at ``ROB_DEPTH``, and a count of reserved slots stops issue.
      - Murphi pipeline model at depth 3 (``make model``), bench run ``backpressure``, which wraps the slot counter
        many times
-     - planned
+     - passes: bench ``backpressure``, Murphi pipeline model
    * - R3
      - "Accept the next tile once its last position has issued" has no trigger. A tile that keeps no row hangs
        the ingress, and a tile whose last rows left in an earlier full word gives the egress no beat to carry
@@ -43,7 +44,7 @@ that the run has not yet been made.
        null beat (``tkeep`` = 0) where no row is left.
      - bench runs ``sparse`` (empty tile, rows kept only in row beat 100) and ``lane15`` (tile that ends in a
        replay)
-     - planned
+     - passes: bench ``sparse``
    * - R4
      - The drain after ``tlast`` through P, B1, B2, K, Q, G0 and G1 holds the next tile's first column beat 8 to 9
        cycles, so a tile takes 1,032 to 1,033 cycles against 1,034. With 24 entries, three egress stalls in a tile
@@ -52,7 +53,7 @@ that the run has not yet been made.
      - The next tile's column fill overlaps the drain under a line interlock and a read-first rule. The egress has
        a two-beat output queue, and depths above 24 are allowed to absorb stalls.
      - bench run ``workload`` (``tile_cycles`` at most 1,034), bench run ``backpressure`` (figure recorded)
-     - planned
+     - passes: 1,025 cycles in ``workload``; 1,070 in ``backpressure``
    * - R5
      - Toggle handshakes break when one side is reset alone. After ``apb_presetn`` alone the APB toggle returns to
        0 while the ``clk`` side holds 1, which takes a false transfer and loads reset values mid-tile. After
@@ -64,14 +65,14 @@ that the run has not yet been made.
        late view of the main reset, reported an error for a write that the main domain had applied; a sweep of
        short resets over every handshake phase found it, and it was replaced.
      - bench runs ``reset_main``, ``reset_apb`` and ``registers``, Murphi message model (``make model``)
-     - planned
+     - passes: bench ``reset_main``, ``reset_apb``, Murphi message model
    * - R6
      - A latency monitor that keeps the largest G0-to-exit time fails correct hardware. With only lane 15 kept,
        positions 47 and 63 lose arbitration to 15 and 31 and take 8 cycles.
      - serious
      - The monitor counts only positions that issue at their first try, up to the reorder write.
      - bench run ``latency`` on RTL and the final netlist, bench run ``lane15`` for the replay path
-     - planned
+     - passes: 7 in ``latency`` on RTL and both netlists
    * - R7
      - ``rst_n`` alone at row beat 300 misframes every later tile. Upstream sends row beat 301 where the block
        expects a column beat, and its ``tlast`` lands on beat 210 of the block's count. Downstream holds a tile
@@ -81,7 +82,7 @@ that the run has not yet been made.
        malformed tile sets a sticky error and is dropped up to its ``tlast``, and the egress consumer is reset
        with ``rst_n`` (see "Integration notes").
      - bench runs ``reset_main`` and ``malformed``
-     - planned
+     - passes: bench ``reset_main`` and ``malformed``
    * - R8
      - A 196 um box sized for 48% overall puts the datapath band at about 59% and its east third at about 75%,
        because channels, short rows and the south gap hold little of the datapath.
@@ -90,7 +91,7 @@ that the run has not yet been made.
        reorder buffer and egress get the east 100 um of the band, and gather control moves to the centroid of
        the read pins.
      - utilization check (both figures), floorplan check
-     - planned
+     - passes: 48.2% datapath, 39.4% overall at 220 um
    * - R9
      - Each upright pair's 10 um channel has 311 row pieces, too short for the stock tap placement, so about 750
        cells in each channel break the 30 um tap rule.
@@ -98,14 +99,14 @@ that the run has not yet been made.
      - The floorplan script places a tap in every channel row. The column between bank 1 and the notch is
        blocked.
      - early sign-off run (tap rule on the placed design), floorplan check
-     - planned
+     - passes: sign-off ``placement`` and the floorplan check
    * - R10
      - The rotated banks 2 and 3 have their M4 supply stripes running north to south, parallel to M5, so M5 straps
        land on them only by chance. A single V4 cut at 7.1 mA drops 84 mV against the 14 mV allowed.
      - serious
      - Horizontal M6 straps cross banks 2 and 3, with vias down to M4.
      - sign-off checks ``macros``, ``grid`` and ``ir``
-     - planned
+     - passes: sign-off ``macros``, ``grid``, ``ir`` (0.62%)
    * - R11
      - A macro clock 50 ps early at SS leads by about 25 ps at FF, less about 14 ps of OCV, which saves only about
        one of the five hold cells of each macro input.
@@ -113,7 +114,7 @@ that the run has not yet been made.
      - The lead is set to about 90 ps at SS and measured at the first clock tree. Delay cells make up the rest,
        within a budget of about 5,500.
      - sign-off check ``slack`` (hold at FF)
-     - planned
+     - measured: lead 71 to 111 ps at SS, 43 to 64 ps at FF; hold +6.1 ps at FF
    * - R12
      - By min(4, ``ROB_DEPTH`` / 6), a depth above 24 adds no throughput, so 28 entries look like padding toward
        50,000 cells.
@@ -121,4 +122,13 @@ that the run has not yet been made.
      - Not taken. ``ROB_DEPTH`` is the requirements' sizing parameter, set within 24 to 28 from the first
        synthesis cell count, and entries above 24 absorb egress backpressure at 25% selectivity (R4).
      - bench run ``backpressure``, cell count of the first synthesis
-     - planned
+     - decided: ``ROB_DEPTH`` = 28 (see R13)
+   * - R13
+     - The count of reserved slots that admits a group is taken from registers, so a slot freed at one edge is
+       reserved again one edge later and serves one row every seven cycles. At 24 entries the gather takes 3.43 rows
+       a cycle and a 25% tile takes 1,108 cycles.
+     - serious
+     - ``ROB_DEPTH`` is 28, which gives four rows a cycle and is also the depth whose cell count comes nearest
+       50,000. Counting the same cycle's frees would put the retire logic on the word queue's pop path.
+     - bench ``workload``, Murphi pipeline model (a variant that counts frees early is held to fail)
+     - passes: 1,025 cycles at 28 entries
