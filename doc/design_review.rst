@@ -111,7 +111,7 @@ own smoke test and in the Murphi pipeline model, and changed the reorder depth.
      - A macro clock 50 ps early at SS leads by about 25 ps at FF, less about 14 ps of OCV, which saves only about
        one of the five hold cells of each macro input.
      - minor
-     - The lead is set to about 90 ps at SS and measured at the first clock tree. Delay cells make up the rest,
+     - The clock lead is set to about 90 ps at SS and measured at the first clock tree. Delay cells make up the rest,
        within a budget of about 5,500.
      - sign-off check ``slack`` (hold at FF)
      - measured: lead 71 to 111 ps at SS, 43 to 64 ps at FF; hold +6.1 ps at FF

@@ -251,7 +251,7 @@ The macros' clock pins lead the channel registers that drive them by about 90 ps
 channel registers still have about 1,000 - 90 - 50 - 30 = 830 ps to reach the macro inputs a few microns away.
 Where the measured lead falls short, delay cells in the channel make up the hold. Without any lead an input needs
 about 40 ps at FF, about five delay cells, so the budget is 8 x 138 inputs x 5 = 5,520 cells, all in the channels.
-The lead and the hold figures rest on the typical-only macro model and are estimates.
+The clock lead and the hold figures rest on the typical-only macro model and are estimates.
 
 Utilization
 -----------

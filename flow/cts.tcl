@@ -89,7 +89,7 @@ estimate_parasitics -placement
 report_clock_figures
 
 # Hang each macro on two buffers fed from the ungated net above its channel
-# registers that gives the lead nearest the aim at the slow corner. The first
+# registers that gives the clock lead nearest the aim at the slow corner. The first
 # stands beside that net's pin nearest the macro, so that the trunk gets no
 # long branch, and drives the wire to the second, which stands at the macro.
 set tap_master [$db findMaster $macro_clock_tap_buffer]
