@@ -191,7 +191,7 @@ after the first global placement, and no chain ends on a synchronizer's first st
 Floorplan
 ---------
 
-The trial die is the bounding box, 210 x 210 um, with a core 1.08 um inside it. The northeast quarter (x and y
+The trial die was the bounding box, 210 x 210 um, with a core 1.08 um inside it, and the frozen die is 220 x 220 um (see Figures from later runs). Positions below are those of the trial. The northeast quarter (x and y
 above 105 um) belongs to the neighbouring scan-filter block. It gets no rows, a hard blockage on every layer and a
 1 um keep-out, and the power grid stops at its edge. The outline is frozen at RTL freeze.
 
@@ -287,18 +287,21 @@ placement is 48%, because placement buffering grows the cell area.
 Figures from later runs
 -----------------------
 
-========================================== =========================== ==============================================
-Figure                                     Value                       Run that gives it
-========================================== =========================== ==============================================
-Cell count by unit                         not yet measured            first synthesis
-``ROB_DEPTH``                              not yet measured (24 to 28) first synthesis cell count
-Frozen outline                             not yet measured            placement at RTL freeze, utilization check
-Utilization at placement, both figures     not yet measured            utilization check
-Scan chain lengths                         not yet measured            stitching after the first global placement
-Macro clock lead at SS and FF, hold cells  not yet measured            first clock tree
-Read cycle and offset carry slack at SS    not yet measured            first clock tree, then sign-off ``slack``
-Tile cycles at 25%                         not yet measured            bench ``workload`` run
-Gather latency                             not yet measured            bench ``latency`` run on RTL and the final
-                                                                       netlist
-Static drop per rail                       not yet measured            sign-off ``ir``
-========================================== =========================== ==============================================
+The RTL was frozen at commit 6478967, and the box was then resized to the frozen netlist. Each figure names its run
+record in ``runs/``.
+
+========================================== ============================================ ==========================
+Figure                                     Value                                        Record
+========================================== ============================================ ==========================
+Cell count                                 50,711 synthesized (50,663 in sign-off)       ``first_synthesis.rst``
+``ROB_DEPTH``                              28                                           ``first_synthesis.rst``
+Frozen outline                             220 x 220 um box, L of 36,300 um2            ``outline.rst``
+Utilization at placement                   48.2% datapath, 39.4% overall                ``final_signoff.rst``
+Scan chain lengths                         eight of 1,661 on ``clk``, 77 on             ``outline.rst``
+                                           ``apb_pclk``
+Macro clock lead after the tree            71 to 111 ps at SS, 43 to 64 ps at FF        ``final_signoff.rst``
+Worst setup slack at SS, hold at FF        +59.3 ps, +6.1 ps                            ``final_signoff.rst``
+Tile cycles at 25%                         1,025                                        ``final_signoff.rst``
+Gather latency                             7 on RTL and both netlists                   ``final_signoff.rst``
+Static drop                                0.62% (4.3 mV)                               ``final_signoff.rst``
+========================================== ============================================ ==========================
