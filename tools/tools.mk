@@ -44,7 +44,7 @@ TECH_VT := L R SL
 # Helper that the constraints source for their port budgets
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 
-.PHONY: techsetup techsetup-refuses-withdrawn synth equiv-synth equiv-stitch print-tools equiv-refuses-mutant vt-share vt-share-refuses-slvt tools-force
+.PHONY: techsetup techsetup-refuses-withdrawn synth equiv-synth equiv-stitch equiv-final print-tools equiv-refuses-mutant vt-share vt-share-refuses-slvt tools-force
 tools-force:
 
 # Write a content stamp, and touch it only when the listed content changes
@@ -139,6 +139,13 @@ xcheck-netlist: $(XCHECK_NETLIST) $(TECH_DIR)/tech.mk
 	$(SIM) $(SIM_GATE_OPTIONS) $(XCHECK_DIR)/cells.v model/fakeram_256x128.v $(XCHECK_NETLIST) \
 		tb/scg_xcheck_tb.sv --top scg_xcheck_tb --seed 1 2>&1 | tee $(XCHECK_DIR)/netlist.log
 	grep -q '^BENCH PASS' $(XCHECK_DIR)/netlist.log
+
+# Equivalence of the routed netlist with the RTL
+equiv-final: build/flow/6_final.v
+	rm -f $(EQUIV_DIR)/final/pass
+	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" THREADS=$(THREADS) ROB_DEPTH="$(ROB_DEPTH)" \
+		$(EQUIV_RUN) build/flow/6_final.v $(EQUIV_DIR)/final $(TECH_DIR)/tech.tcl - $(RTL_FILES)
+	touch $(EQUIV_DIR)/final/pass
 
 # First words of the tool commands, for a check that the machine has them
 print-tools:
