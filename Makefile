@@ -27,4 +27,5 @@ signoff: layout
 	tclsh scripts/vt_share.tcl $(BUILD)/flow/6_final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/flow/6_final.v
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/flow/6_final.v
+	$(MAKE) equiv-final
 	signoff run signoff/scg.toml -j $(THREADS)
