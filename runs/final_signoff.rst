@@ -60,3 +60,9 @@ The macros' clock pins led the channel registers that launch into them by 71 to 
 after the tree (``flow/cts.tcl``'s report in ``6_final.log``), against the 90 ps planned at SS. The datapath
 utilization at detailed placement was 48.2% and the overall figure 39.4%. SLVT cells were 0.99% of the routed
 netlist's cells (``scripts/vt_share.tcl``).
+
+Checks of the project's own on the routed netlist: the shift simulation passed all nine chains (13,366 stages,
+3,500 shifts), the routed netlist was proved equal to the RTL with ``scan_en`` held low, and SLVT was 0.99% of cells.
+The floorplan check, written for the placed design, gave 944 faults on the routed one: it cannot trace the chains
+through the hold buffers that repair put on chain links, it looks for the channel regions that the clock tree
+stage removes, and it holds the routed cell area to the placement target. It passes at placement.
