@@ -53,13 +53,13 @@ Power
 ``VDD`` and ``VSS`` are pins on the block's vertical M9 straps, where the chip's grid lands. The limit is a static
 drop of 2% per rail (14 mV at 0.7 V), and because the drops of the two levels add, it is divided between them. The
 block is designed to take at most 0.5% (3.5 mV) from its M9 pins to any cell, which leaves 1.5% (10.5 mV) for the
-chip's grid down to those pins. The block's own drop is not yet measured (sign-off ``ir``). The block is
+chip's grid down to those pins. The block's own drop measured 0.62% (4.3 mV) in the whole sign-off run of ``runs/final_signoff.rst``, more than the 0.5% share, and within the 2% of the specification's limit. The block is
 estimated at about 70 mW (100 mA at 0.7 V), of which the eight SRAMs draw 40 mW at the full gather rate.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed block and writes them to ``build/views/``.
+``make views`` builds the views from the routed block and writes them to ``build/flow/views/``. It stops while the routed layout still has shorts, because extraction refuses such a layout, so no views of the current layout are delivered yet.
 
 .. list-table::
    :header-rows: 1
@@ -69,26 +69,26 @@ Hand-off views
      - File
      - Notes
    * - Layout
-     - ``scg.gds``
-     - Routed block with the SRAM macros merged
+     - ``build/flow/6_final.gds``
+     - Routed block, the SRAM macros as black boxes (the kit has no layout of them)
    * - Abstract
      - ``scg.lef``
      - L outline as above, pins and obstructions
    * - Timing model
-     - ``scg_ss.lib``, ``scg_ff.lib``
+     - ``scg_slow.lib``, ``scg_typical.lib``, ``scg_fast.lib``
      - One Liberty file per corner, SS (0.63 V, 100 C) for setup and FF for hold
    * - Netlist
      - ``scg.v``
      - Routed netlist with scan stitched
    * - Parasitics
-     - ``scg_ss.spef``, ``scg_ff.spef``
-     - Extracted from the routed block, one file per corner
+     - ``scg.spef``
+     - Extracted from the routed block
    * - Constraints
-     - ``scg_func.sdc``, ``scg_shift.sdc``
-     - The block's constraints for each mode
+     - ``scg.sdc``
+     - The block's constraints as the views were written; the modes' own files are ``constraints/scg_func.sdc`` and ``constraints/scg_shift.sdc``
    * - Pin order
-     - ``pin_order.txt``
-     - Copy of the committed pin order
+     - ``flow/pin_order.txt``
+     - The committed pin order that the flow reads
 
 Each Liberty file is written in a session with its own corner loaded, from constraints without the ports' driving
 cells, so its arcs leave out the driver and you add your real one. The SRAM has only a typical timing view, so

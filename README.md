@@ -15,6 +15,7 @@ and scaled down for this page.
 
 **The block is not signed off.** The RTL is frozen at commit 6478967 and the outline at 220 x 220 um (commit
 c11b9b1). The items that the last sign-off run failed stand in `signoff/pending` with their figures and causes.
+The hand-off views are not delivered yet: `make views` stops while the routed layout has shorts.
 
 ## Targets and results
 
