@@ -119,7 +119,8 @@ $(EQUIV_DIR)/stitch/pass: $(EQUIV_DIR)/stitch/inputs.sha256
 		$(EQUIV_RUN) build/flow/4_scan_stitch.v $(EQUIV_DIR)/stitch $(TECH_DIR)/tech.tcl - $(RTL_FILES)
 	touch $@
 
-# Four-state check that no control output is unknown after reset, on the RTL and on a netlist
+# Four-state check that no control output is unknown after reset, on the RTL and on a netlist.
+# The netlist's cell models come from the scan runner of mk/scan.mk.
 XCHECK_DIR := build/xcheck
 XCHECK_NETLIST ?= build/synth/scg.v
 
@@ -133,9 +134,7 @@ xcheck-rtl:
 
 xcheck-netlist: $(XCHECK_NETLIST) $(TECH_DIR)/tech.mk
 	@mkdir -p $(XCHECK_DIR)
-	SCAN_CELL_DIR="$$(sed -n 's/^TECH_PLATFORM := //p' $(TECH_DIR)/tech.mk)/verilog/stdcell" \
-		SCAN_OWN_CELLS="tb/cells/ICGx2_ASAP7_75t_R.v" SCAN_MACRO_MODELS="model/fakeram_256x128.v" \
-		python3 -B tests/scan/run_scan_shift.py cells $(XCHECK_NETLIST) $(XCHECK_DIR)/cells.v
+	$(SCAN_RUN) cells $(XCHECK_NETLIST) $(XCHECK_DIR)/cells.v
 	$(SIM) $(SIM_GATE_OPTIONS) $(XCHECK_DIR)/cells.v model/fakeram_256x128.v $(XCHECK_NETLIST) \
 		tb/scg_xcheck_tb.sv --top scg_xcheck_tb --seed 1 2>&1 | tee $(XCHECK_DIR)/netlist.log
 	grep -q '^BENCH PASS' $(XCHECK_DIR)/netlist.log
