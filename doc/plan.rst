@@ -131,18 +131,18 @@ The gather latency of a first-try position is seven cycles, from its group's loa
 *g* + 7, which is the requirements' limit. There is no room for a register between a pair's two macros and the
 word select, so the read cycle from the macro clock to the value register carries the macro's clock-to-output,
 the word select in the channel, the wire to the value register and the bank select. The value register sits at
-the centroid of the four pairs' read pins, about (75, 83) um in the trial outline, at most about 130 um from any
-pair. The budget at the slow corner is an estimate, because the macro has only a typical timing view.
+the centroid of the four pairs' read pins, about (45, 110) um, where the read-data ends of all four pairs lie about
+50 um away. The budget at the slow corner is an estimate, because the macro has only a typical timing view.
 
 ================================================================= ======
 Read cycle at SS (estimate)                                       ps
 ================================================================= ======
 Macro clock-to-output, 218 ps typical with the 10% macro derate   240
 Word select of eight words in the channel                         70
-Wire of up to 130 um with repeaters on M6 and M7                  120
+Wire of up to 50 um with a repeater on M6 and M7                  50
 Bank select, 4 to 1                                               60
 Value register setup and setup uncertainty                        70
-Total, against 1,000 ps plus the 90 ps macro clock lead           560
+Total, against 1,000 ps plus the 90 ps macro clock lead           490
 ================================================================= ======
 
 The offset carry is the other long path. The packed rows are 16 lanes of 45 bits, 720 bits, rotated by 0 to 7
@@ -191,52 +191,59 @@ after the first global placement, and no chain ends on a synchronizer's first st
 Floorplan
 ---------
 
-The trial die was the bounding box, 210 x 210 um, with a core 1.08 um inside it, and the frozen die is 220 x 220 um (see Figures from later runs). Positions below are those of the trial. The northeast quarter (x and y
-above 105 um) belongs to the neighbouring scan-filter block. It gets no rows, a hard blockage on every layer and a
-1 um keep-out, and the power grid stops at its edge. The outline is frozen at RTL freeze.
+The die is the bounding box, 220 x 220 um since RTL freeze (210 x 210 um in the trial), with a core 1.08 um inside
+it. The northeast quarter (x and y above 110 um) belongs to the neighbouring scan-filter block. It gets no rows, a
+hard blockage on every layer and a 1 um keep-out, and the power grid stops at its edge. The outline is frozen at RTL
+freeze. The positions below are those of the frozen outline.
 
 ======================== ================================= =================================================
-Region                   Trial position (um)               Content
+Region                   Position (um)                     Content
 ======================== ================================= =================================================
-Banks 0 and 1, upright   x 1.1 to 44.5 and 46.5 to 90.0,   Northwest quarter against the north edge
-                         y 124.9 to 208.9
-Banks 2 and 3, rotated   x 1.1 to 85.1 and 125.0 to 209.0, Lower leg against the south edge
-                         y 1.1 to 44.5
-Datapath band            full width, y 45.5 to 105, and    Ingress, popcount, butterfly and packer in the west,
-                         the strip below banks 0 and 1     gather control and value registers at the read-pin
-                                                           centroid, reorder buffer and egress in the east 100 um
-South gap                x 86 to 124, y 1 to 45            APB register file, reset synchronizers, clock entry
-Blocked column           x 91 to 104, y 124 to 209         Placement blockage between bank 1 and the notch
+Banks 0 and 1            x 1.1 to 44.5 and 46.5 to 90.0,   Upper-left quarter against the north edge, west
+                         y 134.7 to 218.7                  halves mirrored (MY), east halves unturned (R0)
+Banks 2 and 3            x 1.1 to 44.5 and 46.5 to 90.0,   Lower leg against the south edge, below banks 0
+                         y 1.1 to 85.1                     and 1, west halves turned by 180 degrees (R180),
+                                                           east halves mirrored (MX)
+Datapath band            x 0 to 91, y 86 to 134, and the   Ingress, popcount and gather control between the
+                         lower leg east of the banks       banks, butterfly, packer and word queue in the
+                                                           middle, reorder buffer and egress in the east
+South entry              x 100 to 160, y 1 to 20           APB register file, reset synchronizers, clock entry
+Blocked column           x 91 to 109, y 134 to 219         Placement blockage between bank 1 and the notch
 ======================== ================================= =================================================
 
 A bank is its two macros (16.72 x 84 um each) facing a 10 um channel, so a pair is 43.44 x 84 um with a 1 um halo
 outside. The macro pins are all on one long edge on M4, and each macro turns that edge into the channel. Both
-macros of a pair put the read-data end of the edge on the same side, toward the value register. The channel holds
-the bank's macro input registers, write data register, word select and hold cells. An upright channel has 311 rows
-of 10 um (84 / 0.27), too short for the stock tap placement, so the floorplan script places a tap in every channel
-row and the floorplan check looks for them. Taps elsewhere are at most 25 um apart, within the 30 um rule.
+macros of a pair put the read-data end of the edge on the same side, toward the band. The channel holds the bank's
+macro input registers, write data register, word select and hold cells. A channel has 311 rows of 10 um
+(84 / 0.27), too short for the stock tap placement, so the floorplan script places a tap in every channel row
+where the stock placement left none, and the floorplan check looks for them. Taps elsewhere are at most 25 um
+apart, within the 30 um rule.
 
-Banks 2 and 3 are turned so that their long side runs along the south edge, which keeps the band between them
-and the notch 59.5 um high. The butterfly's lanes are stacked across the band's height, so its 8-lane stage runs
-north to south and spans about 30 um instead of half the band's length. The reorder buffer and egress, about
-2,600 um2 of cells, get the east 100 um of the band, 100 x 59.5 = 5,950 um2, which puts them at about 44%.
+ASAP7 is a FinFET kit, in which fins, gates and M4 run in one direction across the whole die, so a macro may be
+unturned, mirrored or turned by 180 degrees but never by a quarter turn. The trial floorplan turned banks 2 and 3
+by 90 degrees to lay them along the south edge (design review R14). They now stand upright below banks 0 and 1, so
+all four channels run north to south on the same two columns, and all four pairs' read-data ends face the band
+between them. The gather control and value registers sit at the centroid of the read pins, about (45, 110). The
+band between the pairs is 48 um high, and the lower leg east of the banks, 128 x 108 um, holds the wide datapath.
+The butterfly and packer sit in its west half, next to the gather, and the reorder buffer and egress, about
+2,600 um2 of cells, in its east 100 um beside the egress pins.
 
 =============== ====================================== ====== ======== =============================================
 Edge            Ports                                  Pins   Layers   Space
 =============== ====================================== ====== ======== =============================================
-West            ingress, by lane, a lane's bits        532    M4, M6   78.4 um between bank 2 and bank 0,
-                together                                               a pin every 295 nm on each layer
-East, lower leg egress, by row                         579    M4, M6   58.5 um between bank 3 and the notch,
-                                                                       a pin every 202 nm on each layer
-South, middle   APB, scan, ``clk``, ``rst_n``          108    M5, M7   37.9 um, a pin every 700 nm on each layer
+West            ingress, by lane, a lane's bits        532    M4, M6   45 um between bank 2 and bank 0 (87.5 to
+                together                                               132.5 um), a pin every 169 nm on each layer
+East, lower leg egress, by row                         579    M4, M6   94 um (12 to 106 um), a pin every 325 nm on
+                                                                       each layer
+South           APB, scan, ``clk``, ``rst_n``          108    M5, M7   40 um east of bank 3 (110 to 150 um), a pin
+                                                                       every 740 nm on each layer
 =============== ====================================== ====== ======== =============================================
 
 The supplier's pin order is a committed file that the flow reads. Signals route on M1 to M7, and M8 and M9 carry
 only the power grid. The cell rails on M1 and M2 are strapped by vertical M5 and horizontal M6 straps in the
 standard-cell area, under a mesh of horizontal M8 and vertical M9 straps over the whole L. The M9 straps are the
-block's power pins. Over upright banks 0 and 1, vertical M5 straps cross the macros' horizontal M4 supply stripes.
-Over rotated banks 2 and 3 those stripes run north to south, so horizontal M6 straps cross them with vias down to
-M4.
+block's power pins. Over every bank, vertical M5 straps cross the macros' horizontal M4 supply stripes with vias
+down to them, since no allowed orientation turns those stripes.
 
 Sign-off feeds the grid at the M9 pins and checks a static drop within 2% per rail, 14 mV of the typical 0.7 V. In a
 hierarchy the drops of the levels add, so the limit is divided between them. The block keeps 0.5% (3.5 mV) for its

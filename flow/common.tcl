@@ -87,7 +87,7 @@ proc macro_instances {} {
   return $found
 }
 
-# Every macro fixed, inside the core, clear of the notch, on the grid and apart
+# Every macro fixed, inside the core, clear of the notch, unturned, on the grid and apart
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -109,6 +109,9 @@ proc check_macros {} {
     if {[$box xMax] > $nx0 && [$box yMax] > $ny0} {
       lappend faults "$name reaches into the neighbouring block's quarter"
     }
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+      lappend faults "$name is turned [$inst getOrient], a quarter turn that the kit does not allow"
+    }
     if {$x % $grid != 0 || $y % $grid != 0} {
       lappend faults "$name is off the manufacturing grid"
     }
@@ -123,7 +126,7 @@ proc check_macros {} {
   if {[llength $faults] > 0} {
     error "macros: [join $faults {; }]"
   }
-  puts "macros: [llength $macros] fixed inside the core, on the grid, apart"
+  puts "macros: [llength $macros] fixed inside the core, unturned, on the grid, apart"
 }
 
 # A macro's bank and half, from its instance name

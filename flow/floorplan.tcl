@@ -87,9 +87,11 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
-# Place each bank's pair of macros around its channel: banks 0 and 1 upright
-# from the northwest corner, side by side with their pins facing, and banks 2
-# and 3 rotated in the southwest and southeast corners, one above the other
+# Place each bank's pair of macros around its channel, with their pins facing
+# it and their read-data ends toward the datapath band: banks 0 and 1 against
+# the north edge, banks 2 and 3 below them against the south edge, turned by
+# 180 degrees or mirrored. A FinFET kit allows no quarter turn, because fins,
+# gates and M4 run one way across the whole die.
 set macros [macro_instances]
 if {[llength $macros] != 8 || [lsort -unique [lmap inst $macros {[$inst getMaster] getName}]] ne $macro_master} {
   error "floorplan: expected 8 instances of $macro_master, found [llength $macros] macros"
@@ -99,27 +101,20 @@ set macro_width [ord::dbu_to_microns [$master getWidth]]
 set macro_height [ord::dbu_to_microns [$master getHeight]]
 set pair_step [expr {$macro_width + $channel_width}]
 lassign $core_area cx0 cy0 cx1 cy1
-set bank_place(0) [list upright $cx0 [expr {$cy1 - $macro_height}]]
-set bank_place(1) [list upright [expr {$cx0 + $pair_step + $macro_width + 2 * $macro_halo}] [expr {$cy1 - $macro_height}]]
-set bank_place(2) [list rotated $cx0 $cy0]
-set bank_place(3) [list rotated [expr {$cx1 - $macro_height}] $cy0]
+set east_pair_x [expr {$cx0 + $pair_step + $macro_width + 2 * $macro_halo}]
+set bank_place(0) [list north $cx0 [expr {$cy1 - $macro_height}]]
+set bank_place(1) [list north $east_pair_x [expr {$cy1 - $macro_height}]]
+set bank_place(2) [list south $cx0 $cy0]
+set bank_place(3) [list south $east_pair_x $cy0]
+set bank_orient(north) {MY R0}
+set bank_orient(south) {R180 MX}
 foreach inst [lsort -command {apply {{a b} {string compare [macro_bank_half $a] [macro_bank_half $b]}}} $macros] {
   set name [$inst getName]
   lassign [macro_bank_half $inst] bank half
-  lassign $bank_place($bank) arrangement x y
-  if {$arrangement eq "upright"} {
-    set orient [expr {$half == 0 ? "MY" : "R0"}]
-    place_macro -macro_name $name -location [list [expr {$x + $half * $pair_step}] $y] -orientation $orient -exact
-    align_pins_to_tracks $inst M4 y
-  } else {
-    set orient [expr {$half == 0 ? "R270" : "R90"}]
-    place_macro -macro_name $name -location [list $x [expr {$y + $half * $pair_step}]] -orientation $orient -exact
-    align_pins_to_tracks $inst M5 x
-
-    # The rotated pins share one row on M4, which must lie on an M4 track, or
-    # the router finds no way into any of them
-    align_pins_to_tracks $inst M4 y
-  }
+  lassign $bank_place($bank) side x y
+  set orient [lindex $bank_orient($side) $half]
+  place_macro -macro_name $name -location [list [expr {$x + $half * $pair_step}] $y] -orientation $orient -exact
+  align_pins_to_tracks $inst M4 y
   $inst setPlacementStatus FIRM
   set macro_of($bank,$half) $inst
   puts [format "floorplan: bank %d half %d %-4s at %s %s" $bank $half $orient \

@@ -26,17 +26,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # the core straps still reach the rails of the rows beside the macros
 set grid_halo 0.5
 
-# Cross the upright banks' M4 stripes with M5 straps
-define_pdn_grid -name upright_sram -macro -cells $macro_master -orient {R0 MY} -halo $grid_halo
-add_pdn_stripe -grid upright_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.9
-add_pdn_connect -grid upright_sram -layers {M4 M5}
-add_pdn_connect -grid upright_sram -layers {M5 M6}
-
-# Cross the rotated banks' stripes, which run north to south, with M6 straps
-define_pdn_grid -name rotated_sram -macro -cells $macro_master -orient {R90 R270} -halo $grid_halo
-add_pdn_stripe -grid rotated_sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.9
-add_pdn_connect -grid rotated_sram -layers {M4 M6}
-add_pdn_connect -grid rotated_sram -layers {M6 M7} -cut_pitch 0.078
+# Cross the banks' M4 stripes, which run east to west in every allowed
+# orientation, with M5 straps
+define_pdn_grid -name sram -macro -cells $macro_master -orient {R0 MY MX R180} -halo $grid_halo
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.9
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
