@@ -209,14 +209,15 @@ foreach iterm [$scan_enable getITerms] {
   lassign [centre [$iterm getInst]] x y
   lappend pins [list $iterm $x $y]
 }
-set buffer_master [$db findMaster $scan_enable_buffer]
 set tree [concat $scan_enable $scan_out_gates]
 set level 0
-while {[llength $pins] > $scan_enable_fanout} {
+set fanout $scan_enable_fanout
+while {[llength $pins] > $fanout} {
   incr level
+  set buffer_master [$db findMaster [expr {$level == 1 ? $scan_enable_buffer : $scan_enable_trunk_buffer}]]
   set parents {}
   set group_index 0
-  foreach group [bisect $pins $scan_enable_fanout] {
+  foreach group [bisect $pins $fanout] {
     set name scan_enable_l${level}_[incr group_index]
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set net [odb::dbNet_create $block ${name}_net]
@@ -239,8 +240,9 @@ while {[llength $pins] > $scan_enable_fanout} {
     $input connect $scan_enable
     lappend parents [list $input $x $y]
   }
-  puts "scan: scan_en tree level $level has [llength $parents] buffers"
+  puts "scan: scan_en tree level $level has [llength $parents] [$buffer_master getName]"
   set pins $parents
+  set fanout $scan_enable_trunk_fanout
 }
 foreach object $tree {
   $object setDoNotTouch 1

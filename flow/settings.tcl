@@ -59,6 +59,11 @@ set scan_chains(apb_pclk) {8}
 set scan_band_height 5.4
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# Drive the scan_en trunk harder and wider apart than its leaves. Its nets span
+# the die, and BUFx4 at a fanout of 16 left 0.326 ns at the SS slew limit of 0.32.
+set scan_enable_trunk_buffer BUFx8_ASAP7_75t_R
+set scan_enable_trunk_fanout 8
 set scan_out_gate AND2x2_ASAP7_75t_R
 set scan_order_file $build_dir/scan_chains.txt
 
