@@ -51,10 +51,12 @@ proc report_corner_slacks {label} {
   }
 }
 
-# Time the routed layout on extracted wires. The extractor refuses a layout
-# with shorts, which is then timed on its global routes, as the label says.
+# Time the routed layout on extracted wires. The extraction goes to the
+# timer at once (-for_timing); without it the timer sees no wires until a
+# SPEF is written and read back. The extractor refuses a layout with shorts,
+# which is then timed on its global routes, as the label says.
 proc report_routed_timing {label} {
-  if {[catch {extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules} message]} {
+  if {[catch {extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing} message]} {
     puts "timing: extraction refused the layout ($message), so it is timed on its global routes"
     estimate_parasitics -global_routing
     set label "$label, global routes"

@@ -22,9 +22,11 @@ foreach lib [concat $tech_cell_libs($corner) $tech_macro_libs($corner)] {
 }
 read_db $build_dir/6_final.odb
 read_constraints
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 if {$view ne "abstract"} {
+  # Hand the extraction to the timer at once, or the model would see no wires
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
   # Write the timing model of this corner
   write_timing_model -library_name scg_$corner -cell_name $design $view_dir/scg_$corner.lib
   puts "views: wrote $view_dir/scg_$corner.lib"
@@ -57,6 +59,7 @@ close $channel
 puts "views: wrote $view_dir/scg.lef, $count layers blocked over the L"
 
 # Write the netlist, parasitics and constraints
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_verilog -remove_cells $physical_cells $view_dir/scg.v
 write_spef $view_dir/scg.spef
 write_sdc $view_dir/scg.sdc
