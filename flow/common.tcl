@@ -217,3 +217,20 @@ proc bank_channel_cells {bank} {
   }
   return $cells
 }
+
+# Hold each bank's channel logic in its channel. The region is inclusive, so
+# that hold buffers and the clock tree's buffers can join these cells there.
+proc hold_channel_logic {} {
+  set block [ord::get_db_block]
+  dict for {bank channel} [bank_channels] {
+    set region [odb::dbRegion_create $block channel_$bank]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap v $channel {ord::microns_to_dbu $v}]
+    set cells [bank_channel_cells $bank]
+    foreach inst $cells {
+      $region addInst $inst
+    }
+    set registers [llength [lmap inst $cells {expr {[[$inst getMaster] isSequential] ? $inst : [continue]}}]]
+    puts "place: bank $bank channel holds $registers registers and [expr {[llength $cells] - $registers}] other cells"
+  }
+}

@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] layout_common.tcl]
 
 load_layout_stage 7_1_cts
 set block [ord::get_db_block]
+
+# Hold the channel logic in its channels again, now that the tree stands,
+# so that repair and legalization cannot move it into the band
+hold_channel_logic
 estimate_parasitics -placement
 report_corner_slacks "clock tree"
 
