@@ -14,7 +14,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 LAYOUT_VIEWER ?= openroad
 
 .PHONY: floorplan scan-swap global-place scan-stitch place flow-ci check-floorplan \
-	flow-cases flow-picture
+	flow-cases check-floorplan-cases flow-picture
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 scan-swap: $(FLOW_BUILD)/2_scan_swap.odb
@@ -84,6 +84,18 @@ flow-cases:
 		echo "flow-cases: the floorplan check passed the egress on the south edge"; exit 1; fi
 	grep -q "FAIL pins: m_axis_" $(FLOW_CASES)/egress_south/check_floorplan_1_floorplan.log
 	@echo "flow-cases: egress_south refused"
+	$(MAKE) --no-print-directory check-floorplan-cases
+
+# Layouts changed in memory that the floorplan check must refuse. Each case
+# prints its own PASS line only when the check failed as it should.
+check-floorplan-cases: $(FLOW_BUILD)/4_scan_stitch.odb
+	@mkdir -p $(FLOW_CASES)
+	$(PNR) tests/cases/macro_quarter_turn.tcl 2>&1 | tee $(FLOW_CASES)/macro_quarter_turn.log
+	grep -q "^macro_quarter_turn: PASS" $(FLOW_CASES)/macro_quarter_turn.log
+	$(PNR) tests/cases/macro_facing.tcl 2>&1 | tee $(FLOW_CASES)/macro_facing.log
+	grep -q "^macro_facing: PASS" $(FLOW_CASES)/macro_facing.log
+	$(PNR) tests/cases/scan_link_inverter.tcl 2>&1 | tee $(FLOW_CASES)/scan_link_inverter.log
+	grep -q "^scan_link_inverter: PASS" $(FLOW_CASES)/scan_link_inverter.log
 
 # Layout picture of the detailed placement
 flow-picture: $(FLOW_BUILD)/6_detail_place.odb
