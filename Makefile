@@ -28,4 +28,6 @@ signoff: layout
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/flow/6_final.v
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/flow/6_final.v
 	$(MAKE) equiv-final
+	$(MAKE) check-floorplan FLOW_CHECK_STAGE=6_final
+	$(MAKE) check-port-clocks port-clocks-refuses-skew
 	signoff run signoff/scg.toml -j $(THREADS)

@@ -21,7 +21,7 @@ producer of the ingress stream needs no reset, because the block drops row beats
 Outline and pins
 ----------------
 
-The LEF abstract gives the bounding box (210 x 210 um in the trial floorplan, fixed at RTL freeze) as its size.
+The LEF abstract gives the bounding box, 220 x 220 um, as its size.
 Its obstructions cover only the L, so the northeast quarter is free on every layer for the neighbouring block.
 Your placer must allow that block inside the scg block's bounding box. The block keeps a 1 um keep-out along the
 notch, and its grid stops at the notch edge.
@@ -33,13 +33,13 @@ notch, and its grid stops at the notch edge.
    * - Edge
      - Ports
      - Layers
-   * - West, between the west banks
+   * - West, 87.5 to 132.5 um, between banks 2 and 0
      - ingress stream, ordered by lane
      - M4, M6
-   * - East face of the lower leg
+   * - East face of the lower leg, 12 to 106 um
      - egress stream, ordered by row
      - M4, M6
-   * - South, middle
+   * - South, 110 to 150 um, east of bank 3
      - APB, scan, ``clk``, ``rst_n``
      - M5, M7
 
@@ -112,10 +112,22 @@ that the chip may use outside the block. Setup uncertainty is 30 ps and hold unc
      - ``func``
      - 400 ps input delay
      - 570 ps from pin to register
+   * - ``s_axis_tready`` output
+     - ``func``
+     - 400 ps output delay
+     - 570 ps from clock pin to output pin
    * - ``m_axis_*`` outputs
      - ``func``
      - 450 ps output delay
      - 520 ps from clock pin to output pin
+   * - ``m_axis_tready`` input
+     - ``func``
+     - 450 ps input delay
+     - 520 ps from pin to register
+   * - ``scan_in`` inputs
+     - ``func``
+     - 500 ps input delay
+     - 470 ps from pin to register
    * - ``apb_*`` inputs and outputs
      - ``func``
      - 4.5 ns each way
@@ -125,9 +137,13 @@ that the chip may use outside the block. Setup uncertainty is 30 ps and hold unc
      - 4.5 ns each way
      - 5.47 ns
 
-``s_axis_tready`` is driven from a register only. The ready signals and ``scan_in`` take their functional budgets
-from the block's constraints in the SDC view. The clock insertion delay at the port registers is not yet
-measured (first clock tree) and is carried in the Liberty view.
+``s_axis_tready`` is driven from a register only. The specification's limits budget the ingress inputs and the
+egress outputs, so the two ready ports take their stream's budget in the other direction, and ``scan_in`` keeps a
+functional budget because the scan flip-flops keep their scan-input checks. The block's clock tree reaches the port registers within a budget that the chip's clock plan can rely on: an
+insertion delay of at most 350 ps at SS and 250 ps at FF, spread over at most 30 ps within the ingress, the egress
+and the APB registers. ``make check-port-clocks`` holds the routed block to it. The routed layout of the last run
+measured 303 ps at SS and 183 ps at FF, with a spread of 22 ps at the ingress (``runs/final_signoff.rst``). The
+Liberty view carries the insertion in its arcs.
 
 Scan
 ----

@@ -1,0 +1,28 @@
+# Clock skew and insertion at the port registers
+
+PORT_CLOCK_CASE := $(FLOW_BUILD)/cases/port_clock_skew
+
+.PHONY: check-port-clocks port-clocks-refuses-skew
+
+# Take the final stage unless the stage is given on the command line or in the environment
+check-port-clocks port-clocks-refuses-skew: FLOW_CHECK_STAGE := $(if $(filter file,$(origin FLOW_CHECK_STAGE)),6_final,$(FLOW_CHECK_STAGE))
+
+check-port-clocks:
+	FLOW_CHECK_STAGE=$(FLOW_CHECK_STAGE) $(PNR) scripts/check_port_clocks.tcl 2>&1 \
+		| tee $(FLOW_BUILD)/check_port_clocks_$(FLOW_CHECK_STAGE).log
+
+# Show the check failing on the stage with two delay cells put in front of
+# the clock pin of one ingress register, in memory only
+port-clocks-refuses-skew:
+	@echo "port-clocks-refuses-skew: delaying one ingress register's clock in $(FLOW_CHECK_STAGE), which must fail"
+	@mkdir -p $(PORT_CLOCK_CASE)
+	@log=$(PORT_CLOCK_CASE)/check_port_clocks_$(FLOW_CHECK_STAGE).log; status=0; \
+	FLOW_CHECK_STAGE=$(FLOW_CHECK_STAGE) $(PNR) tests/cases/port_clock_skew.tcl > $$log 2>&1 || status=$$?; \
+	grep '^port_clock_skew:\|^FAIL\|^PASS\|^check_port_clocks: \(PASS\|FAIL\)' $$log || true; \
+	register=$$(sed -n 's/^port_clock_skew: .* cells before //p' $$log); \
+	if [ $$status -eq 1 ] && [ -n "$$register" ] && grep '^FAIL ingress slow: spread' $$log | grep -qF "to $$register (" \
+		&& grep -q '^check_port_clocks: FAIL' $$log; then \
+		echo "port-clocks-refuses-skew: PASS, the check found the ingress spread at $$register"; \
+	else \
+		echo "port-clocks-refuses-skew: FAIL, exit $$status without the expected ingress spread fault"; exit 1; \
+	fi

@@ -1,0 +1,253 @@
+# Clock skew and insertion at the port registers
+
+source [file join [file dirname [info script]] .. flow layout_common.tcl]
+
+# Limits, in ps. The spread at a port group may take no more than the setup
+# uncertainty, and the insertion is held to the budget that the integration
+# notes give the chip for the port registers' clock.
+set port_clock_spread_limit 30.0
+set port_clock_insertion_limit(slow) 350.0
+set port_clock_insertion_limit(fast) 250.0
+
+# Port groups, each on one clock. The resets are asynchronous and scan is
+# off in the functional mode, so their ports belong to no group.
+set port_groups {ingress egress apb}
+set group_clock(ingress) clk
+set group_ports(ingress) {s_axis_tvalid s_axis_tready s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast}
+set group_clock(egress) clk
+set group_ports(egress) {m_axis_tvalid m_axis_tready m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast}
+set group_clock(apb) apb_pclk
+set group_ports(apb) {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*]
+  apb_prdata[*] apb_pready apb_pslverr}
+
+# The register file ignores apb_pstrb (every write writes all 32 bits), so
+# its ports alone may reach no register
+set ports_without_registers {apb_pstrb[*]}
+
+# Count and print a fault
+proc port_clock_fault {message} {
+  incr ::port_clock_faults
+  puts "FAIL $message"
+}
+
+# Set the best parasitics that the stage holds. The extraction is handed to
+# the timer at once (-for_timing), since without it the timer sees no wires.
+# The extractor refuses a layout with opens or shorts, which is then timed on
+# its global routes.
+proc set_port_clock_parasitics {} {
+  set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+  if {[$clock_net getWire] ne "NULL"} {
+    if {![catch {extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules} message]} {
+      return "extracted wires"
+    }
+    estimate_parasitics -global_routing
+    return "global routes, since extraction refused the layout ($message)"
+  }
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    return "global routes"
+  }
+  estimate_parasitics -placement
+  return "placement estimates"
+}
+
+# Check for a propagated clock and a built tree
+proc check_clock_tree {clock} {
+  if {![get_property [get_clocks $clock] is_propagated]} {
+    port_clock_fault "$clock: the clock is ideal, not propagated"
+    return 0
+  }
+  set loads 0
+  set leaves {}
+  foreach pin [get_fanout -from [get_ports $clock] -pin_levels 1 -flat] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    incr loads
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      lappend leaves [get_full_name $pin]
+    }
+  }
+  if {$loads == 0 || [llength $leaves] > 0} {
+    port_clock_fault "$clock: no tree is built, the port drives [llength $leaves] sinks such as [join [lrange $leaves 0 2] {, }]"
+    return 0
+  }
+  return 1
+}
+
+# Sort sequential pins into registers, clock gates and macros. Returns the
+# number of register clock pins.
+proc sort_sequential_pins {pins registers_name gates_name macros_name} {
+  upvar $registers_name registers $gates_name gates $macros_name macros
+  set found 0
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      dict set macros [get_full_name $cell] 1
+    } elseif {[get_property $cell is_clock_gate]} {
+      foreach clock_pin [get_pins -of_objects $cell -filter "is_clock && direction == input"] {
+        dict set gates [get_full_name $clock_pin] $clock_pin
+      }
+    } else {
+      foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+        dict set registers [get_full_name $clock_pin] $clock_pin
+        incr found
+      }
+    }
+  }
+  return $found
+}
+
+# Trace a group's ports to the first sequential pins, forward from inputs
+# and back from outputs
+proc port_group_registers {group} {
+  set registers [dict create]
+  set gates [dict create]
+  set macros [dict create]
+  set exempt [lmap port [get_ports -quiet $::ports_without_registers] {get_full_name $port}]
+  set ports 0
+  set unreached {}
+  foreach pattern $::group_ports($group) {
+    set matched [get_ports -quiet $pattern]
+    if {[llength $matched] == 0} {
+      port_clock_fault "$group: no port matches $pattern"
+      continue
+    }
+    foreach port $matched {
+      incr ports
+      if {[get_property $port direction] eq "input"} {
+        set pins [get_fanout -from $port -endpoints_only -flat]
+      } else {
+        set pins [get_fanin -to $port -startpoints_only -flat]
+      }
+      set found [sort_sequential_pins $pins registers gates macros]
+      if {$found == 0 && [get_full_name $port] ni $exempt} {
+        lappend unreached [get_full_name $port]
+      }
+    }
+  }
+  return [dict create ports $ports registers [dict values $registers] gates [dict values $gates] \
+    macros [dict keys $macros] unreached $unreached]
+}
+
+# Clock arrival figures at a corner
+proc arrival_figures {pins corner} {
+  set times {}
+  foreach pin $pins {
+    lappend times [list [clock_arrival $pin $corner] [get_full_name $pin]]
+  }
+  set times [lsort -real -index 0 $times]
+  set values [lmap entry $times {lindex $entry 0}]
+  return [dict create count [llength $values] min [lindex $values 0] mean [mean $values] max [lindex $values end] \
+    first [lindex $times 0 1] last [lindex $times end 1]]
+}
+
+# Check every port group at both corners. Returns the number of faults.
+proc check_port_clocks {stage} {
+  set ::port_clock_faults 0
+  puts "check_port_clocks: stage $stage, parasitics from [set_port_clock_parasitics]"
+  puts "check_port_clocks: arrival is the mean of the early and late rising edge at each clock pin"
+
+  # Check the trees
+  set clocks [lsort -unique [lmap group $::port_groups {set ::group_clock($group)}]]
+  set propagated {}
+  foreach clock $clocks {
+    if {[check_clock_tree $clock]} {
+      lappend propagated $clock
+    }
+  }
+
+  # Find each group's registers and check their clock
+  foreach group $::port_groups {
+    set found [port_group_registers $group]
+    set clock $::group_clock($group)
+    set pins [dict get $found registers]
+    set clocked [dict create]
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+      dict set clocked [get_full_name $pin] 1
+    }
+    set foreign [lmap pin $pins {expr {[dict exists $clocked [get_full_name $pin]] ? [continue] : [get_full_name $pin]}}]
+    puts [format "check_port_clocks: %-8s ports %4d, registers %4d, clock gates %3d, macros %d" $group \
+      [dict get $found ports] [llength $pins] [llength [dict get $found gates]] [llength [dict get $found macros]]]
+    foreach port [dict get $found unreached] {
+      port_clock_fault "$group: $port reaches no register"
+    }
+    if {[llength $pins] == 0} {
+      port_clock_fault "$group: no port register found"
+    }
+    if {[llength $foreign] > 0} {
+      port_clock_fault "$group: [llength $foreign] registers are not clocked by $clock, such as [join [lrange $foreign 0 2] {, }]"
+    }
+    set group_pins($group) $pins
+    set group_gates($group) [dict get $found gates]
+  }
+
+  # Measure each group at each corner. Clock gates that take a port's
+  # signal sit higher in the tree, so they are listed but not held to the limits.
+  puts [format "%-8s %-9s %-6s %-11s %6s %8s %8s %8s %10s" group clock corner pins count "min ps" "mean ps" "max ps" "spread ps"]
+  set results {}
+  foreach corner $::timing_corners {
+    foreach group $::port_groups {
+      set clock $::group_clock($group)
+      if {[llength $group_pins($group)] == 0 || $clock ni $propagated} {
+        continue
+      }
+      foreach kind {registers "clock gates"} pins [list $group_pins($group) $group_gates($group)] {
+        if {[llength $pins] == 0} {
+          continue
+        }
+        if {[catch {arrival_figures $pins $corner} figures]} {
+          port_clock_fault "$group $corner: $figures"
+          continue
+        }
+        set spread [expr {[dict get $figures max] - [dict get $figures min]}]
+        puts [format "%-8s %-9s %-6s %-11s %6d %8.1f %8.1f %8.1f %10.1f" $group $clock $corner $kind \
+          [dict get $figures count] [dict get $figures min] [dict get $figures mean] [dict get $figures max] $spread]
+        if {$kind eq "registers"} {
+          lappend results [list $group $corner $figures $spread]
+        }
+      }
+    }
+  }
+
+  # Hold each group to the limits
+  foreach result $results {
+    lassign $result group corner figures spread
+    set insertion [dict get $figures max]
+    set limit $::port_clock_insertion_limit($corner)
+    set before $::port_clock_faults
+    if {$spread > $::port_clock_spread_limit} {
+      port_clock_fault [format "%s %s: spread %.1f ps over %.0f ps, from %s (%.1f ps) to %s (%.1f ps)" \
+        $group $corner $spread $::port_clock_spread_limit [dict get $figures first] [dict get $figures min] \
+        [dict get $figures last] $insertion]
+    }
+    if {$insertion > $limit} {
+      port_clock_fault [format "%s %s: insertion %.1f ps over %.0f ps at %s" $group $corner $insertion $limit \
+        [dict get $figures last]]
+    }
+    if {$::port_clock_faults == $before} {
+      puts [format "PASS %s %s: spread %.1f ps within %.0f ps, insertion %.1f ps within %.0f ps" $group $corner \
+        $spread $::port_clock_spread_limit $insertion $limit]
+    }
+  }
+
+  # Sum up
+  if {$::port_clock_faults > 0} {
+    puts "check_port_clocks: FAIL ($::port_clock_faults faults)"
+  } else {
+    puts "check_port_clocks: PASS"
+  }
+  return $::port_clock_faults
+}
+
+# Check the stage, unless a test case takes the procedures only
+if {![info exists port_clock_procs_only]} {
+  set stage [expr {[info exists ::env(FLOW_CHECK_STAGE)] ? $::env(FLOW_CHECK_STAGE) : "6_final"}]
+  puts "check_port_clocks: reading $build_dir/$stage.odb"
+  load_layout_stage $stage
+  exit [expr {[check_port_clocks $stage] > 0}]
+}
