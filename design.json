@@ -63,7 +63,8 @@
       "+test=malformed",
       "+test=reset_main",
       "+test=reset_apb",
-      "+test=registers"
+      "+test=registers",
+      "+test=held_ends"
     ]
   },
   "spec": "doc/plan.rst",
