@@ -4,7 +4,9 @@ Design review
 The architecture plan was worked through with concrete cases before design work, and each fault that a case could
 show was fixed in the plan. The table keeps each finding with the run that covers it, and the status that the
 runs of the frozen RTL (commit 6478967) and its layout (commit 75b5911) give. R13 was found later, in the gather's
-own smoke test and in the Murphi pipeline model, and changed the reorder depth.
+own smoke test and in the Murphi pipeline model, and changed the reorder depth. R14 to R18 came from a second
+reading of the plan against the requirements. R14 changed the floorplan after RTL freeze, and the other four
+were already settled in the specification, where R18's rule is now stated outright.
 
 .. list-table::
    :header-rows: 1
@@ -104,9 +106,10 @@ own smoke test and in the Murphi pipeline model, and changed the reorder depth.
      - The rotated banks 2 and 3 have their M4 supply stripes running north to south, parallel to M5, so M5 straps
        land on them only by chance. A single V4 cut at 7.1 mA drops 84 mV against the 14 mV allowed.
      - serious
-     - Horizontal M6 straps cross banks 2 and 3, with vias down to M4.
+     - Horizontal M6 straps crossed banks 2 and 3, with vias down to M4, until R14 stood the banks upright. Every
+       bank now has its stripes east to west, crossed by M5 straps.
      - sign-off checks ``macros``, ``grid`` and ``ir``
-     - passes: sign-off ``macros``, ``grid``, ``ir`` (0.62%)
+     - superseded by R14
    * - R11
      - A macro clock 50 ps early at SS leads by about 25 ps at FF, less about 14 ps of OCV, which saves only about
        one of the five hold cells of each macro input.
@@ -132,3 +135,51 @@ own smoke test and in the Murphi pipeline model, and changed the reorder depth.
        50,000. Counting the same cycle's frees would put the retire logic on the word queue's pop path.
      - bench ``workload``, Murphi pipeline model (a variant that counts frees early is held to fail)
      - passes: 1,025 cycles at 28 entries
+   * - R14
+     - Banks 2 and 3 are turned by 90 degrees. ASAP7 is a FinFET kit whose fins, gates and M4 run one way across
+       the die, so four of the eight macros would have their transistors and M4 at right angles to the rest. The
+       macros are abstracts, so placement, DRC and LVS can pass while the block cannot be made. The turned macros'
+       M4 pins also lie along an edge parallel to M4, where the router found no legal access.
+     - serious
+     - Only unturned, mirrored and 180-degree macros are allowed. Banks 2 and 3 stand upright below banks 0 and 1,
+       M5 straps cross every bank, and the flow's macro check and the floorplan check refuse a quarter turn.
+     - floorplan check (macro orientation, with a quarter-turned macro as its bad input), sign-off ``routing``
+     - fixed in the floorplan
+   * - R15
+     - Tile-end markers that leave G1 with no storage behind them are lost while the egress is held. With
+       ``m_axis_tready`` low, four tiles without survivors give four markers for a two-beat output queue, and tiles
+       of one survivor each could merge at the egress.
+     - serious
+     - None needed. The specification (Shared resources) lets a marker leave G1 only when no earlier tile still
+       waits to close, and the next tile's first row beat only after that marker has left G1, so at most one
+       close waits at the egress and the ingress stops behind it.
+     - bench run ``held_ends`` (four empty tiles, then four one-row tiles, against a held egress)
+     - see the run's status in the sign-off report
+   * - R16
+     - The ready ports have no budget in ``func``. The specification's limits give ``s_axis_*`` an input delay and
+       ``m_axis_*`` an output delay, which leaves out ``s_axis_tready`` (an output) and ``m_axis_tready`` (an input).
+       A path from ``m_axis_tready`` to the egress enables would go untimed.
+     - serious
+     - None needed. The constraints and the sign-off configuration give ``s_axis_tready`` a 400 ps output delay and
+       ``m_axis_tready`` a 450 ps input delay in ``func``, and the integration notes list both.
+     - sign-off check ``slack`` (paths from ``m_axis_tready`` and to ``s_axis_tready``)
+     - handled in the constraints
+   * - R17
+     - A tlast rule that sets ``m_axis_tlast`` on a full beat when the tile-end marker arrives would change a beat
+       that waits for ``m_axis_tready``, which AXI4-Stream forbids.
+     - serious
+     - None needed. A full beat never carries ``tlast``: a tile whose row count is a multiple of 8 ends with a
+       null beat, and a waiting beat holds its data, ``tkeep`` and ``tlast`` until it moves (specification, Tile
+       format and Stream handshakes).
+     - bench assertion on every waiting beat, bench run ``held_ends`` (eight rows held 600 cycles)
+     - see the run's status in the sign-off report
+   * - R18
+     - After a reset of one domain the register file and the datapath could disagree on the control value, if
+       the main domain held a copy of a register kept on the APB side.
+     - minor
+     - None needed. ``CTRL`` exists only in the main domain and every access reaches it through the handshake,
+       so the value read back is always the value in use: ``rst_n`` returns it to 0 and ``apb_presetn`` leaves
+       it alone. The specification now says so.
+     - bench runs ``reset_main`` (hold set, then cleared by ``rst_n``, a tile accepted) and ``reset_apb`` (hold
+       kept across ``apb_presetn``, ingress still stopped)
+     - passes: bench ``reset_main`` and ``reset_apb``

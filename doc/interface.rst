@@ -124,7 +124,9 @@ Stream handshakes
 
 Both streams follow AXI4-Stream: a beat moves on a rising edge of ``clk`` at which valid and ready are both 1. Once
 ``m_axis_tvalid`` is 1 it stays 1, with ``m_axis_tdata``, ``m_axis_tkeep`` and ``m_axis_tlast`` unchanged, until the
-beat moves. The block never waits for ``m_axis_tready`` before it raises ``m_axis_tvalid``.
+beat moves. The block never waits for ``m_axis_tready`` before it raises ``m_axis_tvalid``. A beat's ``m_axis_tlast``
+is therefore fixed when the beat is first offered. A full beat never carries ``tlast``, so when a tile's end marker
+arrives while its last full beat waits, the tile ends with a separate null beat.
 
 ``s_axis_tready`` falls only for these reasons:
 
@@ -232,6 +234,11 @@ completes with ``apb_pslverr`` = 1 and no effect, however short the reset, even 
 domain only after the reset has ended. An access whose response was taken before the reset completes normally, and
 the reset then clears its effect.
 
+``CTRL`` and the other registers of the main domain exist only in that domain, and the APB side keeps no copy of
+them, so a register always reads back the value that the datapath uses. After ``rst_n`` alone ``CTRL`` reads 0 and
+the datapath runs with ``hold`` = 0. After ``apb_presetn`` alone ``CTRL`` keeps its value and the datapath keeps
+using it. Neither reset sends anything across the handshake when it ends.
+
 **APB reset** (``apb_presetn``). While ``apb_presetn`` is low, the APB side returns to its defaults (``SCRATCH`` = 0,
 no request in flight), ``apb_pready`` is 0, and the datapath keeps running on its last control values. A write in
 flight when ``apb_presetn`` falls is applied whole or not at all. An access that starts in the first cycle after
@@ -327,7 +334,9 @@ This section lists every place where two requests can meet on one address or res
      - The next tile's column beats are accepted as soon as the current tile's last beat has moved. A column write
        to line *L* waits in the column write stage while any position of an earlier tile that has not yet issued
        lies on line *L* or below. The bound is the lowest valid position held in G1, else the position after the
-       last one that entered G1. It is lifted when the earlier tile's end marker leaves G1. While the write waits,
+       last one that entered G1. It is lifted when the earlier tile's end marker leaves G1. While no position of
+       the earlier tile has entered G1 (a tile with no selected row, or one whose rows still wait in the packer),
+       the bound is line 0, so the next tile's column writes wait for the marker. While the write waits,
        ``s_axis_tready`` falls once the column write stage is full.
    * - Read and column write on one macro in the same cycle
      - The read goes first. A column beat writes one macro in each bank, and the whole beat waits one cycle if any
