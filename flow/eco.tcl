@@ -5,11 +5,26 @@ source [file join [file dirname [info script]] layout_common.tcl]
 load_layout_stage 8_2_detail_route
 set block [ord::get_db_block]
 
+# Put a buffer in front of a load pin, beside its cell, and note both nets
+proc eco_hold_buffer {pin_name master} {
+  set pin [get_pins $pin_name]
+  set old_net [[sta::sta_to_db_pin $pin] getNet]
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  set buffer [insert_buffer -buffer_cell $master -load_pins $pin -buffer_name eco_hold -net_name eco_hold \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  lappend ::eco_nets $old_net [[$inst findITerm Y] getNet]
+}
+
 # Edits of this round, each a Tcl command on the database that appends the
-# nets whose pins it changes or moves to eco_nets. The list is empty while
-# the routed block meets its limits.
+# nets whose pins it changes or moves to eco_nets.
 set edits {}
 set eco_nets {}
+
+# Delay scan_in[1] into butterfly.middle_beat[6] at FF. Sign-off's extraction
+# of the routed block gave this port path -3.8 ps of hold, where the flow's
+# gave +7.7 ps, because the two place the port's clock reference 8 ps apart.
+lappend edits {eco_hold_buffer {butterfly.middle_beat[6]$_DFF_P_/SI} BUFx2_ASAP7_75t_R}
 
 if {[llength $edits] > 0} {
   global_route -start_incremental
@@ -18,8 +33,27 @@ if {[llength $edits] > 0} {
     eval $edit
   }
 
-  # Legalize the new and resized cells, then reroute what the edits touched
+  # Legalize the new cells with every routed cell locked in place, so that
+  # no wire loses its pin, then reroute what the edits touched
+  set routed_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend routed_cells $inst
+    }
+  }
+  foreach net [lsort -unique $eco_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match eco_hold* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
   detailed_placement
+  foreach inst $routed_cells {
+    $inst setPlacementStatus PLACED
+  }
   foreach net [lsort -unique $eco_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -33,7 +67,16 @@ if {[llength $edits] > 0} {
   # on a net that no edit touched; destroy that net's wire too and run again.
   detailed_route -output_drc $build_dir/8_3_eco_drc.rpt \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+  set channel [open $build_dir/8_3_eco_drc.rpt]
+  puts "eco: [regexp -all {violation type:} [read $channel]] violations left"
+  close $channel
 }
 puts "eco: [llength $edits] edits, [llength [lsort -unique $eco_nets]] nets rerouted"
 
 save_stage 8_3_eco
+
+# Time the changed layout on its extracted wires
+report_routed_timing "eco"
+if {[llength $edits] > 0} {
+  report_checks -path_delay min -scenes fast -through [get_pins {butterfly.middle_beat[6]$_DFF_P_/SI}] -digits 1
+}
