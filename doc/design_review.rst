@@ -3,7 +3,7 @@ Design review
 
 The architecture plan was worked through with concrete cases before design work, and each fault that a case could
 show was fixed in the plan. The table keeps each finding with the run that covers it, and the status that the
-runs of the frozen RTL (commit 6478967) and its layout (commit 75b5911) give. R13 was found later, in the gather's
+runs of the frozen RTL (commit 6478967) and its layout (commit 168e58b) give. R13 was found later, in the gather's
 own smoke test and in the Murphi pipeline model, and changed the reorder depth. R14 to R18 came from a second
 reading of the plan against the requirements. R14 changed the floorplan after RTL freeze, and the other four
 were already settled in the specification, where R18's rule is now stated outright.
@@ -93,7 +93,7 @@ were already settled in the specification, where R18's rule is now stated outrig
        reorder buffer and egress get the east 100 um of the band, and gather control moves to the centroid of
        the read pins.
      - utilization check (both figures), floorplan check
-     - passes: 48.2% datapath, 39.4% overall at 220 um
+     - passes: 48.2% datapath, 39.3% overall at 220 um
    * - R9
      - Each upright pair's 10 um channel has 311 row pieces, too short for the stock tap placement, so about 750
        cells in each channel break the 30 um tap rule.
@@ -117,7 +117,8 @@ were already settled in the specification, where R18's rule is now stated outrig
      - The clock lead is set to about 90 ps at SS and measured at the first clock tree. Delay cells make up the rest,
        within a budget of about 5,500.
      - sign-off check ``slack`` (hold at FF)
-     - measured: lead 71 to 111 ps at SS, 43 to 64 ps at FF; hold +6.1 ps at FF
+     - measured on the routed layout: lead 34 to 112 ps at SS, 10 to 63 ps at FF, 2,029 hold buffers in the
+       channels; hold +2.0 ps at FF
    * - R12
      - By min(4, ``ROB_DEPTH`` / 6), a depth above 24 adds no throughput, so 28 entries look like padding toward
        50,000 cells.
@@ -144,7 +145,7 @@ were already settled in the specification, where R18's rule is now stated outrig
      - Only unturned, mirrored and 180-degree macros are allowed. Banks 2 and 3 stand upright below banks 0 and 1,
        M5 straps cross every bank, and the flow's macro check and the floorplan check refuse a quarter turn.
      - floorplan check (macro orientation, with a quarter-turned macro as its bad input), sign-off ``routing``
-     - fixed in the floorplan
+     - fixed: no quarter turn, and sign-off ``routing``, ``drc`` and ``lvs`` pass with no marker
    * - R15
      - Tile-end markers that leave G1 with no storage behind them are lost while the egress is held. With
        ``m_axis_tready`` low, four tiles without survivors give four markers for a two-beat output queue, and tiles
@@ -154,7 +155,7 @@ were already settled in the specification, where R18's rule is now stated outrig
        waits to close, and the next tile's first row beat only after that marker has left G1, so at most one
        close waits at the egress and the ingress stops behind it.
      - bench run ``held_ends`` (four empty tiles, then four one-row tiles, against a held egress)
-     - see the run's status in the sign-off report
+     - passes: bench ``held_ends`` on RTL and both netlists
    * - R16
      - The ready ports have no budget in ``func``. The specification's limits give ``s_axis_*`` an input delay and
        ``m_axis_*`` an output delay, which leaves out ``s_axis_tready`` (an output) and ``m_axis_tready`` (an input).
@@ -163,7 +164,7 @@ were already settled in the specification, where R18's rule is now stated outrig
      - None needed. The constraints and the sign-off configuration give ``s_axis_tready`` a 400 ps output delay and
        ``m_axis_tready`` a 450 ps input delay in ``func``, and the integration notes list both.
      - sign-off check ``slack`` (paths from ``m_axis_tready`` and to ``s_axis_tready``)
-     - handled in the constraints
+     - passes: sign-off ``slack`` in ``func`` at SS, TT and FF
    * - R17
      - A tlast rule that sets ``m_axis_tlast`` on a full beat when the tile-end marker arrives would change a beat
        that waits for ``m_axis_tready``, which AXI4-Stream forbids.
@@ -172,7 +173,7 @@ were already settled in the specification, where R18's rule is now stated outrig
        null beat, and a waiting beat holds its data, ``tkeep`` and ``tlast`` until it moves (specification, Tile
        format and Stream handshakes).
      - bench assertion on every waiting beat, bench run ``held_ends`` (eight rows held 600 cycles)
-     - see the run's status in the sign-off report
+     - passes: bench ``held_ends`` on RTL and both netlists
    * - R18
      - After a reset of one domain the register file and the datapath could disagree on the control value, if
        the main domain held a copy of a register kept on the APB side.

@@ -53,13 +53,15 @@ Power
 ``VDD`` and ``VSS`` are pins on the block's vertical M9 straps, where the chip's grid lands. The limit is a static
 drop of 2% per rail (14 mV at 0.7 V), and because the drops of the two levels add, it is divided between them. The
 block is designed to take at most 0.5% (3.5 mV) from its M9 pins to any cell, which leaves 1.5% (10.5 mV) for the
-chip's grid down to those pins. The block's own drop measured 0.62% (4.3 mV) in the whole sign-off run of ``runs/final_signoff.rst``, more than the 0.5% share, and within the 2% of the specification's limit. The block is
+chip's grid down to those pins. The block's own drop measured 0.69% (4.9 mV) in the whole sign-off run of
+``runs/final_signoff.rst``, more than the 0.5% share, and within the 2% of the specification's limit. The block is
 estimated at about 70 mW (100 mA at 0.7 V), of which the eight SRAMs draw 40 mW at the full gather rate.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed block and writes them to ``build/flow/views/``. It stops while the routed layout still has shorts, because extraction refuses such a layout, so no views of the current layout are delivered yet.
+``make views`` builds the views from the routed block and writes them to ``build/flow/views/``. They are built, not
+committed, so you get them from a checkout with ``make layout``.
 
 .. list-table::
    :header-rows: 1

@@ -303,12 +303,13 @@ Figure                                     Value                                
 Cell count                                 50,711 synthesized (50,663 in sign-off)       ``first_synthesis.rst``
 ``ROB_DEPTH``                              28                                           ``first_synthesis.rst``
 Frozen outline                             220 x 220 um box, L of 36,300 um2            ``outline.rst``
-Utilization at placement                   48.2% datapath, 39.4% overall                ``final_signoff.rst``
-Scan chain lengths                         eight of 1,661 on ``clk``, 77 on             ``outline.rst``
+Utilization at placement                   48.2% datapath, 39.3% overall                ``final_signoff.rst``
+Scan chain lengths                         eight of 1,661 or 1,662 on ``clk``, 77 on    ``final_signoff.rst``
                                            ``apb_pclk``
-Macro clock lead after the tree            71 to 111 ps at SS, 43 to 64 ps at FF        ``final_signoff.rst``
-Worst setup slack at SS, hold at FF        +59.3 ps, +6.1 ps                            ``final_signoff.rst``
+Macro clock lead on the routed layout      34 to 112 ps at SS, 10 to 63 ps at FF        ``final_signoff.rst``
+Hold buffers                               11,514, of them 2,029 in the channels        ``final_signoff.rst``
+Worst setup slack at SS, hold at FF        +92.3 ps, +2.0 ps                            ``final_signoff.rst``
 Tile cycles at 25%                         1,025                                        ``final_signoff.rst``
 Gather latency                             7 on RTL and both netlists                   ``final_signoff.rst``
-Static drop                                0.62% (4.3 mV)                               ``final_signoff.rst``
+Static drop                                0.69% (4.9 mV)                               ``final_signoff.rst``
 ========================================== ============================================ ==========================

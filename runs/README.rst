@@ -13,4 +13,6 @@ estimates. The other files of this folder are the records of the runs.
    2, 9368359, detailed placement, 217, +79.2, 0, not run, 9 edges (by hand), not run, "9,457", first_placement.rst
    3, 9b3ae5b, synthesis (estimate), none, +25.5, 0, not run, not run, not run, "18,994 with macros", first_synthesis.rst
    4, c11b9b1, detailed placement, 220, +89.6, 0, not run, not run, not run, "9,560", outline.rst
-   5, 75b5911, "routed, GDS, whole sign-off", 220, +59.3, 0, +6.1, 39 edges at global route, "3,225 router, 5 DRC", "10,470", final_signoff.rst
+   5, 75b5911, "routed, GDS, whole sign-off", 220, +59.3, 0, +6.1, 39 edges at global route, "3,225 router, 5 DRC", "10,470", first_signoff.rst
+   6, 3859007, "routed, GDS, layout-only sign-off", 220, +92.3, 0, -3.8, "27 edges, all with free tracks", "0 router, 0 DRC", "10,531", final_signoff.rst
+   7, 168e58b, "routed, ECO, GDS, whole sign-off (PASS)", 220, +92.3, 0, +2.0, "27 edges, all with free tracks", "0 router, 0 DRC", "10,531", final_signoff.rst

@@ -1,68 +1,90 @@
-Whole sign-off run on the frozen RTL
-====================================
+Sign-off of the upright banks
+=============================
 
-Run: ``make layout`` at commit 75b5911 (RTL frozen at 6478967, 220 um box, 8 threads), then
-``signoff run signoff/scg.toml`` (whole, both modes, SS, TT and FF), started 03:06 and finished 03:53.
+Runs: ``make layout`` at commit 168e58b (RTL frozen at 6478967, 220 um box, 8 threads), which is the layout of
+commit 3859007 with one ECO buffer, then ``signoff run signoff/scg.toml --record`` (whole, both modes, SS, TT and
+FF). A layout-only sign-off run (``--only`` the layout checks) on commit 3859007's layout came first and found the
+one hold miss that the ECO mends.
 
-Verdict lines of the report, one a check::
+Cause and fix
+-------------
 
-    PASS   lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings
-    PASS   placement, macros, grid, power, ir, corners, slack, clocks, sdc, constrained, exceptions, goals
-    FAIL   routing      4 of 16 items passed
-    FAIL   drc          3 of 5 items passed
-    FAIL   lvs          6 of 7 items passed
-    FAIL   parasitics   0 of 3 items passed
-    FAIL   electrical   11 of 13 items passed
-    ERROR  record       runs/signoff.csv has no row for scg
-    N/A    frozen, antenna, rebuilt, levels, faults
+The first whole sign-off (``first_signoff.rst``) left 3,225 router markers at the pin edges of banks 2 and 3,
+which the trial floorplan had turned by 90 degrees. A quarter turn is also not allowed in a FinFET kit (design
+review R14). Banks 2 and 3 now stand below banks 0 and 1 (R180 and MX), all four channels run north to south, and
+M5 straps cross every bank. The pins moved with the banks: the ingress has 45 um of the west edge between bank 2
+and bank 0, the egress 94 um of the east edge of the lower leg.
 
-Failing items as the report gives them::
+Detailed routing then ended with no marker after its fifth pass (102 after the first). Two flow faults showed up
+on the way and were fixed. The routed stages timed the layout without wires, because the extraction reached the
+timer only through a SPEF, so the flow reported hold at -22.9 ps where the extracted layout had +18.4 ps at SS. The
+timer now takes the extraction at once. Repair behind the clock tree had moved seven channel inverters out of
+their channels, so the channel regions are made again before that repair.
 
-    rules/Short/M4           2141  gather._02946_ and inst:gather.bank[3].pair.half[1].macro.macro at 218.827 27.852 um ...
-    rules/Metal_Spacing/M4    801  VDD and gather._02947_ at 218.526 27.876 um ...
-    rules/Corner_Spacing/M4   266  VDD and gather._02947_ at 218.526 27.876 um ...
-    opens                       3  rob._01045_ (rob._19380_/B2 on M1 at 195.291 76.527 um does not reach hold9579/A) ...
-    drc rule/M4.W.5             4  'Min. horizontal width of M4 : 44nm' at (149.79, 56.36) ...
-    drc rule/M2.S.6             1  at (183.88, 93.52)
-    slew/func/SS                3  scan_enable_l2_62/A 0.3259 ns (at most 0.32)
+The layout-only run failed one path at FF, in both modes::
 
-Nearly all router markers sit on one line, y = 27.85 um (and 17.83 um), along the pin edges of the four rotated
-macros of banks 2 and 3. After the R90 and R270 turns the macros' pins lie in one row on M4, where the macros' own
-M4 supply stripes run north to south beside them. The router reaches the pins on M4 and its wires touch the
-stripes and the macro obstruction next to each pin. Aligning the pins to the M4 tracks (commit 75b5911) let the
-router reach every pin, but not without these shorts. The upright banks 0 and 1 route clean. The likely remedies
-are to enter the rotated pins from M5 with M4 blocked beside the pin edge, or to turn banks 2 and 3 so that their
-pin edges face away from the supply stripes' ends. Neither has been tried yet.
+    fail hold/func/FF: -0.00379 ns (at least 0), scan_in[1] to butterfly.middle_beat[6]$_DFF_P_/SI; 1 of 27884 endpoints miss
 
-The three open nets in the reorder buffer and the five DRC markers sit where detailed routing ended with markers
-left (2,331 after its last pass), and global routing still had 39 overflowing gcell edges. The scan_en slew
-misses by 6 ps on three second-level buffers of the hand-built tree, which repair is kept away from.
+The flow's extraction had +7.7 ps on this path, because the two place the port's clock reference 8 ps apart. The
+ECO stage (``flow/eco.tcl``) puts one ``BUFx2_ASAP7_75t_R`` in front of the SI pin, with every routed cell
+locked, and reroutes the two nets. The router left no marker.
 
-=========================================== ==========================================
-Figure                                      Value
-=========================================== ==========================================
-setup slack, func, SS / TT / FF             +59.3 / +214.9 / +297.8 ps
-hold slack, func, SS / TT / FF              +17.4 / +9.8 / +6.1 ps
-setup slack, shift, SS                      +415.1 ps
-clock skew, latency, port skew              30.1 ps, 280.8 ps, 10.2 ps
-clock slew at TT                            32.5 ps (limit 60)
-static IR drop                              0.62% (4.3 mV)
-power (workload)                            85.8 mW, 63.1 mW of it in the macros
-cells placed, synthesized                   67,581, 50,663
-cell area                                   10,470 um2
-bench tile cycles, gather latency           1,025, 7
-lines, branches covered                     98.9%, 98.7%
-mutants caught, all and control             93.3%, 90.0%
-router markers, DRC markers                 3,225, 5
-=========================================== ==========================================
+Verdict
+-------
 
-The macros' clock pins led the channel registers that launch into them by 71 to 111 ps at SS and 43 to 64 ps at FF
-after the tree (``flow/cts.tcl``'s report in ``6_final.log``), against the 90 ps planned at SS. The datapath
-utilization at detailed placement was 48.2% and the overall figure 39.4%. SLVT cells were 0.99% of the routed
-netlist's cells (``scripts/vt_share.tcl``).
+Verdict lines of the whole run::
 
-Checks of the project's own on the routed netlist: the shift simulation passed all nine chains (13,366 stages,
-3,500 shifts), the routed netlist was proved equal to the RTL with ``scan_en`` held low, and SLVT was 0.99% of cells.
-The floorplan check, written for the placed design, gave 944 faults on the routed one: it cannot trace the chains
-through the hold buffers that repair put on chain links, it looks for the channel regions that the clock tree
-stage removes, and it holds the routed cell area to the placement target. It passes at placement.
+    PASS  lock, size, design, placement, structure, grid, bench, coverage, equiv, electrical, parasitics, slack
+    PASS  corners, lvs, crossings, macros, rtl, gatesim, power, routing, ir, exceptions, constrained, clocks
+    PASS  sdc, drc, mutants, goals
+    N/A   rebuilt, frozen, antenna, levels, faults, record (17 figures written to runs/signoff.csv)
+    SIGNOFF PASS scg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================================== ==================================== =================================
+Figure                                      First whole run (rotated banks)      This run (upright banks, ECO)
+=========================================== ==================================== =================================
+setup slack, func, SS / TT / FF             +59.3 / +214.9 / +297.8 ps           +92.3 / +236.7 / +308.8 ps
+hold slack, func, SS / TT / FF              +17.4 / +9.8 / +6.1 ps               +19.9 / +11.5 / +2.0 ps
+setup slack, shift, SS                      +415.1 ps                            +420.3 ps
+clock skew, latency, port skew              30.1 ps, 280.8 ps, 10.2 ps           38.0 ps, 294.1 ps, 14.5 ps
+clock slew at TT                            32.5 ps                              38.1 ps (limit 60)
+static IR drop                              0.62% (4.3 mV)                       0.69% (4.9 mV)
+power (workload)                            85.8 mW                              86.1 mW, 63.0 mW in the macros
+cells placed, synthesized                   67,581, 50,663                       68,122, 50,663
+cell area                                   10,470 um2                           10,531 um2
+gcell edges over the adjusted capacity      39                                   27, all with free tracks
+router markers, DRC markers                 3,225, 5                             0, 0
+opens (routing, LVS)                        3                                    0
+slew misses                                 3 (scan_en trunk)                    0
+bench tile cycles, gather latency           1,025, 7                             1,025, 7
+lines, branches covered                     98.9%, 98.7%                         98.9%, 98.7%
+mutants caught, all and control             93.3%, 90.0%                         93.3%, 90.0%
+=========================================== ==================================== =================================
+
+The datapath utilization at detailed placement was 48.2% and the overall figure 39.3%. After the clock tree,
+repair added 9,727 cells, nearly all hold buffers. The routed block holds 11,514 hold buffers, 2,029 of them in
+the bank channels, where the plan budgeted about 5,500. The rest sit on scan chain links and port paths, where a
+flip-flop's output reaches the next one's SI or D within a few microns.
+
+The macros' clock pins lead the channel registers that launch into them by 34 to 112 ps at SS and 10 to 63 ps at
+FF on the routed layout (``6_final.log``). Bank 2 has the least lead (34 and 41 ps at SS), because its clock
+wire came out longer than the tree stage's estimate, and its inputs take more hold cells than the other banks'.
+
+Checks of the project's own on the routed netlist and database, all passing:
+
+============================================= ====================================================================
+Check                                         Result
+============================================= ====================================================================
+``scripts/vt_share.tcl``                      SLVT 1.28% of cells (874), at most 32%
+``make scan-shift`` on ``6_final.v``          9 chains, 13,366 stages, 3,500 shifts, no error
+``make xcheck-netlist`` on ``6_final.v``      no control output unknown after reset
+``make equiv-final``                          routed netlist equivalent to the RTL, with ``scan_en`` = 0
+``make check-floorplan`` on ``6_final``       every item that applies passes; datapath 53.2% reported, not held
+``make check-port-clocks``                    spread 22.3 / 11.4 / 10.0 ps (ingress, egress, APB) at SS,
+                                              insertion 303.2 / 290.1 / 91.7 ps at SS, 182.8 / 171.6 / 51.3 ps at FF
+============================================= ====================================================================
+
+Left as they were: the IR drop of 0.69% is above the 0.5% share that the integration notes give the block, and
+within the 2% limit. Four mutants survive (22 and 31 in the ingress, 104 in the tile counter's upper half, 105
+in the popcount's reset), as in the first run. The sign-off DRC ran on 97 of the die's 484 windows, as it draws
+them, and its equivalence rests on random cycles for one of 41,871 compare points (``ingress.survivors[1]``).

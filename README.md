@@ -9,44 +9,47 @@ an L-shaped outline whose northeast quarter belongs to the neighbouring block.
 
 ![Routed layout of scg](doc/scg_layout.png)
 
-The picture is the routed layout of commit 75b5911 in the 220 um box (banks 0 and 1 upright on the north edge,
-banks 2 and 3 rotated on the south edge, the neighbour's quarter shaded). It is written by `flow/final_picture.tcl`
-and scaled down for this page.
+The picture is the routed layout of commit 168e58b in the 220 um box: banks 0 and 1 on the north edge, banks 2
+and 3 below them on the south edge, all four pairs standing upright with their channels between the halves, and
+the neighbour's quarter shaded. It is written by `flow/final_picture.tcl` and scaled down for this page.
 
-**The block is not signed off.** The RTL is frozen at commit 6478967 and the outline at 220 x 220 um (commit
-c11b9b1). The items that the last sign-off run failed stand in `signoff/pending` with their figures and causes.
-The hand-off views are not delivered yet: `make views` stops while the routed layout has shorts.
+**The block is signed off.** The whole sign-off run on the layout of commit 168e58b ends in `SIGNOFF PASS scg: 28
+passed` (`runs/final_signoff.rst`), and its figures stand in `runs/signoff.csv`. The RTL is frozen at commit
+6478967 and the outline at 220 x 220 um. `signoff/pending` lists no open item. `make views` builds the hand-off
+views (see the integration notes).
 
 ## Targets and results
 
-Figures come from the whole sign-off run on commit 75b5911 (`runs/final_signoff.rst`) unless the row names
+Figures come from the whole sign-off run on commit 168e58b (`runs/final_signoff.rst`) unless the row names
 another run. Setup is at SS and hold at SS, TT and FF, with 5% OCV (10% on the macros) and the specification's
 uncertainty.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Main clock, setup at SS, func | 1.0 GHz, slack at least 0 | +59.3 ps | met | sign-off `slack` |
-| Hold, func, worst of SS/TT/FF | at least 0 | +6.1 ps (FF) | met | sign-off `slack` |
-| Scan shift at 100 MHz, setup and hold | at least 0 | +415.1 ps, +6.1 ps | met | sign-off `slack` |
+| Main clock, setup at SS, func | 1.0 GHz, slack at least 0 | +92.3 ps | met | sign-off `slack` |
+| Hold, func, worst of SS/TT/FF | at least 0 | +2.0 ps (FF) | met | sign-off `slack` |
+| Scan shift at 100 MHz, setup and hold | at least 0 | +420.3 ps, +2.0 ps | met | sign-off `slack` |
 | APB clock | 100 MHz, asynchronous | crossings listed and bounded | met | sign-off `crossings`, `constrained` |
 | Tile time at 25% selectivity | at most 1,034 cycles | 1,025 | met | bench `workload` |
 | Gather latency without conflicts | at most 7 cycles | 7 on RTL and both netlists | met | bench `latency`, sign-off `gatesim` |
-| Static IR drop per rail | at most 2% | 0.62% | met | sign-off `ir` |
-| SLVT share of cells | at most 32% | 0.99% | met | `scripts/vt_share.tcl` on the routed netlist |
-| Datapath utilization at placement | 48% | 48.2% (overall 39.4%) | met | `scripts/check_floorplan.tcl` |
-| Cells | about 50,000 | 50,663 synthesized, 67,581 placed | met | sign-off `size` |
+| Static IR drop per rail | at most 2% | 0.69% | met | sign-off `ir` |
+| SLVT share of cells | at most 32% | 1.28% | met | `scripts/vt_share.tcl` on the routed netlist |
+| Datapath utilization at placement | 48% | 48.2% (overall 39.3%) | met | `scripts/check_floorplan.tcl` |
+| Cells | about 50,000 | 50,663 synthesized, 68,122 placed | met | sign-off `size`, `placement` |
 | Signal layers | M1 to M7, M8 and M9 power only | as limited | met | sign-off `routing` (`top_layer`) |
-| Clock skew and port skew | sign-off's bars | 30.1 ps, 10.2 ps | met | sign-off `clocks` |
-| Full scan | every flip-flop but synchronizers | 9 chains (8 x 1,661, 77) | met | `make scan-shift` |
+| Clock skew and port skew | sign-off's bars | 38.0 ps, 14.5 ps | met | sign-off `clocks` |
+| Clock spread and insertion at port registers | 30 ps; 350 ps SS, 250 ps FF | 22.3 ps; 303.2 ps SS, 182.8 ps FF | met | `make check-port-clocks` |
+| Full scan | every flip-flop but synchronizers | 9 chains (7 x 1,661, 1,662, 77) | met | `make scan-shift` on the routed netlist |
+| No control output unknown after reset | four-state simulation | none unknown | met | `make xcheck` on RTL and the routed netlist |
+| Equivalence of the routed netlist | equal to the RTL | equivalent (`scan_en` = 0) | met | `make equiv-final`, sign-off `equiv` |
 | Line and branch coverage | at least 90% | 98.9%, 98.7% | met | sign-off `coverage` |
 | Mutants caught, all and control | 85%, 70% | 93.3%, 90.0% | met | sign-off `mutants` |
-| Routing, DRC, LVS | no marker, no open | 3,225 router markers, 3 opens, 5 DRC markers | **open** | sign-off `routing`, `drc`, `lvs` |
-| Slew | Liberty's limits | 3 pins of the scan_en tree at 0.326 ns (0.32) | **open** | sign-off `electrical` |
+| Routing, DRC, LVS | no marker, no open | none | met | sign-off `routing`, `drc`, `lvs` |
+| Slew, capacitance | Liberty's limits | within | met | sign-off `electrical` |
 
-The router markers lie along the pin edges of the rotated macros of banks 2 and 3, and the opens, DRC markers
-and missing parasitics follow from the same unfinished detailed route (`runs/final_signoff.rst`). Timing, power
-and drop figures rest on extracted parasitics of that layout and on the macros' typical-only timing view, so those
-that touch the macros are estimates.
+Timing, power and drop figures rest on extracted parasitics and on the macros' typical-only timing view, so those
+that touch the macros are estimates. The block's own drop of 0.69% is above the 0.5% share that the integration
+notes give it and within the 2% limit. Four mutants survive, within the bars (`runs/final_signoff.rst`).
 
 ## Building
 
@@ -60,6 +63,7 @@ under `$FLOW_HOME`. `build/` receives every result.
 | `make flow-ci` | floorplan, scan swap, global placement and scan stitch, then the floorplan check |
 | `make place` | placement with repair, then the floorplan check |
 | `make layout` | clock tree, routing, ECO, fill, GDS, hand-off views and the layout picture |
+| `make check-port-clocks` | clock spread and insertion at the port registers of the routed block |
 | `make equiv-stitch` | equivalence of the stitched netlist with the RTL |
 | `make scan-shift` | shift simulation through all nine scan chains |
 | `make xcheck` | four-state check that no control output is unknown after reset, on RTL and netlist |
