@@ -139,6 +139,24 @@ xcheck-netlist: $(XCHECK_NETLIST) $(TECH_DIR)/tech.mk
 		tb/scg_xcheck_tb.sv --top scg_xcheck_tb --seed 1 2>&1 | tee $(XCHECK_DIR)/netlist.log
 	grep -q '^BENCH PASS' $(XCHECK_DIR)/netlist.log
 
+# Show the four-state check failing on the RTL with the reset of the egress
+# valid flag taken out of a copy of its unit
+XCHECK_CASE := $(XCHECK_DIR)/unreset
+.PHONY: xcheck-refuses-unreset
+xcheck-refuses-unreset:
+	@mkdir -p $(XCHECK_CASE)
+	sed '0,/^      out_valid <= 1.b0;$$/{//d}' rtl/scg_egress.sv > $(XCHECK_CASE)/scg_egress.sv
+	@test "$$(diff rtl/scg_egress.sv $(XCHECK_CASE)/scg_egress.sv | grep -c '^<')" -eq 1
+	@echo "xcheck-refuses-unreset: egress valid flag left without reset, which must fail"
+	@status=0; $(SIM) $(XCHECK_CASE)/scg_egress.sv -f tb/scg_xcheck_tb.f --top scg_xcheck_tb --seed 1 \
+		> $(XCHECK_CASE)/rtl.log 2>&1 || status=$$?; \
+	grep -m 3 '^ERROR\|^BENCH' $(XCHECK_CASE)/rtl.log || true; \
+	if grep -q '^BENCH FAIL' $(XCHECK_CASE)/rtl.log && grep -q '^ERROR m_axis_tvalid unknown' $(XCHECK_CASE)/rtl.log; then \
+		echo "xcheck-refuses-unreset: PASS, the check found m_axis_tvalid unknown after reset"; \
+	else \
+		echo "xcheck-refuses-unreset: FAIL, exit $$status without m_axis_tvalid reported unknown"; exit 1; \
+	fi
+
 # Equivalence of the routed netlist with the RTL
 equiv-final: build/flow/6_final.v
 	rm -f $(EQUIV_DIR)/final/pass
