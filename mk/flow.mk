@@ -96,6 +96,8 @@ check-floorplan-cases: $(FLOW_BUILD)/4_scan_stitch.odb
 	grep -q "^macro_facing: PASS" $(FLOW_CASES)/macro_facing.log
 	$(PNR) tests/cases/scan_link_inverter.tcl 2>&1 | tee $(FLOW_CASES)/scan_link_inverter.log
 	grep -q "^scan_link_inverter: PASS" $(FLOW_CASES)/scan_link_inverter.log
+	$(PNR) tests/cases/utilization_rows_cut.tcl 2>&1 | tee $(FLOW_CASES)/utilization_rows_cut.log
+	grep -q "^utilization_rows_cut: PASS" $(FLOW_CASES)/utilization_rows_cut.log
 
 # Layout picture of the detailed placement
 flow-picture: $(FLOW_BUILD)/6_detail_place.odb
