@@ -23,8 +23,8 @@ all: layout
 # Sign-off: every result from the checkout to GDS, the project's own checks, then the whole sign-off run
 .PHONY: signoff
 signoff: layout
-	$(MAKE) vt-share-refuses-slvt techsetup-refuses-withdrawn equiv-stitch scan-shift xcheck xcheck-refuses-unreset \
-		flow-cases
+	$(MAKE) vt-share-refuses-slvt techsetup-refuses-withdrawn equiv-stitch scan-shift scan-shift-refuses-broken \
+		xcheck xcheck-refuses-unreset flow-cases
 	tclsh scripts/vt_share.tcl $(BUILD)/flow/6_final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/flow/6_final.v
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/flow/6_final.v
