@@ -72,7 +72,8 @@ under `$FLOW_HOME`. `build/` receives every result.
 
 The test command is `bash .ci/run`. It runs `signoff run signoff/scg.toml --only lock,design,bench,coverage,mutants`,
 synthesis, the flow through scan stitching with the floorplan check and its refusal cases, the equivalence of the
-stitched netlist, the scan shift and four-state simulations, and `signoff run --early` on the stitched DEF.
+stitched netlist, the scan shift and four-state simulations with their refusal cases, and `signoff run --early` on
+the stitched DEF.
 
 ## Documents
 
