@@ -85,6 +85,19 @@ Check                                         Result
 ============================================= ====================================================================
 
 Left as they were: the IR drop of 0.69% is above the 0.5% share that the integration notes give the block, and
-within the 2% limit. Four mutants survive (22 and 31 in the ingress, 104 in the tile counter's upper half, 105
-in the popcount's reset), as in the first run. The sign-off DRC ran on 97 of the die's 484 windows, as it draws
+within the 2% limit. Four mutants survive, as in the first run, and no short test was found for any of them. Each
+was applied by hand to a copy of the RTL and run through all twelve bench runs with a hash of every output in
+every half cycle, which came out equal to the real RTL's in every run:
+
+- 22 (ingress, bit 4 of the credit sum on the pop path) changes the design only when the word queue's credit
+  count reaches 16, and the count stayed at 8 or below in every run and in 20,000 back-to-back one-beat tiles. A
+  model-checking proof that it never exceeds 8 did not finish in 30 minutes, so this is not proved.
+- 31 (ingress, the row-phase forecast of a column beat without ``tlast``) matters only at column beat 511, where
+  every earlier marker has left G1 and the credit count is 0, so both forecasts agree. The same fault on the row
+  beats' copy is caught by ``backpressure``.
+- 104 (upper half of ``TILES``, bit 7 of its precomputed increment) shows only at the second carry, after
+  131,072 tiles. A scratch run of 131,200 one-beat malformed tiles caught it (``TILES`` read 0x00820080) in
+  394,078 cycles, 33 s, which is over the bench's time budget.
+- 105 (popcount valid flag without reset) loads one beat into the butterfly's data registers inside a main reset,
+  and the next valid beat overwrites them before any output can change while ``scan_en`` is 0. The sign-off DRC ran on 97 of the die's 484 windows, as it draws
 them, and its equivalence rests on random cycles for one of 41,871 compare points (``ingress.survivors[1]``).
