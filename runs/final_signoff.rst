@@ -40,6 +40,12 @@ Verdict lines of the whole run::
     N/A   rebuilt, frozen, antenna, levels, faults, record (17 figures written to runs/signoff.csv)
     SIGNOFF PASS scg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+A repeat whole run without ``--record``, on commit 1dbaae5, whose changes after 168e58b touch no file that sign-off
+reads, compared its figures with ``runs/signoff.csv``::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS scg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 =========================================== ==================================== =================================
 Figure                                      First whole run (rotated banks)      This run (upright banks, ECO)
 =========================================== ==================================== =================================

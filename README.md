@@ -14,7 +14,8 @@ and 3 below them on the south edge, all four pairs standing upright with their c
 the neighbour's quarter shaded. It is written by `flow/final_picture.tcl` and scaled down for this page.
 
 **The block is signed off.** The whole sign-off run on the layout of commit 168e58b ends in `SIGNOFF PASS scg: 28
-passed` (`runs/final_signoff.rst`), and its figures stand in `runs/signoff.csv`. The RTL is frozen at commit
+passed` (`runs/final_signoff.rst`), and its figures stand in `runs/signoff.csv`. A repeat run on commit 1dbaae5
+passed all 29 checks, the record among them. The RTL is frozen at commit
 6478967 and the outline at 220 x 220 um. `signoff/pending` lists no open item. `make views` builds the hand-off
 views (see the integration notes).
 
