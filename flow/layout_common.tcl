@@ -51,14 +51,23 @@ proc report_corner_slacks {label} {
   }
 }
 
-# Time the routed layout on extracted wires. The extraction goes to the
-# timer at once (-for_timing); without it the timer sees no wires until a
-# SPEF is written and read back. The extractor refuses a layout with shorts,
-# which is then timed on its global routes, as the label says.
-proc report_routed_timing {label} {
+# Give the timer the routed layout's extracted wires, at once (-for_timing);
+# without that it sees no wires until a SPEF is written and read back. The
+# extractor refuses a layout with shorts, which then gets its global routes.
+# Returns the refusal, or nothing.
+proc extract_routed_parasitics {} {
   if {[catch {extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing} message]} {
-    puts "timing: extraction refused the layout ($message), so it is timed on its global routes"
     estimate_parasitics -global_routing
+    return $message
+  }
+  return ""
+}
+
+# Time the routed layout on extracted wires, or on its global routes, as the label says
+proc report_routed_timing {label} {
+  set refusal [extract_routed_parasitics]
+  if {$refusal ne ""} {
+    puts "timing: extraction refused the layout ($refusal), so it is timed on its global routes"
     set label "$label, global routes"
   }
   report_corner_slacks $label

@@ -30,18 +30,15 @@ proc port_clock_fault {message} {
   puts "FAIL $message"
 }
 
-# Set the best parasitics that the stage holds. The extraction is handed to
-# the timer at once (-for_timing), since without it the timer sees no wires.
-# The extractor refuses a layout with opens or shorts, which is then timed on
-# its global routes.
+# Set the best parasitics that the stage holds
 proc set_port_clock_parasitics {} {
   set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
   if {[$clock_net getWire] ne "NULL"} {
-    if {![catch {extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules} message]} {
+    set refusal [extract_routed_parasitics]
+    if {$refusal eq ""} {
       return "extracted wires"
     }
-    estimate_parasitics -global_routing
-    return "global routes, since extraction refused the layout ($message)"
+    return "global routes, since extraction refused the layout ($refusal)"
   }
   if {[grt::have_routes]} {
     estimate_parasitics -global_routing
