@@ -5,8 +5,9 @@ source [file join [file dirname [info script]] layout_common.tcl]
 load_layout_stage 8_2_detail_route
 set block [ord::get_db_block]
 
-# Put a buffer in front of a load pin, beside its cell, and note both nets
+# Put a buffer in front of a load pin, beside its cell, and note the pin and both nets
 proc eco_hold_buffer {pin_name master} {
+  lappend ::eco_pins $pin_name
   set pin [get_pins $pin_name]
   set old_net [[sta::sta_to_db_pin $pin] getNet]
   lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
@@ -20,6 +21,7 @@ proc eco_hold_buffer {pin_name master} {
 # nets whose pins it changes or moves to eco_nets.
 set edits {}
 set eco_nets {}
+set eco_pins {}
 
 # Delay scan_in[1] into butterfly.middle_beat[6] at FF. Sign-off's extraction
 # of the routed block gave this port path -3.8 ps of hold, where the flow's
@@ -27,14 +29,8 @@ set eco_nets {}
 lappend edits {eco_hold_buffer {butterfly.middle_beat[6]$_DFF_P_/SI} BUFx2_ASAP7_75t_R}
 
 if {[llength $edits] > 0} {
-  global_route -start_incremental
-  foreach edit $edits {
-    puts "eco: $edit"
-    eval $edit
-  }
-
-  # Legalize the new cells with every routed cell locked in place, so that
-  # no wire loses its pin, then reroute what the edits touched
+  # Lock every routed cell in place, so that legalizing moves only the new
+  # cells and no wire loses its pin
   set routed_cells {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -42,14 +38,14 @@ if {[llength $edits] > 0} {
       lappend routed_cells $inst
     }
   }
-  foreach net [lsort -unique $eco_nets] {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match eco_hold* [$inst getName]]} {
-        $inst setPlacementStatus PLACED
-      }
-    }
+
+  global_route -start_incremental
+  foreach edit $edits {
+    puts "eco: $edit"
+    eval $edit
   }
+
+  # Legalize the new cells, then reroute what the edits touched
   detailed_placement
   foreach inst $routed_cells {
     $inst setPlacementStatus PLACED
@@ -77,6 +73,6 @@ save_stage 8_3_eco
 
 # Time the changed layout on its extracted wires
 report_routed_timing "eco"
-if {[llength $edits] > 0} {
-  report_checks -path_delay min -scenes fast -through [get_pins {butterfly.middle_beat[6]$_DFF_P_/SI}] -digits 1
+foreach pin_name $eco_pins {
+  report_checks -path_delay min -scenes fast -through [get_pins $pin_name] -digits 1
 }
