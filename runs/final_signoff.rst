@@ -46,6 +46,9 @@ reads, compared its figures with ``runs/signoff.csv``::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS scg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Commits a616b8e and 3523ef4 later reworded the flow's extraction call and the ECO's cell locking. The layout
+rebuilt from them gave a ``6_final.def`` byte for byte equal to the one signed off (sha256 44fc9a60...).
+
 =========================================== ==================================== =================================
 Figure                                      First whole run (rotated banks)      This run (upright banks, ECO)
 =========================================== ==================================== =================================
