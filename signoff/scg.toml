@@ -1,10 +1,14 @@
 include = "signoff/scg.limits.toml"
 design = "design.json"
 
+# Layout folder; a trial layout is judged with -D flow=ITS_FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/scg.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 # Functional mode
 [[mode]]
