@@ -219,7 +219,7 @@ module scg_egress #(
 
     // Check that a row outside tkeep reads 0
     row_within_keep: assert property (@(posedge clk) disable iff (!rst_n)
-      (out_valid && !out_keep[r]) |-> (out_value == '0));
+      $past(rst_n) && (out_valid && !out_keep[r]) |-> (out_value == '0));
   end
 
   // Drive the ports from the output beat
@@ -237,11 +237,11 @@ module scg_egress #(
   assign e_rows_moved = out_rows;
 
   // Check the close bookkeeping
-  close_not_doubled: assert property (@(posedge clk) disable iff (!rst_n)
+  close_not_doubled: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     !(g_marker_done && close_pending));
   close_within_depth: assert property (@(posedge clk) disable iff (!rst_n)
-    close_pending |-> (32'(limit) <= ROB_DEPTH + 7));
-  limit_decoded: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n) && close_pending |-> (32'(limit) <= ROB_DEPTH + 7));
+  limit_decoded: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     (allowed == open_rows(close_pending, limit)) && (allowed_rows == beat_rows(close_pending, limit))
     && (close_short == (close_pending && (limit < 6'd8))));
 

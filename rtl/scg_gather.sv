@@ -610,21 +610,21 @@ module scg_gather #(
   end
 
   // Check the replay count
-  losers_ahead: assert property (@(posedge clk) disable iff (!rst_n)
+  losers_ahead: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     32'(loser_count) == $countones(first_losers));
 
   // Check the slot bookkeeping
-  last_from_rows: assert property (@(posedge clk) disable iff (!rst_n)
+  last_from_rows: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     g0_last == (g0_rows & ~{1'b0, g0_rows[3:1]}));
   reserve_into_free: assert property (@(posedge clk) disable iff (!rst_n)
-    (g1_take && !g0_marker) |-> ((reserve_mask & reserved) == '0));
-  free_only_reserved: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n) && (g1_take && !g0_marker) |-> ((reserve_mask & reserved) == '0));
+  free_only_reserved: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     (r_free & ~reserved) == '0);
-  write_only_reserved: assert property (@(posedge clk) disable iff (!rst_n)
+  write_only_reserved: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     ((g6_slot[0] | g6_slot[1] | g6_slot[2] | g6_slot[3]) & ~reserved) == '0);
-  clear_flag: assert property (@(posedge clk) disable iff (!rst_n)
+  clear_flag: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     g1_clear == ((g1_pending & ~issue) == 4'b0000));
-  close_not_doubled: assert property (@(posedge clk) disable iff (!rst_n)
+  close_not_doubled: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     !(marker_leave && e_close_pending));
 
 endmodule

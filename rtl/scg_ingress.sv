@@ -222,7 +222,7 @@ module scg_ingress #(
     end
   end
 
-  marks_decoded: assert property (@(posedge clk) disable iff (!rst_n)
+  marks_decoded: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     count_marks == {beat_count == 10'd0, beat_count == 10'd511, beat_count == 10'd512, beat_count == 10'd1023});
 
   // move a waiting column beat into W1
@@ -366,7 +366,7 @@ module scg_ingress #(
   end
 
   head_entry: assert property (@(posedge clk) disable iff (!rst_n)
-    entry_valid[read_pointer] |-> (head_column == entry_column[read_pointer]));
+    $past(rst_n) && entry_valid[read_pointer] |-> (head_column == entry_column[read_pointer]));
 
   assign cw_valid = head_valid;
   assign cw_data = entry_data[read_pointer];

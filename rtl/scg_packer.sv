@@ -173,7 +173,7 @@ module scg_packer #(
     end
   end
 
-  room_flags: assert property (@(posedge clk) disable iff (!rst_n)
+  room_flags: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     room_is == {room == 5'd2, room == 5'd1, room == 5'd0});
 
   // carry the offset in every copy

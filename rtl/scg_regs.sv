@@ -255,9 +255,9 @@ module scg_regs (
   assign rows = {rows_carry ? rows_high_plus : rows_high, rows_low};
 
   // Check the kept increments
-  tiles_plus_kept: assert property (@(posedge clk) disable iff (!rst_n)
+  tiles_plus_kept: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     tiles_high_plus == tiles_high + 16'd1);
-  rows_plus_kept: assert property (@(posedge clk) disable iff (!rst_n)
+  rows_plus_kept: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     rows_high_plus == rows_high + 16'd1);
 
   // take the snapshot

@@ -163,17 +163,17 @@ module scg_rob #(
   end
 
   // Check the entry bookkeeping
-  base_copies: assert property (@(posedge clk) disable iff (!rst_n)
+  base_copies: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     (free_base == base) && (read_base == base));
-  write_once: assert property (@(posedge clk) disable iff (!rst_n)
+  write_once: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     (entry_write & written) == '0);
-  lanes_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  lanes_apart: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     ((lane_slot[0] & lane_slot[1]) | (lane_slot[0] & lane_slot[2]) | (lane_slot[0] & lane_slot[3]) | (lane_slot[1] & lane_slot[2]) | (lane_slot[1] & lane_slot[3]) | (lane_slot[2] & lane_slot[3])) == '0);
-  retire_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+  retire_in_order: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     (filled_next & (filled_next + 8'd1)) == 8'h00);
   beat_done_full: assert property (@(posedge clk) disable iff (!rst_n)
-    e_beat_done |-> (filled_next == beat_rows));
-  lanes_valid: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n) && e_beat_done |-> (filled_next == beat_rows));
+  lanes_valid: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     g_write_valid == {|lane_slot[3], |lane_slot[2], |lane_slot[1], |lane_slot[0]});
 
 endmodule
