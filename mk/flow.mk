@@ -29,8 +29,10 @@ flow-ci: $(FLOW_BUILD)/4_scan_stitch.odb
 
 # Each stage is redone when its scripts or inputs change in content, or when the stage before it is redone
 $(FLOW_BUILD)/%.stamp: FORCE
-$(FLOW_BUILD)/1_floorplan.stamp: $(FLOW_NETLIST) $(FLOW_TECH)
 	@$(STAMP) $@ $(FLOW_COMMON) $(FLOW_STAGE_INPUTS)
+
+# Synthesis and the technology set-up come first in a clean checkout
+$(FLOW_BUILD)/1_floorplan.stamp: $(FLOW_NETLIST) $(FLOW_TECH)
 
 $(FLOW_BUILD)/1_floorplan.stamp: FLOW_STAGE_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/grid.tcl \
 	$(FLOW_PIN_ORDER) $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_TECH)
