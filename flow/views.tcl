@@ -2,34 +2,96 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Each corner's timing model is written in a session that holds that corner
-# alone, since with several loaded every model takes the slow corner's
-# clock-to-output. The constraints lack the ports' driving cell, which the
-# model would otherwise count into every arc.
+# Write one view a session. A timing model is written in a session that holds
+# its corner alone, since with several loaded every model takes the slow
+# corner's clock-to-output.
 set view $::env(FLOW_VIEW)
-set view_dir $build_dir/views
+set view_dir [file normalize $::env(FLOW_VIEW_DIR)]
 file mkdir $view_dir
 set ::clock_tree_built 1
 
-if {$view eq "abstract"} {
-  set corner slow
-} else {
-  set corner $view
-  set sdc_file $::env(FLOW_VIEW_SDC)
+switch $view {
+  model {
+    set corners [list $::env(FLOW_VIEW_CORNER)]
+  }
+  spef {
+    set corners [list $::env(FLOW_VIEW_CORNER)]
+  }
+  sdc {
+    # The port budgets take the register nearest the mean arrival at every corner loaded
+    set corners {slow typical fast}
+  }
+  abstract {
+    set corners {slow}
+  }
+  default {
+    error "views: unknown view $view"
+  }
 }
-foreach lib [concat $tech_cell_libs($corner) $tech_macro_libs($corner)] {
-  read_liberty $lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  foreach lib [concat $tech_cell_libs($corner) $tech_macro_libs($corner)] {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 read_db $build_dir/6_final.odb
-read_constraints
 
-if {$view ne "abstract"} {
-  # Hand the extraction to the timer at once, or the model would see no wires
+# Keep the fast corner's extra XOR arc group out of the constraint check, as the layout stages do
+suppress_message STA 1122
+
+if {$view eq "model"} {
+  # Hand the extraction to the timer at once, or the model would see no wires.
+  # The constraints lack the ports' driving cell, which the model would
+  # otherwise count into every arc.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  read_constraints
+  set mode $::env(FLOW_VIEW_MODE)
+  set corner [lindex $corners 0]
+  set model_file $view_dir/scg_${mode}_$corner.lib
+  write_timing_model -library_name scg_${mode}_$corner -cell_name $design $model_file
+  puts "views: wrote $model_file"
+  exit
+}
 
-  # Write the timing model of this corner
-  write_timing_model -library_name scg_$corner -cell_name $design $view_dir/scg_$corner.lib
-  puts "views: wrote $view_dir/scg_$corner.lib"
+if {$view eq "spef"} {
+  # Extract with the rules' model of this corner. The kit has one model, which
+  # every corner of sign-off takes.
+  define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef_file $view_dir/scg_[lindex $corners 0].spef
+  write_spef $spef_file
+  puts "views: wrote $spef_file"
+  exit
+}
+
+if {$view eq "sdc"} {
+  # Read the mode's constraints on the extracted layout, so that the port
+  # budgets take the routed clock arrival, then write them out evaluated
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  read_constraints
+  set mode $::env(FLOW_VIEW_MODE)
+  set sdc_out $view_dir/scg_$mode.sdc
+  write_sdc -digits 6 $sdc_out
+
+  # Drop the library name from the driving cells, which names the slow corner's
+  # library and would stop a session of another corner
+  set channel [open $sdc_out]
+  set text [read $channel]
+  close $channel
+  regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
+  if {[regexp -line {^\s*source\s} $text]} {
+    error "views: $sdc_out still sources a file"
+  }
+  set channel [open $sdc_out w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "views: wrote $sdc_out"
   exit
 }
 
@@ -57,10 +119,3 @@ set channel [open $view_dir/scg.lef w]
 puts -nonewline $channel $head$blockages
 close $channel
 puts "views: wrote $view_dir/scg.lef, $count layers blocked over the L"
-
-# Write the netlist, parasitics and constraints
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_verilog -remove_cells $physical_cells $view_dir/scg.v
-write_spef $view_dir/scg.spef
-write_sdc $view_dir/scg.sdc
-puts "views: wrote $view_dir/scg.v, scg.spef and scg.sdc"

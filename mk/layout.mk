@@ -1,7 +1,7 @@
 # Clock tree, routing, finishing, GDS and hand-off views
 
 LAYOUT_COMMON := flow/layout_common.tcl
-LAYOUT_VIEWS := $(FLOW_BUILD)/views
+LAYOUT_VIEWS := $(BUILD)/handoff
 KLAYOUT ?= klayout
 
 .PHONY: cts cts-repair global-route detail-route eco finish gds views layout final-picture gds-refuses-missing-cell
@@ -63,22 +63,47 @@ gds-refuses-missing-cell: $(FLOW_BUILD)/6_final.def
 		echo "gds-refuses-missing-cell: FAIL, exit $$status without the expected refusal"; exit 1; \
 	fi
 
-# Hand-off views: each corner's timing model in a session of its own, from
-# constraints without the driving cells, then the abstract, netlist, SPEF and SDC
+# Hand-off views: a timing model of each mode at each corner, each in a session of
+# its own from constraints without the driving cells, the parasitics of each
+# extraction corner, each mode's constraints evaluated on the routed layout, the
+# abstract and the netlist
 VIEW_CORNERS := slow typical fast
-VIEW_SDC := $(LAYOUT_VIEWS)/scg_views.sdc
+VIEW_MODES := func shift
+VIEW_WORK := $(LAYOUT_VIEWS)/work
+VIEW_INPUTS := $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_COMMON) $(SIGNOFF_SDC)
+VIEW_RUN = FLOW_VIEW_DIR=$(LAYOUT_VIEWS) $(PNR) flow/views.tcl
 
-$(VIEW_SDC): $(FLOW_SDC)
+$(VIEW_WORK)/scg_%_undriven.sdc: constraints/scg_%.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell /d' $< > $@
 
-$(LAYOUT_VIEWS)/scg_%.lib: $(FLOW_BUILD)/6_final.odb $(VIEW_SDC) flow/views.tcl $(LAYOUT_COMMON)
-	FLOW_VIEW=$* FLOW_VIEW_SDC=$(VIEW_SDC) $(PNR) flow/views.tcl 2>&1 | tee $(LAYOUT_VIEWS)/scg_$*.log
+define view_model_rule
+$(LAYOUT_VIEWS)/scg_$(1)_%.lib: $(VIEW_WORK)/scg_$(1)_undriven.sdc $(VIEW_INPUTS)
+	FLOW_VIEW=model FLOW_VIEW_MODE=$(1) FLOW_VIEW_CORNER=$$* FLOW_SDC=$$< $(VIEW_RUN) 2>&1 \
+		| tee $(VIEW_WORK)/scg_$(1)_$$*.log || { rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_model_rule,$(mode))))
 
-$(LAYOUT_VIEWS)/scg.lef: $(FLOW_BUILD)/6_final.odb $(VIEW_SDC) flow/views.tcl $(LAYOUT_COMMON)
-	FLOW_VIEW=abstract FLOW_VIEW_SDC=$(VIEW_SDC) $(PNR) flow/views.tcl 2>&1 | tee $(LAYOUT_VIEWS)/scg_abstract.log
+$(LAYOUT_VIEWS)/scg_%.spef: $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_WORK)
+	FLOW_VIEW=spef FLOW_VIEW_CORNER=$* $(VIEW_RUN) 2>&1 | tee $(VIEW_WORK)/scg_$*_spef.log || { rm -f $@; exit 1; }
 
-views: $(LAYOUT_VIEWS)/scg.lef $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_VIEWS)/scg_$(corner).lib)
+$(LAYOUT_VIEWS)/scg_%.sdc: constraints/scg_%.sdc $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_WORK)
+	FLOW_VIEW=sdc FLOW_VIEW_MODE=$* FLOW_SDC=$< $(VIEW_RUN) 2>&1 | tee $(VIEW_WORK)/scg_$*_sdc.log || { rm -f $@; exit 1; }
+
+$(LAYOUT_VIEWS)/scg.lef: $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_WORK)
+	FLOW_VIEW=abstract $(VIEW_RUN) 2>&1 | tee $(VIEW_WORK)/scg_abstract.log || { rm -f $@; exit 1; }
+
+$(LAYOUT_VIEWS)/scg.v: $(FLOW_BUILD)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+VIEW_FILES := $(LAYOUT_VIEWS)/scg.lef $(LAYOUT_VIEWS)/scg.v \
+	$(foreach mode,$(VIEW_MODES),$(LAYOUT_VIEWS)/scg_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_VIEWS)/scg_$(mode)_$(corner).lib)) \
+	$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_VIEWS)/scg_$(corner).spef)
+views: $(VIEW_FILES)
 
 # Layout picture of the routed block
 final-picture: $(FLOW_BUILD)/6_final.def

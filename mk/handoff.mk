@@ -1,0 +1,159 @@
+# Hand-off folder and the checks of its views against the layout
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_CASES := $(BUILD)/handoff-cases
+HANDOFF_CHECK_CORNERS := slow fast
+
+.PHONY: handoff check-handoff timing-model-flat check-timing-model handoff-sdc-layout check-handoff-sdc check-abstract \
+	timing-model-refuses-bad handoff-sdc-refuses-budget abstract-refuses-bad
+
+# Copies of the routed layout, the pin order and the technology set-up
+$(HANDOFF_DIR)/scg.gds: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/pin_order.txt: $(FLOW_PIN_ORDER)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/tech.tcl: $(TECH_DIR)/tech.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/tech.mk: $(TECH_DIR)/tech.mk
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_COPIES := $(HANDOFF_DIR)/scg.gds $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/tech.tcl $(HANDOFF_DIR)/tech.mk
+
+# Manifest of every file in the folder, the work folder aside. A work tree
+# that differs from its commit is named so, since the files then come from
+# uncommitted sources. The views come from mk/layout.mk, which make reads
+# after this file, so they are named through its phony target.
+handoff: views $(HANDOFF_COPIES)
+	@commit=$$(git rev-parse HEAD); \
+	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit with uncommitted changes"; fi; \
+	{ echo "# scg hand-off, built from commit $$commit"; \
+	  echo "# file size_bytes sha256"; \
+	  cd $(HANDOFF_DIR) && find . -path ./work -prune -o -type f ! -name 'MANIFEST*' -printf '%P\n' | LC_ALL=C sort \
+	    | while read -r file; do echo "$$file $$(stat -c %s "$$file") $$(sha256sum "$$file" | cut -d' ' -f1)"; done; \
+	} > $(HANDOFF_DIR)/MANIFEST.new
+	@listed=$$(grep -vc '^#' $(HANDOFF_DIR)/MANIFEST.new); \
+	for file in $(notdir $(VIEW_FILES) $(HANDOFF_COPIES)); do \
+		grep -q "^$$file " $(HANDOFF_DIR)/MANIFEST.new || { echo "handoff: FAIL, $$file is missing from the manifest"; exit 1; }; \
+	done; \
+	mv $(HANDOFF_DIR)/MANIFEST.new $(HANDOFF_DIR)/MANIFEST; \
+	echo "handoff: $$listed files in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/MANIFEST"
+	@head -1 $(HANDOFF_DIR)/MANIFEST
+
+# Every check of the views against the layout
+check-handoff: check-abstract check-handoff-sdc check-timing-model
+
+# Timing models at SS and FF of each mode against the flat netlist, its SPEF and the mode's constraints.
+# The flat timing comes first, for all four runs, and the models are then compared with it.
+TIMING_MODEL_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_WORK=$(HANDOFF_WORK) $(PNR) scripts/check_timing_model.tcl
+
+timing-model-flat: handoff
+	@mkdir -p $(HANDOFF_WORK)
+	@for mode in $(VIEW_MODES); do for corner in $(HANDOFF_CHECK_CORNERS); do \
+		log=$(HANDOFF_WORK)/timing_model_$${mode}_$${corner}.flat.log; \
+		echo "timing-model-flat: $$mode at $$corner"; \
+		HANDOFF_ROLE=flat HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(TIMING_MODEL_RUN) > $$log 2>&1 \
+			|| { grep 'FAIL\|Error' $$log; echo "timing-model-flat: FAIL, see $$log"; exit 1; }; \
+	done; done
+
+check-timing-model: timing-model-flat
+	@faults=0; for mode in $(VIEW_MODES); do for corner in $(HANDOFF_CHECK_CORNERS); do \
+		log=$(HANDOFF_WORK)/timing_model_$${mode}_$${corner}.model.log; \
+		HANDOFF_ROLE=model HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(TIMING_MODEL_RUN) > $$log 2>&1 || faults=$$((faults + 1)); \
+		grep '^check_timing_model\|^FAIL\|Error' $$log; \
+	done; done; \
+	if [ $$faults -ne 0 ]; then echo "check-timing-model: FAIL, $$faults of 4 runs failed"; exit 1; fi; \
+	echo "check-timing-model: PASS"
+
+# Show the check failing on a model with one arc changed, on one whose popcount inputs' setup is
+# looser than the allowance for the left-out output arcs covers, and on a model of the wrong corner
+timing-model-refuses-bad: timing-model-flat
+	@mkdir -p $(HANDOFF_CASES)/timing_model
+	tclsh tests/cases/timing_model_arc_changed.tcl $(HANDOFF_DIR)/scg_func_slow.lib $(HANDOFF_CASES)/timing_model/arc_changed.lib
+	tclsh tests/cases/timing_model_setup_loosened.tcl $(HANDOFF_DIR)/scg_func_slow.lib $(HANDOFF_CASES)/timing_model/setup_loosened.lib
+	@for case in arc_changed:ingress/outputs/setup:$(HANDOFF_CASES)/timing_model/arc_changed.lib \
+			setup_loosened:ingress/inputs/setup:$(HANDOFF_CASES)/timing_model/setup_loosened.lib \
+			wrong_corner:.*:$(HANDOFF_DIR)/scg_func_fast.lib; do \
+		name=$${case%%:*}; figure=$${case#*:}; figure=$${figure%%:*}; model=$${case##*:}; \
+		log=$(HANDOFF_CASES)/timing_model/$$name.log; \
+		echo "timing-model-refuses-bad: $$name, func at SS with $$(basename $$model), which must fail"; \
+		status=0; HANDOFF_ROLE=model HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_MODEL=$$model \
+			HANDOFF_CASE_WORK=$(HANDOFF_CASES)/timing_model \
+			$(TIMING_MODEL_RUN) > $$log 2>&1 || status=$$?; \
+		grep '^FAIL\|FAIL,' $$log | head -4 || true; \
+		if [ $$status -eq 1 ] && grep -q "^FAIL $$figure: .*off the flat timing's" $$log; then \
+			echo "timing-model-refuses-bad: $$name refused"; \
+		else \
+			echo "timing-model-refuses-bad: FAIL, exit $$status without $$figure off the flat timing"; exit 1; \
+		fi; \
+	done
+	@echo "timing-model-refuses-bad: PASS, all three bad models were refused"
+
+# Hand-off constraints with the hand-off netlist and SPEF against the routed layout with the committed constraints.
+# The layout's timing comes first, for both modes.
+HANDOFF_SDC_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_WORK=$(HANDOFF_WORK) $(PNR) scripts/check_handoff_sdc.tcl
+
+handoff-sdc-layout: handoff
+	@mkdir -p $(HANDOFF_WORK)
+	@for mode in $(VIEW_MODES); do \
+		log=$(HANDOFF_WORK)/handoff_sdc_$$mode.layout.log; \
+		echo "handoff-sdc-layout: $$mode"; \
+		HANDOFF_ROLE=layout HANDOFF_MODE=$$mode FLOW_SDC=constraints/scg_$$mode.sdc $(HANDOFF_SDC_RUN) > $$log 2>&1 \
+			|| { grep 'FAIL\|Error' $$log; echo "handoff-sdc-layout: FAIL, see $$log"; exit 1; }; \
+	done
+
+check-handoff-sdc: handoff-sdc-layout
+	@faults=0; for mode in $(VIEW_MODES); do \
+		log=$(HANDOFF_WORK)/handoff_sdc_$$mode.handoff.log; \
+		HANDOFF_ROLE=handoff HANDOFF_MODE=$$mode $(HANDOFF_SDC_RUN) > $$log 2>&1 || faults=$$((faults + 1)); \
+		grep '^check_handoff_sdc\|^FAIL\|Error' $$log; \
+	done; \
+	if [ $$faults -ne 0 ]; then echo "check-handoff-sdc: FAIL, $$faults of 2 modes failed"; exit 1; fi; \
+	echo "check-handoff-sdc: PASS"
+
+# Show the check failing on hand-off constraints that give the chip 50 ps more of the ingress cycle
+handoff-sdc-refuses-budget: handoff-sdc-layout
+	@mkdir -p $(HANDOFF_CASES)/handoff_sdc
+	sed -f tests/cases/handoff_sdc_budget.sed $(HANDOFF_DIR)/scg_func.sdc > $(HANDOFF_CASES)/handoff_sdc/scg_func.sdc
+	@if cmp -s $(HANDOFF_DIR)/scg_func.sdc $(HANDOFF_CASES)/handoff_sdc/scg_func.sdc; then \
+		echo "handoff-sdc-refuses-budget: FAIL, no budget was changed"; exit 1; fi
+	@echo "handoff-sdc-refuses-budget: func constraints with the ingress inputs' budget at 450 ps, which must fail"
+	@log=$(HANDOFF_CASES)/handoff_sdc/check.log; status=0; \
+	HANDOFF_ROLE=handoff HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_CASES)/handoff_sdc/scg_func.sdc $(HANDOFF_SDC_RUN) > $$log 2>&1 || status=$$?; \
+	grep '^FAIL\|FAIL,' $$log | head -4 || true; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL .*setup.*off the layout' $$log; then \
+		echo "handoff-sdc-refuses-budget: PASS, the changed budget was found"; \
+	else \
+		echo "handoff-sdc-refuses-budget: FAIL, exit $$status without a slack off the layout's"; exit 1; \
+	fi
+
+# Abstract against the pin order and the routed layout
+check-abstract: $(HANDOFF_DIR)/scg.lef $(FLOW_BUILD)/6_final.def
+	@mkdir -p $(HANDOFF_WORK)
+	tclsh scripts/check_abstract.tcl $(HANDOFF_DIR)/scg.lef $(FLOW_PIN_ORDER) $(FLOW_BUILD)/6_final.def 2>&1 \
+		| tee $(HANDOFF_WORK)/check_abstract.log
+
+# Show the check failing on an abstract with one pin moved and on one with a blockage in the quarter
+abstract-refuses-bad: $(HANDOFF_DIR)/scg.lef $(FLOW_BUILD)/6_final.def
+	@mkdir -p $(HANDOFF_CASES)/abstract
+	@for case in pin_moved:'is not past' blockage_in_quarter:"reaches into the neighbouring block's quarter"; do \
+		name=$${case%%:*}; message=$${case#*:}; work=$(HANDOFF_CASES)/abstract/$$name; \
+		sed -f tests/cases/abstract_$$name.sed $(HANDOFF_DIR)/scg.lef > $$work.lef; \
+		if cmp -s $(HANDOFF_DIR)/scg.lef $$work.lef; then echo "abstract-refuses-bad: FAIL, $$name changed nothing"; exit 1; fi; \
+		echo "abstract-refuses-bad: $$name, which must fail"; \
+		status=0; tclsh scripts/check_abstract.tcl $$work.lef $(FLOW_PIN_ORDER) $(FLOW_BUILD)/6_final.def > $$work.log 2>&1 || status=$$?; \
+		grep '^FAIL\|FAIL,' $$work.log | head -3 || true; \
+		if [ $$status -eq 1 ] && grep -q "^FAIL .*$$message" $$work.log; then \
+			echo "abstract-refuses-bad: $$name refused"; \
+		else \
+			echo "abstract-refuses-bad: FAIL, exit $$status without '$$message'"; exit 1; \
+		fi; \
+	done
+	@echo "abstract-refuses-bad: PASS, both bad abstracts were refused"
