@@ -84,3 +84,9 @@ reason = "the APB side sees the main domain's reset state through a two-flop syn
 what = "unread_input"
 names = ["apb_pstrb"]
 reason = "the specification ignores apb_pstrb: every write writes all 32 bits"
+
+# Second carry of the TILES counter, which needs 131,072 tiles and so a bench of its own
+[[extra_bench]]
+top = "scg_tiles_tb"
+files = ["tests/bench/scg_tiles_tb.sv"]
+plusargs = ["+test=tile_carry"]
