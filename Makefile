@@ -24,7 +24,7 @@ all: layout
 .PHONY: signoff
 signoff: layout
 	$(MAKE) vt-share-refuses-slvt techsetup-refuses-withdrawn equiv-stitch scan-shift scan-shift-refuses-broken \
-		xcheck xcheck-refuses-unreset flow-cases
+		xcheck xcheck-refuses-unreset flow-cases proofs proofs-refusals bench-tiles bench-tiles-refuses-carry
 	tclsh scripts/vt_share.tcl $(BUILD)/flow/6_final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/flow/6_final.v
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/flow/6_final.v
