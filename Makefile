@@ -21,6 +21,7 @@ include $(sort $(wildcard mk/*.mk))
 all: layout
 
 # Sign-off: every result from the checkout to GDS, the project's own checks, then the whole sign-off run
+# (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
 .PHONY: signoff
 signoff: layout
 	$(MAKE) vt-share-refuses-slvt techsetup-refuses-withdrawn equiv-stitch scan-shift scan-shift-refuses-broken \
@@ -33,4 +34,4 @@ signoff: layout
 	$(MAKE) check-port-clocks port-clocks-refuses-skew
 	$(MAKE) handoff timing-model-refuses-bad handoff-sdc-refuses-budget abstract-refuses-bad
 	$(MAKE) check-handoff
-	signoff run signoff/scg.toml -j $(THREADS)
+	signoff run signoff/scg.toml -j $(THREADS) $(SIGNOFF_FLAGS)
