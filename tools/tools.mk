@@ -47,12 +47,13 @@ SIGNOFF_SDC := /opt/signoff/sdc.tcl
 .PHONY: techsetup techsetup-refuses-withdrawn synth equiv-synth equiv-stitch equiv-final print-tools equiv-refuses-mutant vt-share vt-share-refuses-slvt tools-force
 tools-force:
 
-# Write a content stamp, and touch it only when the listed content changes
+# Write a content stamp, and touch it only when the listed content changes. The
+# temporary file has the shell's number, since make calls run side by side in CI.
 # $(1): files to hash, $(2): further words that the result depends on
 define content_stamp
 	@mkdir -p $(@D)
-	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.$$$$.new; { printf '%s\n' $(2); sha256sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$@: inputs changed"; fi
 endef
 
 # Technology set-up, regenerated on every call but rewritten only when it changes
