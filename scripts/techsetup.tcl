@@ -49,10 +49,11 @@ proc write_if_changed {path text} {
             return
         }
     }
-    set handle [open $path.new w]
+    set temporary $path.[pid].new
+    set handle [open $temporary w]
     puts -nonewline $handle $text
     close $handle
-    file rename -force $path.new $path
+    file rename -force $temporary $path
     puts "techsetup: wrote $path"
 }
 
