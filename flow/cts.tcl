@@ -89,7 +89,8 @@ estimate_parasitics -placement
 report_clock_figures
 
 # Hang each macro on two buffers fed from the ungated net above its channel
-# registers that gives the clock lead nearest the aim at the slow corner. The first
+# registers that gives the clock lead nearest the aim at the fast corner, where
+# the lead has to carry the macros' input hold. The first
 # stands beside that net's pin nearest the macro, so that the trunk gets no
 # long branch, and drives the wire to the second, which stands at the macro.
 set tap_master [$db findMaster $macro_clock_tap_buffer]
@@ -132,7 +133,7 @@ foreach inst [macro_instances] {
     detailed_placement
     $input connect $candidate
     estimate_parasitics -placement
-    set lead [expr {[mean [lmap pin $launch {clock_arrival $pin slow}]] - [clock_arrival $macro_pin slow]}]
+    set lead [expr {[mean [lmap pin $launch {clock_arrival $pin fast}]] - [clock_arrival $macro_pin fast]}]
     set miss [expr {abs($lead - $macro_clock_lead)}]
     puts [format "clocks: bank %s half %s from %-24s leads by %6.1f ps" $bank $half [$candidate getName] $lead]
     if {$best eq "" || $miss < [lindex $best 0]} {

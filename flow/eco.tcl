@@ -17,16 +17,27 @@ proc eco_hold_buffer {pin_name master} {
   lappend ::eco_nets $old_net [[$inst findITerm Y] getNet]
 }
 
-# Edits of this round, each a Tcl command on the database that appends the
-# nets whose pins it changes or moves to eco_nets.
+# Find the hold endpoints at the fast corner that the extracted wires leave
+# under the floor, and put one buffer in front of each. The floor covers the
+# few ps by which sign-off's extraction and port clock reference differ from
+# the flow's.
+set refusal [extract_routed_parasitics]
+if {$refusal ne ""} {
+  error "eco: extraction refused the routed layout ($refusal)"
+}
 set edits {}
 set eco_nets {}
 set eco_pins {}
-
-# Delay scan_in[1] into butterfly.middle_beat[6] at FF. Sign-off's extraction
-# of the routed block gave this port path -3.8 ps of hold, where the flow's
-# gave +7.7 ps, because the two place the port's clock reference 8 ps apart.
-lappend edits {eco_hold_buffer {butterfly.middle_beat[6]$_DFF_P_/SI} BUFx2_ASAP7_75t_R}
+foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $eco_hold_floor \
+    -group_path_count 200 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  set pin_name [get_full_name $endpoint]
+  if {[llength [get_ports -quiet $pin_name]] > 0} {
+    error "eco: the output port $pin_name misses hold, which no buffer in front of a cell pin mends"
+  }
+  puts [format "eco: hold at %s is %.1f ps at the fast corner" $pin_name [get_property $path slack]]
+  lappend edits [list eco_hold_buffer $pin_name $eco_hold_buffer]
+}
 
 if {[llength $edits] > 0} {
   # Lock every routed cell in place, so that legalizing moves only the new

@@ -84,8 +84,12 @@ set min_clock_layer M4
 set clock_max_skew 30
 
 # Clock tree: the macros' clock pins lead the channel registers that launch
-# into them, which covers the macros' input hold and gives the read cycle time
-set macro_clock_lead 90
+# into them, which covers the macros' input hold and gives the read cycle time.
+# The lead is aimed at the fast corner, where hold is checked. There the macros'
+# 50 ps hold and 28 ps of uncertainty, less a channel register's 30 ps clock to
+# output, ask about 50 ps of lead between the early launch and the late macro
+# clock, and the derates take 15 to 25 ps more from the lead of mean arrivals.
+set macro_clock_lead 65
 set macro_clock_tap_buffer BUFx12_ASAP7_75t_L
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 
@@ -93,6 +97,15 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 # take the constraints' 8 ps of hold uncertainty and 20 ps more.
 set hold_margin 5
 set macro_hold_uncertainty 28
+
+# Hold repair behind the tree may use the RVT delay cells, which dont_use
+# bars as weak cells. At FF HB4xp67 gives about 40 ps for 0.10 um2 and 28 pW,
+# where BUFx2 gives 17 ps for 0.073 um2 and 87 pW.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ECO on the routed layout: a buffer in front of each hold endpoint under the floor at the fast corner
+set eco_hold_floor 2.0
+set eco_hold_buffer BUFx2_ASAP7_75t_R
 
 # Global routing: capacity held back on each layer for detailed routing
 set routing_adjustment 0.25

@@ -21,7 +21,7 @@ $(FLOW_BUILD)/7_1_cts.stamp: FLOW_STAGE_INPUTS = $(LAYOUT_COMMON) flow/cts.tcl
 $(FLOW_BUILD)/7_1_cts.odb: $(FLOW_BUILD)/7_1_cts.stamp $(FLOW_BUILD)/6_detail_place.odb
 	$(PNR) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/7_1_cts.log || { rm -f $@; exit 1; }
 
-$(FLOW_BUILD)/7_2_cts_repair.stamp: FLOW_STAGE_INPUTS = $(LAYOUT_COMMON) flow/cts_repair.tcl
+$(FLOW_BUILD)/7_2_cts_repair.stamp: FLOW_STAGE_INPUTS = $(LAYOUT_COMMON) flow/cts_repair.tcl flow/scan_reorder.tcl
 $(FLOW_BUILD)/7_2_cts_repair.odb: $(FLOW_BUILD)/7_2_cts_repair.stamp $(FLOW_BUILD)/7_1_cts.odb
 	$(PNR) flow/cts_repair.tcl 2>&1 | tee $(FLOW_BUILD)/7_2_cts_repair.log || { rm -f $@; exit 1; }
 
