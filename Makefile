@@ -32,6 +32,7 @@ signoff: layout
 	$(MAKE) equiv-final
 	$(MAKE) check-floorplan FLOW_CHECK_STAGE=6_final
 	$(MAKE) check-port-clocks port-clocks-refuses-skew
+	$(MAKE) hold-cells hold-cells-refuses
 	$(MAKE) handoff timing-model-refuses-bad handoff-sdc-refuses-budget abstract-refuses-bad
 	$(MAKE) check-handoff
 	signoff run signoff/scg.toml -j $(THREADS) $(SIGNOFF_FLAGS)
