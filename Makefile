@@ -27,7 +27,7 @@ signoff: layout
 	$(MAKE) vt-share-refuses-slvt techsetup-refuses-withdrawn equiv-stitch scan-shift scan-shift-refuses-broken \
 		xcheck xcheck-refuses-unreset flow-cases proofs proofs-refusals bench-tiles bench-tiles-refuses-carry
 	tclsh scripts/vt_share.tcl $(BUILD)/flow/6_final.v
-	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/flow/6_final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/flow/6_final.v SCAN_CHAINS=$(BUILD)/flow/scan_chains_tree.txt
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/flow/6_final.v
 	$(MAKE) equiv-final
 	$(MAKE) check-floorplan FLOW_CHECK_STAGE=6_final

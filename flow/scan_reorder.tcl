@@ -238,8 +238,8 @@ foreach clock $scan_clocks {
 }
 puts "scan: $moved stages changed place, $removed link cells removed"
 
-# Write the chain file anew
-set order [open $scan_order_file w]
+# Write the new order beside the stitched one, which the stitched netlist keeps
+set order [open $scan_tree_order_file w]
 puts $order "# Scan chains of the scg block, ordered along the clock tree by flow/scan_reorder.tcl"
 puts $order "# Every stage is an SDFH, whose QN feeds the next stage's SI, so each stage inverts."
 puts $order "# scan_out\[i\] is scan_en AND the last stage's QN. Lines: chain, position from scan_in,"

@@ -66,6 +66,7 @@ set scan_enable_trunk_buffer BUFx8_ASAP7_75t_R
 set scan_enable_trunk_fanout 8
 set scan_out_gate AND2x2_ASAP7_75t_R
 set scan_order_file $build_dir/scan_chains.txt
+set scan_tree_order_file $build_dir/scan_chains_tree.txt
 
 # Placement
 set place_density 0.62

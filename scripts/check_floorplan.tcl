@@ -865,18 +865,21 @@ proc check_chains {} {
   set first $::faults
   set chains [dict create]
   set chain_clock [dict create]
-  if {![file exists $::scan_order_file]} {
-    fail chains "no chain order in $::scan_order_file"
+
+  # Take the order along the clock tree from the repair behind the tree on
+  set order_file [expr {[stage_from 7_2_cts_repair] ? $::scan_tree_order_file : $::scan_order_file}]
+  if {![file exists $order_file]} {
+    fail chains "no chain order in $order_file"
     return
   }
-  set channel [open $::scan_order_file]
+  set channel [open $order_file]
   while {[gets $channel line] >= 0} {
     if {[regexp {^chain (\d+) clock (\S+)} $line -> chain clock]} {
       dict set chain_clock $chain $clock
     } elseif {[regexp {^(\d+) (\d+) (.+)$} $line -> chain position name]} {
       dict lappend chains $chain $name
     } elseif {$line ne "" && [string index $line 0] ne "#"} {
-      fail chains "unreadable line in $::scan_order_file: $line"
+      fail chains "unreadable line in $order_file: $line"
     }
   }
   close $channel
