@@ -8,7 +8,7 @@ HANDOFF_CHECK_CORNERS := slow fast
 .PHONY: handoff check-handoff timing-model-flat check-timing-model handoff-sdc-layout check-handoff-sdc check-abstract \
 	timing-model-refuses-bad handoff-sdc-refuses-budget abstract-refuses-bad
 
-# Copies of the routed layout, the pin order and the technology set-up
+# Copies of the routed layout, the pin order, the technology set-up and the routed chain order
 $(HANDOFF_DIR)/scg.gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -25,7 +25,12 @@ $(HANDOFF_DIR)/tech.mk: $(TECH_DIR)/tech.mk
 	@mkdir -p $(@D)
 	cp $< $@
 
-HANDOFF_COPIES := $(HANDOFF_DIR)/scg.gds $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/tech.tcl $(HANDOFF_DIR)/tech.mk
+$(HANDOFF_DIR)/scan_chains.txt: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/scan_chains_tree.txt $@
+
+HANDOFF_COPIES := $(HANDOFF_DIR)/scg.gds $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/tech.tcl $(HANDOFF_DIR)/tech.mk \
+	$(HANDOFF_DIR)/scan_chains.txt
 
 # Manifest of every file in the folder, the work folder aside. A work tree
 # that differs from its commit is named so, since the files then come from
