@@ -16,3 +16,6 @@ estimates. The other files of this folder are the records of the runs.
    5, 75b5911, "routed, GDS, whole sign-off", 220, +59.3, 0, +6.1, 39 edges at global route, "3,225 router, 5 DRC", "10,470", first_signoff.rst
    6, 3859007, "routed, GDS, layout-only sign-off", 220, +92.3, 0, -3.8, "27 edges, all with free tracks", "0 router, 0 DRC", "10,531", final_signoff.rst
    7, 168e58b, "routed, ECO, GDS, whole sign-off (PASS)", 220, +92.3, 0, +2.0, "27 edges, all with free tracks", "0 router, 0 DRC", "10,531", final_signoff.rst
+   8, "14b77da, before commit", "routed, layout-only sign-off (hold trial)", 220, +89.8, 0, +4.1, not recorded, 0 router, not recorded, closure_signoff.rst
+   9, "62a671f, before commit", "routed, sign-off of drop, routing and slack (grid trial)", 220, +113.7, 0, +7.8, not recorded, 0 router, not recorded, closure_signoff.rst
+   10, 7f8662d, "routed, ECO, GDS, make signoff, whole sign-off (PASS)", 220, +121.7, 0, +5.7, "121 edges, all with free tracks", "0 router, 0 DRC", "9,844", closure_signoff.rst
