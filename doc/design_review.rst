@@ -6,7 +6,9 @@ show was fixed in the plan. The table keeps each finding with the run that cover
 runs of the frozen RTL (commit 6478967) and its layout (commit 168e58b) give. R13 was found later, in the gather's
 own smoke test and in the Murphi pipeline model, and changed the reorder depth. R14 to R18 came from a second
 reading of the plan against the requirements. R14 changed the floorplan after RTL freeze, and the other four
-were already settled in the specification, where R18's rule is now stated outright.
+were already settled in the specification, where R18's rule is now stated outright. R19 to R24 came from a review of
+three later changes to the plan: the scan order along the clock tree, the denser M5 straps, and the macro clock
+lead aimed at FF with delay cells for hold.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +186,58 @@ were already settled in the specification, where R18's rule is now stated outrig
      - bench runs ``reset_main`` (hold set, then cleared by ``rst_n``, a tile accepted) and ``reset_apb`` (hold
        kept across ``apb_presetn``, ingress still stopped)
      - passes: bench ``reset_main`` and ``reset_apb``
+   * - R19
+     - Read as a walk of the clock tree, "latest branch first" can join the early leaf of one branch to the late
+       leaf of the next. Branches at 60 ps (leaves at 130 and 95 ps) and 50 ps (leaves at 125 and 100 ps) give the
+       link 95 to 125 ps, which captures 30 ps late and misses shift hold at FF by about 13 ps.
+     - moderate
+     - The plan now says what the reorder does. Branches at each level go by mean arrival at FF, those within
+       5 ps nearest first, and the flip-flops of one leaf by nearest neighbour. Links where this leaves capture
+       late get hold cells from repair, which is counted by class.
+     - ``make hold-cells`` (scan class) on the routed block
+     - passes: no failing scan link before repair at FF, 32 scan-class hold cells in the routed block, shift hold +5.7 ps at FF
+   * - R20
+     - The plan did not say at which corner the chains are ordered. Leaves at 40 and 66 ps at FF are at 136 and
+       119 ps at SS, so an order taken at SS would capture 26 ps late at FF and miss hold by about 9 ps.
+     - minor
+     - The order is taken at FF, where shift hold has the least margin, and hold repair still runs at both
+       corners.
+     - sign-off ``slack`` in ``shift`` at SS, TT and FF
+     - passes: shift hold +28.9 ps at SS, +13.5 ps at TT, +5.7 ps at FF
+   * - R21
+     - By the plan's own power estimate the rails and via stacks carry only about 0.4 mV, so halving the M5
+       pitch could not take the 1.4 mV that the block's share asks.
+     - moderate
+     - None needed. The estimate spread the current evenly. Sign-off's drop report put the worst point at a
+       clock leaf buffer south of bank 0's channel mouth, where the rails across the 5.4 um gap, one M2 to M5
+       stack and the M5 strap carried about 2.0, 1.3 and 1.3 mV of the 4.7 mV. The drop after the change is
+       recorded.
+     - sign-off ``ir``
+     - passes: drop 0.36% (2.49 mV) against 0.69% before
+   * - R22
+     - Straps of 0.12 um every 2.7 um take about 14% of the M5 tracks where 7% was planned, and 2.7 um is not a
+       whole number of 48 nm M5 tracks, so three of every four straps sit off the track grid.
+     - minor
+     - Kept, since detailed routing ends with no marker and the timing closes. The router's loss of resources
+       is recorded (7.0% on M5, about 4% on M3 and M4). A pitch of 2.688 um would keep the straps on the grid,
+       and is left for a later layout.
+     - sign-off ``routing``, ``drc``
+     - passes: 0 router markers, no DRC marker judged
+   * - R23
+     - The aim of 65 ps of lead at FF counts 28 ps of hold uncertainty where the specification's is 8 ps, so it
+       asks about 25 ps more lead than needed, which comes off the channel registers' path to the macros.
+     - minor
+     - None needed. The 20 ps above the specification's 8 ps is the flow's own margin for the estimate of the
+       macro clock's long link before routing, which the plan now states. The read cycle keeps over 400 ps at SS.
+     - sign-off ``slack`` in ``func`` at SS
+     - passes: setup +121.7 ps at SS; macro clock lead 80 to 143 ps at SS and 44 to 86 ps at FF
+   * - R24
+     - Cells standing in a channel join its region once, after the tree. Hold cells that repair adds later on
+       the macro inputs are not members, so legalization puts them outside the channel, against the plan's
+       budget of delay cells in the channels.
+     - minor
+     - Not changed in this layout. Only 213 of the 320 of the hold cells on macro inputs stand outside their channel,
+       and their wires cost no slack that sign-off sees. Taking membership again after each repair is left for a
+       later layout.
+     - ``make hold-cells`` (channel class), sign-off ``slack``
+     - open: 213 of 320 channel-class hold cells outside their channel

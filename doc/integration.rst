@@ -1,30 +1,22 @@
 Integration notes
 =================
 
-The scg block is delivered as a hardened, routed block with an L-shaped outline, ready to place beside the
-scan-filter block, which takes the northeast quarter of its bounding box. This page lists what you need to place,
+The scg block is delivered as a hardened, routed block with an L-shaped outline, to be placed beside the
+scan-filter block, which takes the northeast quarter of its bounding box. This page gives what you need to place,
 power, clock, time and test it in the chip. Its ports and registers are specified in "Interface of the scg block".
+Figures name the run record in ``runs/`` that measured them.
 
-Clocks and resets
------------------
+Placement
+---------
 
-``clk`` runs at 1.0 GHz in the functional mode and ``apb_pclk`` at 100 MHz, asynchronous to it. The block
-generates no clock of its own, and every crossing between the two clocks is inside it, so you may treat the two
-clocks as asynchronous at the chip level.
+The LEF abstract gives the bounding box, 220 x 220 um, as its size, with the origin at the south-west corner. Its
+obstructions cover only the L on every layer from M1 to M9, so the quarter with x and y above 110 um is free for
+the neighbouring block. Your placer must allow that block inside the scg block's bounding box. Place the scan-filter
+block with its south-west corner at (110, 110) um in the scg block's frame, or further out. The scg block keeps a
+1 um keep-out along the notch, and its grid stops at the notch edge, so the two blocks may abut there.
 
-``rst_n`` and ``apb_presetn`` are active low, asserted asynchronously and released through synchronizers inside
-the block. Each acts on its own domain, as "Interface of the scg block", Resets states. You must reset the
-consumer of the egress stream with ``rst_n``, because a tile that the reset cuts off has no ``tlast``. The
-producer of the ingress stream needs no reset, because the block drops row beats after a reset until a
-``tlast`` has passed and then waits for a column beat.
-
-Outline and pins
-----------------
-
-The LEF abstract gives the bounding box, 220 x 220 um, as its size.
-Its obstructions cover only the L, so the northeast quarter is free on every layer for the neighbouring block.
-Your placer must allow that block inside the scg block's bounding box. The block keeps a 1 um keep-out along the
-notch, and its grid stops at the notch edge.
+You may place the block unturned or mirrored, which moves the neighbour's quarter to the mirrored corner, but
+never turned by a quarter, since its macros' M4 pins and supply stripes must keep their direction.
 
 .. list-table::
    :header-rows: 1
@@ -43,64 +35,51 @@ notch, and its grid stops at the notch edge.
      - APB, scan, ``clk``, ``rst_n``
      - M5, M7
 
-The pin order is the committed file ``flow/pin_order.txt``, which the block's flow reads and which is delivered
-with the views. The block routes signals on M1 to M7 and uses M8 and M9 for its power grid only, so the chip
-routes no signal across it.
+The pin order is ``pin_order.txt`` in the hand-off, the same file that the block's flow reads. The block routes
+signals on M1 to M7 and uses M8 and M9 for its power grid only, so the chip routes no signal across it.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on the block's vertical M9 straps, where the chip's grid lands. The limit is a static
-drop of 2% per rail (14 mV at 0.7 V), and because the drops of the two levels add, it is divided between them. The
-block is designed to take at most 0.5% (3.5 mV) from its M9 pins to any cell, which leaves 1.5% (10.5 mV) for the
-chip's grid down to those pins. The block's own drop measured 0.69% (4.9 mV) in the whole sign-off run of
-``runs/final_signoff.rst``, more than the 0.5% share, and within the 2% of the specification's limit. The block is
-estimated at about 70 mW (100 mA at 0.7 V), of which the eight SRAMs draw 40 mW at the full gather rate.
+``VDD`` and ``VSS`` are pins on the block's vertical M9 straps, 1.6 um wide every 10.8 um, where the chip's grid
+lands. The specification's limit is a static drop of 2% per rail (14 mV at 0.7 V). Because the drops of the two
+levels add, the block takes at most 0.5% (3.5 mV) from its M9 pins to any cell, and the chip's grid gets 1.5%
+(10.5 mV) down to those pins. With 64 slices on the chip each slice draws its own current through its own pins,
+so the share does not change with the slice count. The block measured 0.36% (2.49 mV) in the closure run
+(``runs/closure_signoff.rst``), with every M9 pin taken as a source. It draws 85.2 mW in the workload of the
+bench, 63.0 mW of that in the eight SRAMs, which the drop analysis takes at 5 mW each.
 
-Hand-off views
---------------
+Clocks
+------
 
-``make views`` builds the views from the routed block and writes them to ``build/flow/views/``. They are built, not
-committed, so you get them from a checkout with ``make layout``.
+``clk`` runs at 1.0 GHz in the functional mode and ``apb_pclk`` at 100 MHz, asynchronous to it. The block
+generates no clock of its own, and every crossing between the two clocks is inside it, so you may treat the two
+clocks as asynchronous at the chip level. In the shift mode both clocks run at 10 ns.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 30 45
+The block's clock tree reaches the port registers within a budget that your clock plan can rely on: an insertion
+delay of at most 350 ps at SS and 250 ps at FF from the clock pin, spread over at most 30 ps within the ingress,
+the egress and the APB registers. ``make check-port-clocks`` holds the routed block to it. The closure run
+measured 316.8 ps at SS and 190.8 ps at FF, with a spread of at most 21.9 ps. The timing
+models carry the insertion in their arcs.
 
-   * - View
-     - File
-     - Notes
-   * - Layout
-     - ``build/flow/6_final.gds``
-     - Routed block, the SRAM macros as black boxes (the kit has no layout of them)
-   * - Abstract
-     - ``scg.lef``
-     - L outline as above, pins and obstructions
-   * - Timing model
-     - ``scg_slow.lib``, ``scg_typical.lib``, ``scg_fast.lib``
-     - One Liberty file per corner, SS (0.63 V, 100 C) for setup and FF for hold
-   * - Netlist
-     - ``scg.v``
-     - Routed netlist with scan stitched
-   * - Parasitics
-     - ``scg.spef``
-     - Extracted from the routed block
-   * - Constraints
-     - ``scg.sdc``
-     - The block's constraints as the views were written; the modes' own files are ``constraints/scg_func.sdc`` and ``constraints/scg_shift.sdc``
-   * - Pin order
-     - ``flow/pin_order.txt``
-     - The committed pin order that the flow reads
+Resets
+------
 
-Each Liberty file is written in a session with its own corner loaded, from constraints without the ports' driving
-cells, so its arcs leave out the driver and you add your real one. The SRAM has only a typical timing view, so
-the block's arcs through it carry its 10% derate and are estimates.
+``rst_n`` and ``apb_presetn`` are active low, asserted asynchronously and released through synchronizers inside
+the block. Each acts on its own domain ("Interface of the scg block", Resets), so you may assert and release them
+in any order. A domain leaves reset through a two-flop synchronizer, so its clock must run when its reset is
+released. Reset the consumer of the egress stream with ``rst_n``, because a tile that the reset cuts off has no ``tlast``.
+The producer of the ingress stream needs no reset, because the block drops row beats after a reset until a
+``tlast`` has passed and then waits for a column beat. An APB access to a main-domain register while ``rst_n`` is
+low completes with ``apb_pslverr`` = 1.
 
 Port timing
 -----------
 
-Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 10 fF load. The budgets are the part of the cycle
-that the chip may use outside the block. Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock.
+The budgets are the part of the cycle that the chip may use outside the block. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps on every clock. The hand-off constraints give each budget as a number against the clock, taken
+at the register clock pin nearest the mean arrival at the block's registers, so read them with the block's
+netlist and SPEF or with its timing model.
 
 .. list-table::
    :header-rows: 1
@@ -141,18 +120,74 @@ that the chip may use outside the block. Setup uncertainty is 30 ps and hold unc
 
 ``s_axis_tready`` is driven from a register only. The specification's limits budget the ingress inputs and the
 egress outputs, so the two ready ports take their stream's budget in the other direction, and ``scan_in`` keeps a
-functional budget because the scan flip-flops keep their scan-input checks. The block's clock tree reaches the port registers within a budget that the chip's clock plan can rely on: an
-insertion delay of at most 350 ps at SS and 250 ps at FF, spread over at most 30 ps within the ingress, the egress
-and the APB registers. ``make check-port-clocks`` holds the routed block to it. The routed layout of the last run
-measured 303 ps at SS and 183 ps at FF, with a spread of 22 ps at the ingress (``runs/final_signoff.rst``). The
-Liberty view carries the insertion in its arcs.
+functional budget because the scan flip-flops keep their scan-input checks. Every minimum delay is 0, which the
+block meets with its own hold cells on the input paths.
 
 Scan
 ----
 
 The block has nine chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 7 shift on ``clk`` and chain 8 on
-``apb_pclk``. To shift, hold both resets high, set ``scan_en`` to 1 and run both clocks at 10 ns. Clock gates
-pass the clock while ``scan_en`` is 1. Synchronizer and reset synchronizer flip-flops are on no chain, so keep
-both resets high through capture as well. ``scan_out`` reads 0 while ``scan_en`` is 0. The chain lengths are not
-yet measured (stitching after the first global placement), and chains 0 to 7 are estimated at about 1,170
-flip-flops each, about 11.7 us a load at 100 MHz.
+``apb_pclk``. Their lengths are 1,661 for chains 0 to 6, 1,662 for chain 7 and 77 for chain 8 flip-flops (``scan_chains.txt`` in the hand-off gives the order, from
+``scan_in`` on). To shift, hold both resets high, set ``scan_en`` to 1 and run both clocks at 10 ns. Clock gates
+pass the clock while ``scan_en`` is 1. A load takes 1,662 cycles, 16.62 us at 100 MHz. Every stage is
+a flip-flop with an inverting scan output, so a bit arrives at ``scan_out`` inverted once for each stage it passed.
+Synchronizer and reset synchronizer flip-flops are on no chain, so keep both resets high through capture as well.
+``scan_out`` reads 0 while ``scan_en`` is 0.
+
+Hand-off views
+--------------
+
+``make handoff`` builds ``build/handoff/`` from the routed block. ``MANIFEST`` lists each file with its size and
+SHA-256, and the commit that built it. The views are built, not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``scg.gds``
+     - Routed block, the SRAM macros as abstracts (the kit has no layout of them)
+   * - Abstract
+     - ``scg.lef``
+     - L outline as above, pins and obstructions
+   * - Timing models
+     - ``scg_func_slow.lib`` and the other five
+     - Each mode (``func``, ``shift``) at SS (0.63 V, 100 C), TT and FF
+   * - Netlist
+     - ``scg.v``
+     - Routed netlist with the scan chains stitched
+   * - Parasitics
+     - ``scg_slow.spef``, ``scg_typical.spef``, ``scg_fast.spef``
+     - One per corner. The kit has one set of extraction rules, so the three hold the same extraction.
+   * - Constraints
+     - ``scg_func.sdc``, ``scg_shift.sdc``
+     - Each mode's constraints with every budget as a number and no file sourced
+   * - Pin order, scan order
+     - ``pin_order.txt``, ``scan_chains.txt``
+     - The flow's pin order, and the chains along the clock tree
+   * - Technology set-up
+     - ``tech.tcl``, ``tech.mk``
+     - Generated from the installed kit, with released shapes only, and failing on the withdrawn macro
+
+Each timing model is written in a session with its own corner loaded, from constraints without the ports'
+driving cells, so its arcs leave out the driver and you add your real one. The models carry the block's clock tree
+inside their check and clock-to-output arcs, with the block's 5% on-chip variation already applied, so do not
+derate them again. A derate on the instance does not reach those arcs.
+
+``make check-handoff`` compares each view with the layout it comes from. On the closure layout the models agree
+with flat timing of the routed block within 7 ps on every interface at SS and FF, apart from two known
+limits:
+
+- The model writer leaves out the full adders' arcs from CON to SN, which the block's flat timing follows. On
+  ``s_axis_tuser[3]`` and ``[8]`` to ``[16]`` the model therefore reads input setup up to 6.2 ps too high at
+  SS and 2.8 ps at FF. Keep that much more setup margin on those inputs.
+- The model's ``clk`` pin is a lumped load of about 16 fF, so your clock reaches it about 5 ps later than it
+  reaches the flat netlist. Input setup and output hold then look 3 to 4 ps better, and input hold and output
+  setup 4 to 6 ps worse. At FF the model reads the ingress input hold at 6.9 ps where the flat block
+  gives 12.1 ps.
+
+The SRAM has only a typical timing view, which every corner uses with a 10% derate. Every path through a macro,
+in the block's timing and in its models, and the macros' share of the power and the drop, are therefore estimates.

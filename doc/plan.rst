@@ -142,7 +142,7 @@ Word select of eight words in the channel                         70
 Wire of up to 50 um with a repeater on M6 and M7                  50
 Bank select, 4 to 1                                               60
 Value register setup and setup uncertainty                        70
-Total, against 1,000 ps plus the 90 ps macro clock lead           490
+Total, against 1,000 ps plus the macro clock lead                 490
 ================================================================= ======
 
 The offset carry is the other long path. The packed rows are 16 lanes of 45 bits, 720 bits, rotated by 0 to 7
@@ -184,9 +184,14 @@ Datapath registers have no reset. ``s_axis_tready`` and ``m_axis_tvalid`` are ga
 so they fall with ``rst_n`` without a clock edge. ``apb_presetn`` has its own synchronizer in the APB domain.
 
 Scan replaces every flip-flop except those of the synchronizers and reset synchronizers. Chains 0 to 7 are
-clocked by ``clk`` and chain 8 by ``apb_pclk``, so no chain changes clock. The chains are stitched by location
-after the first global placement, and no chain ends on a synchronizer's first stage. If about 9,350 of the
-9,500 flip-flops are in the main domain, chains 0 to 7 hold about 1,170 each (an estimate until stitching).
+clocked by ``clk`` and chain 8 by ``apb_pclk``, so no chain changes clock. The chains are first stitched by
+location after the first global placement, and no chain ends on a synchronizer's first stage. Once the clock tree
+stands, each clock's flip-flops are put in order again and cut into the same nine chains of the same lengths. At
+each level of the tree the branches go in the order of their mean clock arrival at FF, latest first, where shift
+hold has the least margin, and branches within 5 ps of each other go nearest first. The flip-flops of one leaf go
+by nearest neighbour. A link between branches then mostly runs from a later clock to an earlier one. Stitched by
+location alone, every one of the 1,903 links that failed hold at FF before repair joined two leaves, and none
+failed before repair once the chains followed the new order.
 
 Floorplan
 ---------
@@ -241,7 +246,9 @@ South           APB, scan, ``clk``, ``rst_n``          108    M5, M7   40 um eas
 
 The supplier's pin order is a committed file that the flow reads. Signals route on M1 to M7, and M8 and M9 carry
 only the power grid. The cell rails on M1 and M2 are strapped by vertical M5 and horizontal M6 straps in the
-standard-cell area, under a mesh of horizontal M8 and vertical M9 straps over the whole L. The M9 straps are the
+standard-cell area, under a mesh of horizontal M8 and vertical M9 straps over the whole L. The M5 straps stand
+every 2.7 um, half the M6 pitch, because the 18 nm rails between straps and the via stacks from M2 to M5 carry
+most of the block's own drop. The M9 straps are the
 block's power pins. Over every bank, vertical M5 straps cross the macros' horizontal M4 supply stripes with vias
 down to them, since no allowed orientation turns those stripes.
 
@@ -253,12 +260,23 @@ cut of 11.8 ohm would drop 84 mV at 7.1 mA, so each macro gets at least two stra
 110 of that rail's stripes, which spreads the current over at least 220 cuts on each via level (about 0.4 mV a
 level).
 
-The macros' clock pins lead the channel registers that drive them by about 90 ps at SS, which shrinks to about
-50 ps at FF. At FF that covers the macros' 50 ps input hold, and at SS it adds 90 ps to the read cycle. The
-channel registers still have about 1,000 - 90 - 50 - 30 = 830 ps to reach the macro inputs a few microns away.
-Where the measured lead falls short, delay cells in the channel make up the hold. Without any lead an input needs
-about 40 ps at FF, about five delay cells, so the budget is 8 x 138 inputs x 5 = 5,520 cells, all in the channels.
-The clock lead and the hold figures rest on the typical-only macro model and are estimates.
+The macros' clock pins lead the channel registers that drive them. The lead is aimed at 65 ps at FF, where hold
+is checked: the macros' 50 ps input hold and 28 ps of uncertainty (the constraints' 8 ps and 20 ps more for the
+estimate of the macro clock's long link before routing), less a channel register's 30 ps clock to
+output, ask about 50 ps between the early launch and the late macro clock, and the derates take 15 to 25 ps more
+from the lead of mean arrivals. At SS the lead is longer and adds to the read cycle, and the channel
+registers still have over 700 ps to reach the macro inputs a few microns away. Each macro's clock comes from the
+ungated clock net above its channel registers that gives the lead nearest the aim, over two buffers, the second
+at the macro's clock pin. Every cell that stands in a channel after the tree is a member of the channel's region,
+so that legalization during repair cannot move those buffers away from the pins. Where the lead falls short,
+delay cells in the channel make up the hold. Without any lead an input needs about 40 ps at FF, about five delay
+cells, so the budget is 8 x 138 inputs x 5 = 5,520 cells, all in the channels. The clock lead and the hold
+figures rest on the typical-only macro model and are estimates.
+
+Hold repair behind the tree may use the RVT delay cells (HB1xp67 to HB4xp67), which other repairs keep off. At FF
+HB4xp67 gives about 40 ps for 0.10 um2, where a BUFx2 gives 17 ps for 0.073 um2 and leaks three times as much.
+The input ports cannot avoid some hold cells, because the budgets' zero minimum input delay is taken against a
+register at the mean clock arrival, with no common clock path to take back the derate.
 
 Utilization
 -----------
@@ -300,16 +318,17 @@ record in ``runs/``.
 ========================================== ============================================ ==========================
 Figure                                     Value                                        Record
 ========================================== ============================================ ==========================
-Cell count                                 50,711 synthesized (50,663 in sign-off)       ``first_synthesis.rst``
+Cell count                                 50,711 synthesized (50,663 in sign-off)      ``first_synthesis.rst``
 ``ROB_DEPTH``                              28                                           ``first_synthesis.rst``
 Frozen outline                             220 x 220 um box, L of 36,300 um2            ``outline.rst``
-Utilization at placement                   48.2% datapath, 39.3% overall                ``final_signoff.rst``
-Scan chain lengths                         eight of 1,661 or 1,662 on ``clk``, 77 on    ``final_signoff.rst``
-                                           ``apb_pclk``
-Macro clock lead on the routed layout      34 to 112 ps at SS, 10 to 63 ps at FF        ``final_signoff.rst``
-Hold buffers                               11,514, of them 2,029 in the channels        ``final_signoff.rst``
-Worst setup slack at SS, hold at FF        +92.3 ps, +2.0 ps                            ``final_signoff.rst``
-Tile cycles at 25%                         1,025                                        ``final_signoff.rst``
-Gather latency                             7 on RTL and both netlists                   ``final_signoff.rst``
-Static drop                                0.69% (4.9 mV)                               ``final_signoff.rst``
+Utilization at placement                   48.2% datapath, 39.4% overall                ``closure_signoff.rst``
+Scan chain lengths                         seven of 1,661 and one of 1,662 on ``clk``,  ``closure_signoff.rst``
+                                           77 on ``apb_pclk``
+Macro clock lead on the routed layout      80 to 143 ps at SS, 44 to 86 ps at FF        ``closure_signoff.rst``
+Hold cells                                 2,871 (11,515 before), 320 on macro inputs   ``closure_signoff.rst``
+Worst setup slack at SS, hold at FF        +121.7 ps, +5.7 ps                           ``closure_signoff.rst``
+Tile cycles at 25%                         1,025                                        ``closure_signoff.rst``
+Gather latency                             7 on RTL and both netlists                   ``closure_signoff.rst``
+Static drop                                0.36% (2.49 mV)                              ``closure_signoff.rst``
+Workload power                             85.2 mW, 63.0 mW of it in the SRAMs          ``closure_signoff.rst``
 ========================================== ============================================ ==========================
