@@ -8,3 +8,4 @@ The scg block
    interface
    integration
    design_review
+   release_notes

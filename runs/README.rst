@@ -19,3 +19,4 @@ estimates. The other files of this folder are the records of the runs.
    8, "14b77da, before commit", "routed, layout-only sign-off (hold trial)", 220, +89.8, 0, +4.1, not recorded, 0 router, not recorded, closure_signoff.rst
    9, "62a671f, before commit", "routed, sign-off of drop, routing and slack (grid trial)", 220, +113.7, 0, +7.8, not recorded, 0 router, not recorded, closure_signoff.rst
    10, 7f8662d, "routed, ECO, GDS, make signoff, whole sign-off (PASS)", 220, +121.7, 0, +5.7, "121 edges, all with free tracks", "0 router, 0 DRC", "9,844", closure_signoff.rst
+   11, 1a9a597, "release run on the build of row 10 (PASS)", 220, +121.7, 0, +5.7, "121 edges, all with free tracks", "0 router, 0 DRC", "9,844", release.rst

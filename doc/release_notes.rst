@@ -1,0 +1,57 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of the scg block is the routed layout of commit 7f8662d. ``make signoff`` rebuilt it from a clean
+clone and passed, and the release run ``signoff run signoff/scg.toml --release`` on that build ended in ``SIGNOFF
+PASS scg: 29 passed``. The RTL is frozen
+at commit 6478967, apart from assertions that no netlist contains, and the outline at the 220 x 220 um box.
+``runs/release.rst`` records the run.
+
+Contents
+~~~~~~~~
+
+``make handoff`` builds the hand-off folder ``build/handoff/`` from a checkout, and ``make signoff`` builds it and
+checks each view against the layout. ``MANIFEST`` in the folder gives every file with its size and SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Content
+   * - ``scg.gds``
+     - Routed block, with the SRAM macros as abstracts
+   * - ``scg.lef``
+     - Abstract with the L outline, pins and obstructions
+   * - ``scg_func_{slow,typical,fast}.lib``, ``scg_shift_{slow,typical,fast}.lib``
+     - Timing models of each mode at SS, TT and FF
+   * - ``scg.v``
+     - Routed netlist with the scan chains stitched
+   * - ``scg_{slow,typical,fast}.spef``
+     - Extracted parasitics of each corner
+   * - ``scg_func.sdc``, ``scg_shift.sdc``
+     - Constraints of each mode, standing alone
+   * - ``pin_order.txt``, ``scan_chains.txt``
+     - Pin order, and the order of the nine scan chains
+   * - ``tech.tcl``, ``tech.mk``
+     - Technology set-up generated from the installed kit
+
+Known limits
+~~~~~~~~~~~~
+
+- The SRAM has a typical timing view only. Every path through a macro, the macros' power and the drop that it
+  causes are estimates, with a 10% derate on the macros at every corner.
+- The timing models leave out the full adders' CON to SN arcs, which makes them read the setup of
+  ``s_axis_tuser[3]`` and ``[8]`` to ``[16]`` up to 6.2 ps too high at SS. Their lumped clock pin moves
+  other figures by 3 to 6 ps, and at FF they read the ingress input hold at 6.9 ps where the flat block
+  gives 12.1 ps ("Integration notes", Hand-off views).
+- Sign-off's DRC ran on 97 of 484 of the die's windows, as it draws them, and its equivalence rests on random
+  cycles for one of 41,871 compare points (``ingress.survivors[1]``).
+- Mutants 22 and 31 count as survivors in sign-off's check, and 104 as well at a release. No input sequence exposes them, and each has a
+  finished proof of the project's own (``make proofs``). Mutant 104 needs 131,072 tiles, and the bench of its own
+  that catches it does not count at a release.
+- 213 of the 320 hold cells on macro inputs stand outside their channel, since repair adds them after the
+  channel regions take their members (design review R24). Their wires cost no slack that sign-off sees.
