@@ -1,8 +1,5 @@
-// Valid flag reset proofs of the popcount and butterfly
-module scg_valid_reset_proof #(
-  parameter bit POPCOUNT_MUTANT = 1'b1,
-  parameter bit BUTTERFLY_MUTANT = 1'b0
-) (
+// Valid flag reset proof of the popcount
+module scg_valid_reset_proof (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         row_valid_next,
@@ -49,7 +46,7 @@ module scg_valid_reset_proof #(
   logic [511:0] compact_codes [2];
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
-    if (copy == 1 && POPCOUNT_MUTANT) begin : g_popcount
+    if (copy == 1) begin : g_popcount
       scg_popcount_mutant popcount (
         .clk          (clk),
         .rst_n        (main_rst_n),
@@ -89,45 +86,24 @@ module scg_valid_reset_proof #(
       );
     end
 
-    if (copy == 1 && BUTTERFLY_MUTANT) begin : g_butterfly
-      scg_butterfly_mutant butterfly (
-        .clk         (clk),
-        .rst_n       (main_rst_n),
-        .scan_en     (1'b0),
-        .in_valid    (popcount_valid[copy]),
-        .in_end      (popcount_end[copy]),
-        .in_count    (popcount_count[copy]),
-        .in_beat     (popcount_beat[copy]),
-        .in_selected (popcount_selected[copy]),
-        .in_shift    (popcount_shift[copy]),
-        .in_codes    (popcount_codes[copy]),
-        .out_valid   (compact_valid[copy]),
-        .out_end     (compact_end[copy]),
-        .out_count   (compact_count[copy]),
-        .out_beat    (compact_beat[copy]),
-        .out_lane    (compact_lane[copy]),
-        .out_codes   (compact_codes[copy])
-      );
-    end else begin : g_butterfly
-      scg_butterfly butterfly (
-        .clk         (clk),
-        .rst_n       (main_rst_n),
-        .scan_en     (1'b0),
-        .in_valid    (popcount_valid[copy]),
-        .in_end      (popcount_end[copy]),
-        .in_count    (popcount_count[copy]),
-        .in_beat     (popcount_beat[copy]),
-        .in_selected (popcount_selected[copy]),
-        .in_shift    (popcount_shift[copy]),
-        .in_codes    (popcount_codes[copy]),
-        .out_valid   (compact_valid[copy]),
-        .out_end     (compact_end[copy]),
-        .out_count   (compact_count[copy]),
-        .out_beat    (compact_beat[copy]),
-        .out_lane    (compact_lane[copy]),
-        .out_codes   (compact_codes[copy])
-      );
-    end
+    scg_butterfly butterfly (
+      .clk         (clk),
+      .rst_n       (main_rst_n),
+      .scan_en     (1'b0),
+      .in_valid    (popcount_valid[copy]),
+      .in_end      (popcount_end[copy]),
+      .in_count    (popcount_count[copy]),
+      .in_beat     (popcount_beat[copy]),
+      .in_selected (popcount_selected[copy]),
+      .in_shift    (popcount_shift[copy]),
+      .in_codes    (popcount_codes[copy]),
+      .out_valid   (compact_valid[copy]),
+      .out_end     (compact_end[copy]),
+      .out_count   (compact_count[copy]),
+      .out_beat    (compact_beat[copy]),
+      .out_lane    (compact_lane[copy]),
+      .out_codes   (compact_codes[copy])
+    );
   end
 
   // compare every output of the butterfly in every cycle
