@@ -260,17 +260,17 @@ cut of 11.8 ohm would drop 84 mV at 7.1 mA, so each macro gets at least two stra
 110 of that rail's stripes, which spreads the current over at least 220 cuts on each via level (about 0.4 mV a
 level).
 
-The macros' clock pins lead the channel registers that drive them. The lead is aimed at 65 ps at FF, where hold
+The macros' clock edge comes ahead of the channel registers that drive them. This advance is aimed at 65 ps at FF, where hold
 is checked: the macros' 50 ps input hold and 28 ps of uncertainty (the constraints' 8 ps and 20 ps more for the
 estimate of the macro clock's long link before routing), less a channel register's 30 ps clock to
 output, ask about 50 ps between the early launch and the late macro clock, and the derates take 15 to 25 ps more
-from the lead of mean arrivals. At SS the lead is longer and adds to the read cycle, and the channel
+from the advance of mean arrivals. At SS the advance is longer and adds to the read cycle, and the channel
 registers still have over 700 ps to reach the macro inputs a few microns away. Each macro's clock comes from the
-ungated clock net above its channel registers that gives the lead nearest the aim, over two buffers, the second
+ungated clock net above its channel registers that gives the advance nearest the aim, over two buffers, the second
 at the macro's clock pin. Every cell that stands in a channel after the tree is a member of the channel's region,
-so that legalization during repair cannot move those buffers away from the pins. Where the lead falls short,
-delay cells in the channel make up the hold. Without any lead an input needs about 40 ps at FF, about five delay
-cells, so the budget is 8 x 138 inputs x 5 = 5,520 cells, all in the channels. The clock lead and the hold
+so that legalization during repair cannot move those buffers away from the pins. Where the advance falls short,
+delay cells in the channel make up the hold. Without any advance an input needs about 40 ps at FF, about five delay
+cells, so the budget is 8 x 138 inputs x 5 = 5,520 cells, all in the channels. The clock advance and the hold
 figures rest on the typical-only macro model and are estimates.
 
 Hold repair behind the tree may use the RVT delay cells (HB1xp67 to HB4xp67), which other repairs keep off. At FF

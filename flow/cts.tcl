@@ -89,8 +89,8 @@ estimate_parasitics -placement
 report_clock_figures
 
 # Hang each macro on two buffers fed from the ungated net above its channel
-# registers that gives the clock lead nearest the aim at the fast corner, where
-# the lead has to carry the macros' input hold. The first
+# registers that gives the clock advance nearest the aim at the fast corner,
+# where the advance has to carry the macros' input hold. The first
 # stands beside that net's pin nearest the macro, so that the trunk gets no
 # long branch, and drives the wire to the second, which stands at the macro.
 set tap_master [$db findMaster $macro_clock_tap_buffer]

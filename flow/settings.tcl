@@ -84,12 +84,13 @@ set clock_wire_layer M5
 set min_clock_layer M4
 set clock_max_skew 30
 
-# Clock tree: the macros' clock pins lead the channel registers that launch
-# into them, which covers the macros' input hold and gives the read cycle time.
-# The lead is aimed at the fast corner, where hold is checked. There the macros'
-# 50 ps hold and 28 ps of uncertainty, less a channel register's 30 ps clock to
-# output, ask about 50 ps of lead between the early launch and the late macro
-# clock, and the derates take 15 to 25 ps more from the lead of mean arrivals.
+# Clock tree: the macros' clock edge comes ahead of the channel registers that
+# launch into them, which covers the macros' input hold and gives the read cycle
+# time. This advance is aimed at the fast corner, where hold is checked. There
+# the macros' 50 ps hold and 28 ps of uncertainty, less a channel register's
+# 30 ps clock to output, ask about 50 ps between the early launch and the late
+# macro clock, and the derates take 15 to 25 ps more from the advance of mean
+# arrivals.
 set macro_clock_lead 65
 set macro_clock_tap_buffer BUFx12_ASAP7_75t_L
 set macro_clock_buffer BUFx4_ASAP7_75t_L

@@ -53,7 +53,7 @@ The causes:
 
 - Scan. The chains were stitched by location before the clock tree existed. Every one of the 1,903 failing links
   joined two clock leaves, behind different clock gates, and none failed between flip-flops of one leaf.
-- Channel. The lead of the macro clock was aimed at 90 ps of mean arrival at SS, which is 33 ps at FF, and the
+- Channel. The advance of the macro clock was aimed at 90 ps of mean arrival at SS, which is 33 ps at FF, and the
   derates took it to 9 ps. Legalization in the repair stage had also moved all eight macro clock buffers 65 to
   86 um from their pins, which made the macro clock 57 ps later. Setup repair then left the worst channel path at
   -64.7 ps, and hold repair put eight buffers on it.
