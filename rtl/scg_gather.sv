@@ -449,17 +449,18 @@ module scg_gather #(
   // Bank pairs
   for (genvar b = 0; b < 4; b++) begin : bank
     scg_bank pair (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .read_enable  ({macro_read[4 + b], macro_read[b]}),
-      .read_line    ({macro_line[4 + b], macro_line[b]}),
-      .write_enable ({cw_accept && cw_half, cw_accept && !cw_half}),
-      .write_line   (cw_line),
-      .write_load   (cw_valid),
-      .write_data   ({cw_data[32*(12 + b) +: 32], cw_data[32*(8 + b) +: 32], cw_data[32*(4 + b) +: 32], cw_data[32*b +: 32]}),
-      .lane_select  (lane_select[b]),
-      .lane_word    (lane_word[b])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .read_enable   ({macro_read[4 + b], macro_read[b]}),
+      .read_line     ({macro_line[4 + b], macro_line[b]}),
+      .write_enable  ({cw_accept && cw_half, cw_accept && !cw_half}),
+      .write_line    (cw_line),
+      .write_load    (cw_valid),
+      .write_data    ({cw_data[32*(12 + b) +: 32], cw_data[32*(8 + b) +: 32], cw_data[32*(4 + b) +: 32], cw_data[32*b +: 32]}),
+      .select_enable (g1_pending != 4'b0000),
+      .lane_select   (lane_select[b]),
+      .lane_word     (lane_word[b])
     );
   end
 
@@ -567,7 +568,18 @@ module scg_gather #(
   end
 
   // Decode the slots, zero for an idle lane so that the reorder buffer needs no valid gating
-  always_ff @(posedge clk) begin
+  // A lane's slot is not zero only while its G6 flag is set, so with no flag in G5 or G6 the load would write
+  // zero over zero, and the gate skips it.
+  logic g6_slot_clock;
+
+  scg_clock_gate g6_slot_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (g5_valid != 4'b0000) || (g6_valid != 4'b0000)),
+    .scan_en   (scan_en),
+    .gated_clk (g6_slot_clock)
+  );
+
+  always_ff @(posedge g6_slot_clock) begin
     if (!rst_n) begin
       for (int j = 0; j < 4; j++) begin
         g6_slot[j] <= '0;

@@ -149,16 +149,29 @@ module scg_rob #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       written <= '0;
+    end else begin
+      written <= (written | entry_write) & ~r_free;
+    end
+  end
+
+  logic base_clock;
+
+  scg_clock_gate base_gate (
+    .clk       (clk),
+    .enable    (!rst_n || e_beat_done),
+    .scan_en   (scan_en),
+    .gated_clk (base_clock)
+  );
+
+  always_ff @(posedge base_clock) begin
+    if (!rst_n) begin
       base <= ROB_DEPTH'(1);
       free_base <= ROB_DEPTH'(1);
       read_base <= ROB_DEPTH'(1);
     end else begin
-      written <= (written | entry_write) & ~r_free;
-      if (e_beat_done) begin
-        base <= base_next;
-        free_base <= base_next;
-        read_base <= base_next;
-      end
+      base <= base_next;
+      free_base <= base_next;
+      read_base <= base_next;
     end
   end
 
