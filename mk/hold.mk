@@ -2,12 +2,15 @@
 
 HOLD_STAGE ?= 6_final
 HOLD_CASES := $(FLOW_BUILD)/cases
+HOLD_TABLE ?= $(FLOW_BUILD)/hold_cells_$(HOLD_STAGE).tsv
 
 .PHONY: hold-cells hold-cells-refuses
 
-# Count the hold cells of a stage by class, with their area and leakage
+# Count the hold cells of a stage by class, with their area and leakage, and
+# write each hold cell's class to a table beside the log
 hold-cells:
-	HOLD_STAGE=$(HOLD_STAGE) $(PNR) scripts/hold_cells.tcl 2>&1 | tee $(FLOW_BUILD)/hold_cells_$(HOLD_STAGE).log
+	HOLD_STAGE=$(HOLD_STAGE) HOLD_CELLS_TABLE=$(HOLD_TABLE) $(PNR) scripts/hold_cells.tcl 2>&1 \
+		| tee $(FLOW_BUILD)/hold_cells_$(HOLD_STAGE).log
 
 # Show the count failing on a stage without a database, and on hold cells
 # that no hold path passes or that invert

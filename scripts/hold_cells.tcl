@@ -65,7 +65,7 @@ proc time_stage {stage} {
 }
 
 # Count, area and leakage of the hold cells by class, and each cell's class
-# into the file that HOLD_CELLS_LIST names, if any. Prints each cell that
+# into the table that HOLD_CELLS_TABLE names, if any. Prints each cell that
 # cannot be classified and returns their count. Power analysis runs once for
 # each cell master, whose leakage then stands for all its instances.
 proc report_hold_cells {label} {
@@ -79,7 +79,7 @@ proc report_hold_cells {label} {
   }
   set failures {}
   set block [ord::get_db_block]
-  set list_file [expr {[info exists ::env(HOLD_CELLS_LIST)] ? [open $::env(HOLD_CELLS_LIST) w] : ""}]
+  set rows {}
   foreach inst [$block getInsts] {
     if {![is_hold_cell $inst]} {
       continue
@@ -89,9 +89,7 @@ proc report_hold_cells {label} {
       continue
     }
     set master [$inst getMaster]
-    if {$list_file ne ""} {
-      puts $list_file "[$inst getName] $class [$master getName]"
-    }
+    lappend rows [list [string map {\\ {}} [$inst getName]] [$master getName] $class]
     incr count($class)
     set area($class) [expr {$area($class) + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     foreach corner $::timing_corners {
@@ -103,8 +101,20 @@ proc report_hold_cells {label} {
     }
   }
 
-  if {$list_file ne ""} {
-    close $list_file
+  # Write the table only when every hold cell has its class, and remove an
+  # older one otherwise, so that a table never stands for a partial count
+  if {[info exists ::env(HOLD_CELLS_TABLE)]} {
+    set table_name $::env(HOLD_CELLS_TABLE)
+    file delete $table_name
+    if {[llength $failures] == 0} {
+      set table [open $table_name.tmp w]
+      puts $table "instance\tcell\tclass"
+      foreach row $rows {
+        puts $table [join $row \t]
+      }
+      close $table
+      file rename -force $table_name.tmp $table_name
+    }
   }
 
   puts [format "%-12s %8s %12s %16s %16s" class cells "area um2" "leakage SS nW" "leakage FF nW"]
