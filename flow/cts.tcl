@@ -66,12 +66,22 @@ proc ungated_clock_nets {pin} {
   return $nets
 }
 
-# Take the macros off the clock, so that the tree builder leaves them out of
-# its balance; they are hung on the register tree once it stands
+# Find each macro's own clock gate, which drives nothing but the macro
+proc macro_clock_gate {inst} {
+  set net [[$inst findITerm clk] getNet]
+  set gate [net_driver $net]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+    error "clocks: [$inst getName] is not clocked through a clock gate of its own"
+  }
+  return $gate
+}
+
+# Take the macros' clock gates off the clock, so that the tree builder leaves
+# them out of its balance; they are hung on the register tree once it stands
 foreach inst [macro_instances] {
-  set iterm [$inst findITerm clk]
+  set iterm [[macro_clock_gate $inst] findITerm CLK]
   if {[[$iterm getNet] getName] ne "clk"} {
-    error "clocks: [$inst getName] is clocked by [[$iterm getNet] getName], not clk"
+    error "clocks: the clock gate of [$inst getName] is clocked by [[$iterm getNet] getName], not clk"
   }
   $iterm disconnect
 }
@@ -88,13 +98,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 estimate_parasitics -placement
 report_clock_figures
 
-# Hang each macro on two buffers fed from the ungated net above its channel
-# registers that gives the clock advance nearest the aim at the fast corner,
-# where the advance has to carry the macros' input hold. The first
+# Hang each macro's clock gate on a buffer fed from the ungated net above its
+# channel registers that gives the clock advance nearest the aim at the fast
+# corner, where the advance has to carry the macros' input hold. The buffer
 # stands beside that net's pin nearest the macro, so that the trunk gets no
-# long branch, and drives the wire to the second, which stands at the macro.
+# long branch, and drives the wire to the gate, which stands at the macro.
 set tap_master [$db findMaster $macro_clock_tap_buffer]
-set leaf_master [$db findMaster $macro_clock_buffer]
 foreach inst [macro_instances] {
   lassign [macro_bank_half $inst] bank half
   set name macro_clock_${bank}_$half
@@ -107,16 +116,14 @@ foreach inst [macro_instances] {
   }
 
   set tap [odb::dbInst_create $block $tap_master ${name}_tap]
-  set leaf [odb::dbInst_create $block $leaf_master ${name}_buffer]
+  set leaf [macro_clock_gate $inst]
   set link [odb::dbNet_create $block ${name}_link]
-  set net [odb::dbNet_create $block $name]
+  set net [[$inst findITerm clk] getNet]
   $link setSigType CLOCK
   $net setSigType CLOCK
   [$tap findITerm Y] connect $link
-  [$leaf findITerm A] connect $link
-  [$leaf findITerm Y] connect $net
+  [$leaf findITerm CLK] connect $link
   set clock_pin [$inst findITerm clk]
-  $clock_pin connect $net
   set pin_x [[$clock_pin getBBox] xCenter]
   set pin_y [[$clock_pin getBBox] yCenter]
   $leaf setLocation $pin_x $pin_y

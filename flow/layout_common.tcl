@@ -101,7 +101,7 @@ proc macro_launch_clock_pins {inst} {
   set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
   set pins {}
   foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
-    if {[get_full_name $cell] eq "" || [get_full_name $cell] eq $name} {
+    if {[get_full_name $cell] eq "" || [get_full_name $cell] eq $name || [string match ICG* [get_property $cell ref_name]]} {
       continue
     }
     foreach pin [get_pins -of_objects $cell -filter "is_register_clock"] {

@@ -93,7 +93,6 @@ set clock_max_skew 30
 # arrivals.
 set macro_clock_lead 65
 set macro_clock_tap_buffer BUFx12_ASAP7_75t_L
-set macro_clock_buffer BUFx4_ASAP7_75t_L
 
 # Repair after the tree and after global routing. The macros' clock pins
 # take the constraints' 8 ps of hold uncertainty and 20 ps more.
