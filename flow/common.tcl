@@ -234,3 +234,93 @@ proc hold_channel_logic {} {
     puts "place: bank $bank channel holds $registers registers and [expr {[llength $cells] - $registers}] other cells"
   }
 }
+
+# Make every cell that stands wholly in a channel a member of its region.
+# Legalization moves the cells that are not members out of a region, which
+# took the macros' clock buffers 65 to 86 um from their pins, and repair's
+# hold cells on the macro inputs out of their channels.
+proc join_channel_regions {label} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set joined 0
+    foreach inst [$block getInsts] {
+      set bbox [$inst getBBox]
+      if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || [$bbox xMin] < [$box xMin] ||
+          [$bbox xMax] > [$box xMax] || [$bbox yMin] < [$box yMin] || [$bbox yMax] > [$box yMax]} {
+        continue
+      }
+      $region addInst $inst
+      incr joined
+    }
+    puts "place: [$region getName] takes $joined more cells that stand in it $label"
+  }
+}
+
+# Repair hold with the RVT delay cells alone, which dont_use bars elsewhere as
+# weak cells. They give two to three times a buffer's delay for less area and
+# a third of its leakage, so buffers are kept out of this repair.
+proc repair_hold_with_delay_cells {margin} {
+  set_dont_use {BUF*}
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use {BUF*}
+  set_dont_use [concat $::dont_use_cells $::hold_cells]
+}
+
+# The hold cells that repair has put in so far, by their names
+proc hold_cell_instances {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]] || [string match eco_hold* [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Give each hold cell that repair put on a channel's nets the region of its
+# loads: a macro of the bank, or a cell that is already a member. Repair puts
+# these cells at the channel's mouth, outside its box, and legalization would
+# keep them there, though the channel has room for them. Chains of hold cells
+# join from the macro back, a link at a time.
+proc join_channel_hold_cells {label} {
+  set block [ord::get_db_block]
+  set macro_region [dict create]
+  foreach inst [macro_instances] {
+    lassign [macro_bank_half $inst] bank half
+    dict set macro_region [$inst getName] [$block findRegion channel_$bank]
+  }
+  set joined 0
+  while {1} {
+    set added 0
+    foreach inst [hold_cell_instances] {
+      if {[$inst getRegion] ne "NULL"} {
+        continue
+      }
+      set regions [dict create]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set cell [$load getInst]
+          if {[dict exists $macro_region [$cell getName]]} {
+            dict set regions [dict get $macro_region [$cell getName]] 1
+          } elseif {$cell ne $inst && [$cell getRegion] ne "NULL"} {
+            dict set regions [$cell getRegion] 1
+          }
+        }
+      }
+      if {[dict size $regions] == 1} {
+        [lindex [dict keys $regions] 0] addInst $inst
+        incr added
+      }
+    }
+    incr joined $added
+    if {$added == 0} {
+      break
+    }
+  }
+  puts "place: $joined hold cells join the channel of their loads $label"
+}

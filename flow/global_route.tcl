@@ -12,11 +12,21 @@ global_route -congestion_report_file $build_dir/8_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slacks "global route"
 
-# Repair design rules, setup and hold on the routes, then route the changes
+# Repair design rules, setup and hold on the routes, then route the changes.
+# The hold cells from behind the tree are held from the setup repair, which
+# otherwise turns them into SLVT buffers and leaves new hold misses to pad.
 global_route -start_incremental
+set held_cells [hold_cell_instances]
+foreach inst $held_cells {
+  $inst setDoNotTouch 1
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+repair_hold_with_delay_cells $hold_margin
+join_channel_hold_cells "after repair on the routes"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/8_1_congestion_repair.rpt
 

@@ -104,9 +104,9 @@ set macro_hold_uncertainty 28
 # where BUFx2 gives 17 ps for 0.073 um2 and 87 pW.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# ECO on the routed layout: a buffer in front of each hold endpoint under the floor at the fast corner
+# ECO on the routed layout: a delay cell in front of each hold endpoint under the floor at the fast corner
 set eco_hold_floor 2.0
-set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_buffer HB1xp67_ASAP7_75t_R
 
 # Global routing: capacity held back on each layer for detailed routing
 set routing_adjustment 0.25
