@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] layout_common.tcl]
 load_layout_stage 8_2_detail_route
 set block [ord::get_db_block]
 
-# Put a buffer in front of a load pin, beside its cell, and note the pin and both nets
+# Put a delay cell in front of a load pin, beside its cell, and note the pin and both nets
 proc eco_hold_buffer {pin_name master} {
   lappend ::eco_pins $pin_name
   set pin [get_pins $pin_name]
@@ -17,14 +17,84 @@ proc eco_hold_buffer {pin_name master} {
   lappend ::eco_nets $old_net [[$inst findITerm Y] getNet]
 }
 
-# Find the hold endpoints at the fast corner that the extracted wires leave
-# under the floor, and put one buffer in front of each. The floor covers the
-# few ps by which sign-off's extraction and port clock reference differ from
-# the flow's.
+# Move cells with setup slack to spare at the slow corner to the RVT flavour.
+# The flavours share footprint and pins, so no wire changes. Cells on paths
+# that then fall under the floor go back, a few rounds until none does.
+proc output_slack {inst} {
+  set worst {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc raise_thresholds {spare floor} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || [$master isBlock] || [$master isSequential] ||
+        ![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base flavour]} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    set target [$db findMaster ${base}_ASAP7_75t_R]
+    if {$clocked || $target eq "NULL"} {
+      continue
+    }
+    set slack [output_slack $inst]
+    if {$slack eq "" || $slack < $spare} {
+      continue
+    }
+    dict set swapped [$inst getName] [$master getName]
+    $inst swapMaster $target
+  }
+  puts "eco: [dict size $swapped] cells with more than $spare ps of setup slack move to RVT"
+
+  for {set round 1} {$round <= 5} {incr round} {
+    set restored 0
+    foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $floor -group_path_count 1000 \
+        -endpoint_path_count 1] {
+      foreach pin [get_property $path pins] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {$inst ne "NULL" && [dict exists $swapped [$inst getName]]} {
+          $inst swapMaster [$db findMaster [dict get $swapped [$inst getName]]]
+          dict unset swapped [$inst getName]
+          incr restored
+        }
+      }
+    }
+    puts "eco: round $round puts $restored cells back on paths under $floor ps"
+    if {$restored == 0} {
+      break
+    }
+  }
+  return [dict size $swapped]
+}
+
 set refusal [extract_routed_parasitics]
 if {$refusal ne ""} {
   error "eco: extraction refused the routed layout ($refusal)"
 }
+report_corner_slacks "before the swap"
+set raised [raise_thresholds $vt_swap_slack $vt_swap_floor]
+report_corner_slacks "after the swap"
+
+# Find the hold endpoints at the fast corner that the extracted wires leave
+# under the floor, and put one buffer in front of each. The floor covers the
+# few ps by which sign-off's extraction and port clock reference differ from
+# the flow's.
 set edits {}
 set eco_nets {}
 set eco_pins {}

@@ -108,6 +108,12 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set eco_hold_floor 2.0
 set eco_hold_buffer HB1xp67_ASAP7_75t_R
 
+# ECO: cells with setup slack to spare at the slow corner move to RVT. An LVT
+# cell is about a fifth slower in RVT, so 150 ps leaves room for several on
+# one path, and paths that end under the floor get their cells back.
+set vt_swap_slack 150
+set vt_swap_floor 60
+
 # Global routing: capacity held back on each layer for detailed routing
 set routing_adjustment 0.25
 
