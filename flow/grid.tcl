@@ -12,8 +12,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # Most of the drop lies in the thin rails between M5 straps and in the via
-# stacks from M2 up to M5, so M5 straps stand at half the M6 pitch
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# stacks from M2 up to M5, so M5 straps stand about every half M6 pitch. The
+# pitch is 56 M5 tracks of 48 nm, and the offset puts each strap's centre on
+# a track, so that no strap takes a track in part.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.688 -offset 0.276
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
