@@ -7,6 +7,10 @@ source [file join $flow_dir .. scripts utilization.tcl]
 load_stage 5_place
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
+# Place the spare cells
+source [file join $flow_dir spares.tcl]
+place_spare_cells
+
 # Legalize, then improve wire length and timing
 detailed_placement
 improve_placement

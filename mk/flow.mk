@@ -55,7 +55,7 @@ $(FLOW_BUILD)/5_place.stamp: FLOW_STAGE_INPUTS = flow/place.tcl
 $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/5_place.stamp $(FLOW_BUILD)/4_scan_stitch.odb
 	$(PNR) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/5_place.log
 
-$(FLOW_BUILD)/6_detail_place.stamp: FLOW_STAGE_INPUTS = flow/detail_place.tcl
+$(FLOW_BUILD)/6_detail_place.stamp: FLOW_STAGE_INPUTS = flow/detail_place.tcl flow/spares.tcl
 $(FLOW_BUILD)/6_detail_place.odb: $(FLOW_BUILD)/6_detail_place.stamp $(FLOW_BUILD)/5_place.odb
 	$(PNR) flow/detail_place.tcl 2>&1 | tee $(FLOW_BUILD)/6_detail_place.log
 

@@ -967,7 +967,7 @@ proc check_chains {} {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    if {![is_synchronizer $name] && ![info exists chain_of($inst)]} {
+    if {![is_synchronizer $name] && ![string match spare_* $name] && ![info exists chain_of($inst)]} {
       fail chains "$name ([[$inst getMaster] getName]) is in no chain"
     }
   }

@@ -29,6 +29,7 @@ FLAT_ROWS = [
     ("scan", re.compile(r"^scan_enable_l[0-9]+_|^scan_out_gate_")),
     ("repair_buffers", re.compile(r"^(rebuffer|split|wire|load_slew|max_cap|max_length|fanout)[0-9_]")),
     ("repair_logic", re.compile(r"^(remap|clone)[0-9_]")),
+    ("spare", re.compile(r"^spare_")),
 ]
 SYNTHESIS_FLAT_NAME = re.compile(r"^_[0-9]+_$")
 
@@ -343,6 +344,7 @@ ROW_LABELS = {
     "scan": ("Flat cells", "scan enable tree, scan-out gates"),
     "repair_buffers": ("Flat cells", "timing repair buffers"),
     "repair_logic": ("Flat cells", "timing repair logic (remap, clone)"),
+    "spare": ("Flat cells", "spare gates and tie cells (flip-flops under registers, top)"),
     "physical": ("Physical", "fill, tap and end caps"),
 }
 for unit in UNITS:
@@ -353,7 +355,7 @@ for hold_class in HOLD_CLASSES:
     ROW_LABELS["hold:" + hold_class] = ("Hold cells", hold_class)
 ROW_ORDER = ["macro_clock", "macro_access", "macro_leakage", "macro_allowance", "clock_tree", "clock_gates"] + \
     ["register:" + unit for unit in UNITS] + ["logic:" + unit for unit in UNITS] + \
-    ["port", "scan", "repair_buffers", "repair_logic"] + ["hold:" + c for c in HOLD_CLASSES] + ["physical"]
+    ["port", "scan", "repair_buffers", "repair_logic", "spare"] + ["hold:" + c for c in HOLD_CLASSES] + ["physical"]
 
 
 def breakdown(signoff_dir, hold_table):
@@ -449,7 +451,7 @@ def check_totals(figures, rows, flavours, instance_count, macro_count):
         ("macros", total(("macro_",)), "macro_power_mw"),
         ("clock tree and gates", total(("clock_",)), "clock_power_mw"),
         ("registers", total(("register:",)), "sequential_power_mw"),
-        ("logic, flat cells, hold cells", total(("logic:", "port", "scan", "repair_", "hold:", "physical")),
+        ("logic, flat cells, hold cells", total(("logic:", "port", "scan", "repair_", "spare", "hold:", "physical")),
          "combinational_power_mw"),
         ("leakage by flavour", sum(value for _, value in flavours.values()), "leakage_power_mw"),
     ]

@@ -77,7 +77,8 @@ def read_chains(path):
 
 # Check the stages against the netlist
 def check_stages(chains, masters):
-    scan_cells = {name for name, master in masters.items() if master.startswith("SDFH")}
+    # Spare flip-flops have every input tied low and join no chain
+    scan_cells = {name for name, master in masters.items() if master.startswith("SDFH") and not name.startswith("spare_")}
     listed = set()
     for index, chain in sorted(chains.items()):
         for position, name in enumerate(chain["stages"]):
