@@ -13,10 +13,10 @@ PROOF_CREDIT_CUT := rtl/scg_reset_sync.sv rtl/scg_clock_gate.sv rtl/scg_ingress.
 PROOF_VALID_CUT := rtl/scg_reset_sync.sv rtl/scg_clock_gate.sv rtl/scg_popcount.sv rtl/scg_butterfly.sv \
 	tests/proofs/icg_model.sv tests/proofs/scg_valid_reset_proof.sv
 
-.PHONY: proofs proofs-refusals proof-credits proof-forecast proof-valid-reset \
+.PHONY: proofs proofs-refusals proof-credits proof-forecast proof-valid-reset proof-popcount-reset \
 	proof-credits-refuses proof-forecast-refuses proof-valid-reset-refuses
 
-proofs: proof-credits proof-forecast proof-valid-reset
+proofs: proof-credits proof-forecast proof-valid-reset proof-popcount-reset
 
 proofs-refusals: proof-credits-refuses proof-forecast-refuses proof-valid-reset-refuses
 
@@ -24,7 +24,7 @@ proofs-refusals: proof-credits-refuses proof-forecast-refuses proof-valid-reset-
 proof-credits:
 	$(PROOF_RUN) $(PROOF_DIR) scg_credit_proof induction:2 $(PROOF_SECONDS) any $(PROOF_CREDIT_CUT)
 
-# Mutant 31: the column beat's row-phase forecast never changes s_axis_tready
+# Mutant 31 (32 in release 1.1): the column beat's row-phase forecast never changes s_axis_tready
 proof-forecast:
 	$(PROOF_RUN) $(PROOF_DIR) scg_forecast_proof induction:2 $(PROOF_SECONDS) any $(PROOF_CREDIT_CUT)
 
@@ -37,6 +37,17 @@ proof-valid-reset:
 	@test "$$(diff rtl/scg_popcount.sv $(PROOF_DIR)/valid_reset/scg_popcount_mutant.sv | grep -c '^<')" -eq 2
 	$(PROOF_RUN) $(PROOF_DIR)/valid_reset scg_valid_reset_proof pdr $(PROOF_SECONDS) zero $(PROOF_VALID_CUT) \
 		$(PROOF_DIR)/valid_reset/scg_popcount_mutant.sv
+
+# Mutant 108 of release 1.1: the popcount's whole control reset lost, so that its valid flag, end flag and
+# count follow their inputs through the main reset, changes no butterfly output
+proof-popcount-reset:
+	@mkdir -p $(PROOF_DIR)/popcount_reset
+	sed -e '0,/^    if (!rst_n) begin$$/s//    if (1'"'"'b0) begin/' \
+		-e 's/^module scg_popcount (/module scg_popcount_mutant (/' rtl/scg_popcount.sv \
+		> $(PROOF_DIR)/popcount_reset/scg_popcount_mutant.sv
+	@test "$$(diff rtl/scg_popcount.sv $(PROOF_DIR)/popcount_reset/scg_popcount_mutant.sv | grep -c '^<')" -eq 2
+	$(PROOF_RUN) $(PROOF_DIR)/popcount_reset scg_valid_reset_proof pdr $(PROOF_SECONDS) zero $(PROOF_VALID_CUT) \
+		$(PROOF_DIR)/popcount_reset/scg_popcount_mutant.sv
 
 # Expect a counterexample from a proof run, and fail on a proof or on no answer
 # $(1): target name, $(2): what must fail, $(3): proof command
