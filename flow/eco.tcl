@@ -66,9 +66,13 @@ proc raise_thresholds {spare floor} {
     set restored 0
     foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $floor -group_path_count 1000 \
         -endpoint_path_count 1] {
-      foreach pin [get_property $path pins] {
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        if {$inst ne "NULL" && [dict exists $swapped [$inst getName]]} {
+      foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $swapped [$inst getName]]} {
           $inst swapMaster [$db findMaster [dict get $swapped [$inst getName]]]
           dict unset swapped [$inst getName]
           incr restored
