@@ -21,11 +21,12 @@ include $(sort $(wildcard mk/*.mk))
 all: layout
 
 # Sign-off: every result from the checkout to GDS, the project's own checks, then the whole sign-off run
-# (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
+# (SIGNOFF_FLAGS=--record writes runs/signoff.csv) and the split of its workload power by group
 .PHONY: signoff
 signoff: layout
 	$(MAKE) vt-share-refuses-slvt techsetup-refuses-withdrawn equiv-stitch scan-shift scan-shift-refuses-broken \
-		xcheck xcheck-refuses-unreset flow-cases proofs proofs-refusals bench-tiles bench-tiles-refuses-carry
+		xcheck xcheck-refuses-unreset flow-cases proofs proofs-refusals bench-tiles bench-tiles-refuses-carry \
+		gating-share gating-share-refuses
 	tclsh scripts/vt_share.tcl $(BUILD)/flow/6_final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/flow/6_final.v SCAN_CHAINS=$(BUILD)/flow/scan_chains_tree.txt
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/flow/6_final.v
@@ -36,3 +37,4 @@ signoff: layout
 	$(MAKE) handoff timing-model-refuses-bad handoff-sdc-refuses-budget abstract-refuses-bad
 	$(MAKE) check-handoff
 	signoff run signoff/scg.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) power-groups power-groups-refuses

@@ -49,3 +49,21 @@ power-groups-refuses:
 	else \
 		echo "power-groups-refuses: FAIL, exit $$status without refusing $$instance"; exit 1; \
 	fi
+
+.PHONY: gating-share gating-share-refuses
+
+# Share of the synthesized registers that a clock gate drives
+gating-share: $(SYNTH_DIR)/scg.v
+	python3 scripts/gating_share.py $(SYNTH_DIR)/scg.v
+
+# Show the count failing on a netlist that holds no register
+gating-share-refuses:
+	@echo "gating-share-refuses: tests/cases/slvt_heavy.v holds no register, which must fail"
+	@mkdir -p $(POWER_DIR)
+	@status=0; python3 scripts/gating_share.py tests/cases/slvt_heavy.v > $(POWER_DIR)/gating_refusal.log 2>&1 \
+		|| status=$$?; cat $(POWER_DIR)/gating_refusal.log; \
+	if [ $$status -eq 1 ] && grep -q '^gating_share: FAIL, .* holds no register' $(POWER_DIR)/gating_refusal.log; then \
+		echo "gating-share-refuses: PASS, the netlist without registers was refused"; \
+	else \
+		echo "gating-share-refuses: FAIL, exit $$status without the expected refusal"; exit 1; \
+	fi
