@@ -90,3 +90,13 @@ reason = "the specification ignores apb_pstrb: every write writes all 32 bits"
 top = "scg_tiles_tb"
 files = ["tests/bench/scg_tiles_tb.sv"]
 plusargs = ["+test=tile_carry"]
+
+# Workload power of release 1.1, in all and in the standard cells alone
+[[goal]]
+figure = "power_mw"
+max = 75.0
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 20.0
