@@ -39,7 +39,7 @@ SYNTH_UNITS := scg_ingress scg_popcount scg_butterfly scg_packer scg_word_queue 
 ROB_DEPTH ?=
 
 # Threshold flavours, the first giving the flops
-TECH_VT := L R SL
+TECH_VT := R L SL
 
 # Helper that the constraints source for their port budgets
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
