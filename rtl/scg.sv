@@ -263,7 +263,10 @@ module scg #(
   logic [15:0]            g_replays;
   logic [3:0]             g_write_valid;
   logic [4*ROB_DEPTH-1:0] g_write_slot;
-  logic [255:0]           g_write_data;
+  logic [127:0]           g_write_data;
+  logic [3:0]             g_code_valid;
+  logic [19:0]            g_code_slot;
+  logic [127:0]           g_code_data;
   logic [ROB_DEPTH-1:0]   r_free;
   logic [5:0]             g_close_count;
   logic                   e_close_pending;
@@ -293,6 +296,9 @@ module scg #(
     .g_write_valid   (g_write_valid),
     .g_write_slot    (g_write_slot),
     .g_write_data    (g_write_data),
+    .g_code_valid    (g_code_valid),
+    .g_code_slot     (g_code_slot),
+    .g_code_data     (g_code_data),
     .r_free          (r_free),
     .g_close_count   (g_close_count),
     .e_close_pending (e_close_pending)
@@ -314,6 +320,9 @@ module scg #(
     .g_write_valid (g_write_valid),
     .g_write_slot  (g_write_slot),
     .g_write_data  (g_write_data),
+    .g_code_valid  (g_code_valid),
+    .g_code_slot   (g_code_slot),
+    .g_code_data   (g_code_data),
     .r_free        (r_free),
     .e_filled      (e_filled),
     .e_open        (e_open),

@@ -23,7 +23,10 @@ module scg_gather #(
   output logic [15:0]            g_replays,
   output logic [3:0]             g_write_valid,
   output logic [4*ROB_DEPTH-1:0] g_write_slot,
-  output logic [255:0]           g_write_data,
+  output logic [127:0]           g_write_data,
+  output logic [3:0]             g_code_valid,
+  output logic [19:0]            g_code_slot,
+  output logic [127:0]           g_code_data,
   input  logic [ROB_DEPTH-1:0]   r_free,
   output logic [5:0]             g_close_count,
   input  logic                   e_close_pending
@@ -83,16 +86,13 @@ module scg_gather #(
   logic [4:0]           g5_timed;
   logic [4:0]           g6_timed;
   logic [31:0]          g2_codes [4];
-  logic [31:0]          g3_codes [4];
-  logic [31:0]          g4_codes [4];
-  logic [31:0]          g5_codes [4];
   logic [4:0]           g2_slot [4];
   logic [4:0]           g3_slot [4];
   logic [4:0]           g4_slot [4];
   logic [4:0]           g5_slot [4];
   logic [31:0]          g4_value [4];
   logic [31:0]          g5_value [4];
-  logic [63:0]          g6_data [4];
+  logic [31:0]          g6_value [4];
   logic [ROB_DEPTH-1:0] g6_slot [4];
   logic                 g2_clock;
   logic                 g3_clock;
@@ -516,7 +516,6 @@ module scg_gather #(
 
   always_ff @(posedge g3_clock) begin
     for (int j = 0; j < 4; j++) begin
-      g3_codes[j] <= g2_codes[j];
       g3_slot[j] <= g2_slot[j];
     end
   end
@@ -532,7 +531,6 @@ module scg_gather #(
   always_ff @(posedge g4_clock) begin
     for (int j = 0; j < 4; j++) begin
       g4_value[j] <= lane_word[0][32*j +: 32] | lane_word[1][32*j +: 32] | lane_word[2][32*j +: 32] | lane_word[3][32*j +: 32];
-      g4_codes[j] <= g3_codes[j];
       g4_slot[j] <= g3_slot[j];
     end
   end
@@ -548,12 +546,11 @@ module scg_gather #(
   always_ff @(posedge g5_clock) begin
     for (int j = 0; j < 4; j++) begin
       g5_value[j] <= g4_value[j];
-      g5_codes[j] <= g4_codes[j];
       g5_slot[j] <= g4_slot[j];
     end
   end
 
-  // Join the rows
+  // Hold each lane's value for the write
   scg_clock_gate g6_gate (
     .clk       (clk),
     .enable    (g5_valid != 4'b0000),
@@ -563,7 +560,7 @@ module scg_gather #(
 
   always_ff @(posedge g6_clock) begin
     for (int j = 0; j < 4; j++) begin
-      g6_data[j] <= {g5_value[j], g5_codes[j]};
+      g6_value[j] <= g5_value[j];
     end
   end
 
@@ -596,11 +593,16 @@ module scg_gather #(
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       g_write_slot[ROB_DEPTH*j +: ROB_DEPTH] = g6_slot[j];
-      g_write_data[64*j +: 64] = g6_data[j];
+      g_write_data[32*j +: 32] = g6_value[j];
+      g_code_slot[5*j +: 5] = g2_slot[j];
+      g_code_data[32*j +: 32] = g2_codes[j];
     end
   end
 
   assign g_write_valid = g6_valid;
+
+  // Hand each lane's codes to the reorder buffer from G2, as soon as its slot is known to be issued
+  assign g_code_valid = g2_valid;
 
   // Count the replays and keep the largest first-try latency
   assign loser_count = g1_first ? g1_losers : 3'd0;

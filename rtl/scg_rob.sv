@@ -7,7 +7,10 @@ module scg_rob #(
   input  logic                   scan_en,
   input  logic [3:0]             g_write_valid,
   input  logic [4*ROB_DEPTH-1:0] g_write_slot,
-  input  logic [255:0]           g_write_data,
+  input  logic [127:0]           g_write_data,
+  input  logic [3:0]             g_code_valid,
+  input  logic [19:0]            g_code_slot,
+  input  logic [127:0]           g_code_data,
   output logic [ROB_DEPTH-1:0]   r_free,
   input  logic [7:0]             e_filled,
   input  logic [7:0]             e_open,
@@ -22,8 +25,10 @@ module scg_rob #(
     end
   endfunction
 
-  logic [63:0]          entry [ROB_DEPTH];
+  logic [31:0]          entry [ROB_DEPTH];
+  logic [31:0]          entry_codes [ROB_DEPTH];
   logic [ROB_DEPTH-1:0] entry_clock;
+  logic [ROB_DEPTH-1:0] codes_clock;
   logic [ROB_DEPTH-1:0] written;
   logic [ROB_DEPTH-1:0] base;
   logic [ROB_DEPTH-1:0] free_base;
@@ -31,7 +36,10 @@ module scg_rob #(
 
   logic [ROB_DEPTH-1:0] lane_slot [4];
   logic [ROB_DEPTH-1:0] entry_write;
-  logic [63:0]          entry_data [ROB_DEPTH];
+  logic [31:0]          entry_data [ROB_DEPTH];
+  logic [ROB_DEPTH-1:0] code_lane [4];
+  logic [ROB_DEPTH-1:0] codes_write;
+  logic [31:0]          codes_data [ROB_DEPTH];
   logic [ROB_DEPTH-1:0] row_select [8];
   logic [ROB_DEPTH-1:0] free_select [9];
   logic [ROB_DEPTH-1:0] read_select [8];
@@ -56,7 +64,23 @@ module scg_rob #(
       entry_write[i] = lane_slot[0][i] | lane_slot[1][i] | lane_slot[2][i] | lane_slot[3][i];
       entry_data[i] = '0;
       for (int j = 0; j < 4; j++) begin
-        entry_data[i] = entry_data[i] | ({64{lane_slot[j][i]}} & g_write_data[64*j +: 64]);
+        entry_data[i] = entry_data[i] | ({32{lane_slot[j][i]}} & g_write_data[32*j +: 32]);
+      end
+    end
+  end
+
+  // Select the codes lane of each entry; the codes come from G2, at least four cycles ahead of the value
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int i = 0; i < ROB_DEPTH; i++) begin
+        code_lane[j][i] = g_code_valid[j] && (g_code_slot[5*j +: 5] == 5'(i));
+      end
+    end
+    for (int i = 0; i < ROB_DEPTH; i++) begin
+      codes_write[i] = code_lane[0][i] | code_lane[1][i] | code_lane[2][i] | code_lane[3][i];
+      codes_data[i] = '0;
+      for (int j = 0; j < 4; j++) begin
+        codes_data[i] = codes_data[i] | ({32{code_lane[j][i]}} & g_code_data[32*j +: 32]);
       end
     end
   end
@@ -70,13 +94,28 @@ module scg_rob #(
       .gated_clk (entry_clock[i])
     );
 
-    logic [63:0] value;
+    logic [31:0] value;
 
     always_ff @(posedge entry_clock[i]) begin
       value <= entry_data[i];
     end
 
     assign entry[i] = value;
+
+    scg_clock_gate codes_gate (
+      .clk       (clk),
+      .enable    (codes_write[i]),
+      .scan_en   (scan_en),
+      .gated_clk (codes_clock[i])
+    );
+
+    logic [31:0] codes;
+
+    always_ff @(posedge codes_clock[i]) begin
+      codes <= codes_data[i];
+    end
+
+    assign entry_codes[i] = codes;
   end
 
   // Point each beat row at its slot
@@ -99,7 +138,7 @@ module scg_rob #(
     end
   end
 
-  // Read each row from its entry or bypass it from its write lane
+  // Read each row's value from its entry or bypass it from its write lane, and its codes from the entry
   always_comb begin
     for (int r = 0; r < 8; r++) begin
       for (int j = 0; j < 4; j++) begin
@@ -107,10 +146,11 @@ module scg_rob #(
       end
       r_row_data[64*r +: 64] = '0;
       for (int i = 0; i < ROB_DEPTH; i++) begin
-        r_row_data[64*r +: 64] = r_row_data[64*r +: 64] | ({64{read_select[r][i] & written[i]}} & entry[i]);
+        r_row_data[64*r + 32 +: 32] = r_row_data[64*r + 32 +: 32] | ({32{read_select[r][i] & written[i]}} & entry[i]);
+        r_row_data[64*r +: 32] = r_row_data[64*r +: 32] | ({32{read_select[r][i]}} & entry_codes[i]);
       end
       for (int j = 0; j < 4; j++) begin
-        r_row_data[64*r +: 64] = r_row_data[64*r +: 64] | ({64{row_hit[r][j]}} & g_write_data[64*j +: 64]);
+        r_row_data[64*r + 32 +: 32] = r_row_data[64*r + 32 +: 32] | ({32{row_hit[r][j]}} & g_write_data[32*j +: 32]);
       end
     end
   end
@@ -188,5 +228,9 @@ module scg_rob #(
     $past(rst_n) && e_beat_done |-> (filled_next == beat_rows));
   lanes_valid: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     g_write_valid == {|lane_slot[3], |lane_slot[2], |lane_slot[1], |lane_slot[0]});
+  code_lanes_apart: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+    ((code_lane[0] & code_lane[1]) | (code_lane[0] & code_lane[2]) | (code_lane[0] & code_lane[3]) | (code_lane[1] & code_lane[2]) | (code_lane[1] & code_lane[3]) | (code_lane[2] & code_lane[3])) == '0);
+  codes_before_value: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+    (codes_write & (written | entry_write)) == '0);
 
 endmodule
