@@ -279,6 +279,33 @@ proc hold_cell_instances {} {
   return $cells
 }
 
+# Move a cell to the mean of its load pins, inside a box, so that legalization
+# puts it beside its loads and not at the edge of the box nearest to where
+# repair left it
+proc place_at_loads {inst box} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] ne $inst} {
+        lappend xs [[$load getBBox] xCenter]
+        lappend ys [[$load getBBox] yCenter]
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    return
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max(round([mean $xs]), [$box xMin]), [$box xMax] - $width)}]
+  set y [expr {min(max(round([mean $ys]), [$box yMin]), [$box yMax] - $height)}]
+  $inst setLocation $x $y
+}
+
 # Give each hold cell that repair put on a channel's nets the region of its
 # loads: a macro of the bank, or a cell that is already a member. Repair puts
 # these cells at the channel's mouth, outside its box, and legalization would
@@ -313,7 +340,9 @@ proc join_channel_hold_cells {label} {
         }
       }
       if {[dict size $regions] == 1} {
-        [lindex [dict keys $regions] 0] addInst $inst
+        set region [lindex [dict keys $regions] 0]
+        $region addInst $inst
+        place_at_loads $inst [lindex [$region getBoundaries] 0]
         incr added
       }
     }

@@ -28,6 +28,12 @@ foreach inst $held_cells {
 repair_hold_with_delay_cells $hold_margin
 join_channel_hold_cells "after repair on the routes"
 detailed_placement
+
+# Repair the slew of what the hold repair put in, since a delay cell that
+# legalization moved away from its load drives a long wire weakly
+estimate_parasitics -global_routing
+repair_design
+detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/8_1_congestion_repair.rpt
 
 # Check and report
