@@ -77,9 +77,11 @@ set port_buffer BUFx2_ASAP7_75t_R
 # slow one and hold at both
 set timing_corners {slow fast}
 
-# Clock tree: LVT buffers of the x12 class, clock wires priced on M5
+# Clock tree: LVT buffers from x4 to x12, which the tree builder sizes by
+# load, with an x12 at the root, and clock wires priced on M5. With x12 alone
+# every leaf was an x12, whose internal energy is twice an x6f's.
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
 set min_clock_layer M4
 set clock_max_skew 30
@@ -94,9 +96,11 @@ set clock_max_skew 30
 set macro_clock_lead 65
 set macro_clock_tap_buffer BUFx12_ASAP7_75t_L
 
-# Repair after the tree and after global routing. The macros' clock pins
+# Repair after the tree and after global routing pads hold to the
+# constraints' uncertainty and no further; the engineering change on the
+# extracted layout mends what falls under its floor. The macros' clock pins
 # take the constraints' 8 ps of hold uncertainty and 20 ps more.
-set hold_margin 5
+set hold_margin 0
 set macro_hold_uncertainty 28
 
 # Hold repair behind the tree may use the RVT delay cells, which dont_use
