@@ -11,6 +11,26 @@ estimate_parasitics -placement
 # their area and the SLVT share down.
 buffer_ports -buffer_cell $port_buffer
 
+# Hold the buffer on each port from repair: the one that buffer_ports put
+# in, or the one that timing-driven placement put in first. Setup repair on
+# the global routes took the buffer of s_axis_tvalid into a rebuilt cone,
+# which left the port on logic with no buffer between.
+set buffer_masters [lmap cell [get_lib_cells -quiet */BUF*] {get_property $cell name}]
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $buffer_masters} {
+    continue
+  }
+  lappend port_buffers [$inst getName]
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] port buffers held from repair"
+
 # Buffer the scan outputs by hand, at their pins, and keep repair off the
 # buffers. The outputs are constant in this mode, so buffer_ports leaves them
 # out, but they switch in scan shift. Their gates are held from repair, which
