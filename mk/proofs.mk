@@ -24,7 +24,7 @@ proofs-refusals: proof-credits-refuses proof-forecast-refuses proof-valid-reset-
 proof-credits:
 	$(PROOF_RUN) $(PROOF_DIR) scg_credit_proof induction:2 $(PROOF_SECONDS) any $(PROOF_CREDIT_CUT)
 
-# Mutant 31 (32 in release 1.1): the column beat's row-phase forecast never changes s_axis_tready
+# Mutant 31 (33 in release 1.1): the column beat's row-phase forecast never changes s_axis_tready
 proof-forecast:
 	$(PROOF_RUN) $(PROOF_DIR) scg_forecast_proof induction:2 $(PROOF_SECONDS) any $(PROOF_CREDIT_CUT)
 
@@ -38,7 +38,7 @@ proof-valid-reset:
 	$(PROOF_RUN) $(PROOF_DIR)/valid_reset scg_valid_reset_proof pdr $(PROOF_SECONDS) zero $(PROOF_VALID_CUT) \
 		$(PROOF_DIR)/valid_reset/scg_popcount_mutant.sv
 
-# Mutant 108 of release 1.1: the popcount's whole control reset lost, so that its valid flag, end flag and
+# Mutant 110 of release 1.1: the popcount's whole control reset lost, so that its valid flag, end flag and
 # count follow their inputs through the main reset, changes no butterfly output
 proof-popcount-reset:
 	@mkdir -p $(PROOF_DIR)/popcount_reset
