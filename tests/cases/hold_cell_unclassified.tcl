@@ -13,6 +13,8 @@ proc insert_named_cell {net master name} {
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   lassign [[[lindex $loads 0] getInst] getLocation] x y
   foreach iterm $loads {
+    # Port buffers are held from repair, which the move of their input must lift
+    [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     $iterm connect $output
   }
