@@ -77,7 +77,7 @@ check-timing-model: timing-model-flat
 	if [ $$faults -ne 0 ]; then echo "check-timing-model: FAIL, $$faults of 4 runs failed"; exit 1; fi; \
 	echo "check-timing-model: PASS"
 
-# Show the check failing on a model with one arc changed, on one whose popcount inputs' setup is
+# Show the check failing on a model with one arc changed, on one whose popcount inputs' setup is 15 ps
 # looser than the allowance for the left-out output arcs covers, and on a model of the wrong corner
 timing-model-refuses-bad: timing-model-flat
 	@mkdir -p $(HANDOFF_CASES)/timing_model
