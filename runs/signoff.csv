@@ -3,16 +3,17 @@ scg,bench_gather_latency_cycles,7
 scg,bench_tile_cycles,1025
 scg,bench_tile_cycles_backpressure,1070
 scg,bench_tile_cycles_random,1061
-scg,cell_area_um2,9844.45
+scg,cell_area_um2,9566.26
 scg,core_area_um2,47405.5
 scg,die_area_um2,48400
 scg,excepted_endpoints,332
 scg,exceptions,22
-scg,hold_slack_ns,0.005671
+scg,hold_slack_ns,0.0117
 scg,max_delays_ns,1
 scg,period_ns,1
-scg,power_mw,85.1814
-scg,setup_slack_ns,0.12173
-scg,synth_cells,50663
-scg,timed_endpoints,57027
-scg,wire_length_um,673912
+scg,power_mw,69.5773
+scg,setup_slack_ns,0.062118
+scg,standard_cell_power_mw,19.3686
+scg,synth_cells,49012
+scg,timed_endpoints,55103
+scg,wire_length_um,632592
