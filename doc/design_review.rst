@@ -8,7 +8,10 @@ own smoke test and in the Murphi pipeline model, and changed the reorder depth. 
 reading of the plan against the requirements. R14 changed the floorplan after RTL freeze, and the other four
 were already settled in the specification, where R18's rule is now stated outright. R19 to R24 came from a review of
 three later changes to the plan: the scan order along the clock tree, the denser M5 straps, and the macro clock
-lead aimed at FF with delay cells for hold.
+lead aimed at FF with delay cells for hold. R25 to R33 came from a review of the release 1.1 change to the plan:
+gated macro clocks, held macro inputs, more register gating, spare cells, hold repair and threshold swaps. The
+review worked each case from the requirements and the changed plan alone. R34 to R37 came from a second review of
+the same kind, of the codes written into the reorder buffer from G2.
 
 .. list-table::
    :header-rows: 1
@@ -221,8 +224,9 @@ lead aimed at FF with delay cells for hold.
      - Kept, since detailed routing ends with no marker and the timing closes. The router's loss of resources
        is recorded (7.0% on M5, about 4% on M3 and M4). A pitch of 2.688 um would keep the straps on the grid,
        and is left for a later layout.
-     - sign-off ``routing``, ``drc``
-     - passes: 0 router markers, no DRC marker judged
+     - sign-off ``routing``, ``drc``, ``ir``
+     - closed in release 1.1: the core straps stand every 2.688 um with each centre on a track, 0 router
+       markers, drop 0.41%
    * - R23
      - The aim of 65 ps of lead at FF counts 28 ps of hold uncertainty where the specification's is 8 ps, so it
        asks about 25 ps more lead than needed, which comes off the channel registers' path to the macros.
@@ -240,4 +244,120 @@ lead aimed at FF with delay cells for hold.
        and their wires cost no slack that sign-off sees. Taking membership again after each repair is left for a
        later layout.
      - ``make hold-cells`` (channel class), sign-off ``slack``
-     - open: 213 of 320 channel-class hold cells outside their channel
+     - closed in release 1.1: hold cells join the channel of their loads after each repair, and all 357
+       channel-class cells stand in their channels
+   * - R25
+     - The address gate and the first lane-select gate take their enables from G1's arbitration late in the
+       cycle, and an ICG's clock pin comes earlier than its registers' by the gated branch's own delay. With a
+       32-input OR of the lane selects in front of the lane-select gate, that path loses about 100 ps at SS.
+     - medium
+     - The lane-select gate takes the registered G1 pending flags instead, which open it in every cycle in
+       which a lane select can be set. The address gate keeps ``read_enable`` | ``write_enable``, since it also
+       decides what the address holds, and its enable path is timed like any other.
+     - sign-off ``slack`` in ``func`` at SS, gate enable pins included
+     - passes: setup +62.1 ps at SS in release 1.1
+   * - R26
+     - A gate enable written as "the counter counts" drops the synchronous reset: a counter at 1,234 when
+       ``rst_n`` falls with its upstream valid already low gets no edge and keeps 1,234.
+     - medium
+     - Every new gate of a register group with a reset has the reset in its enable (``g6_slot``, the three
+       reorder base copies, both lane-select stages), and the plan states each group's enable. No free-running
+       counter is gated.
+     - bench run ``reset_main``, which resets the block in mid-traffic, sign-off ``equiv`` and ``rtl``
+     - passes: bench ``reset_main``, sign-off ``equiv`` and ``rtl`` in release 1.1
+   * - R27
+     - The plan's 63.0 mW of macro power does not equal 8 x (5 + 2.71) = 61.68 mW, and adding the stated 5 mW
+       to each macro's own view could count a macro's power twice. The 20.0 mW target for the standard cells is
+       not derived from the changes.
+     - medium
+     - The power breakdown (``make power-groups``) now gives the macro rows from the run: 2.69 mW of clock pin,
+       0.06 mW of access and 0.13 mW of leakage per macro, 2.88 mW in all, plus the 5 mW each that sign-off's
+       power check adds by its own rule, 63.0 mW in all. The standard-cell target stands as the release's goal,
+       with each change naming the row that it cuts and the run that measured it.
+     - ``make power-groups`` on the release 1.0 and 1.1 sign-off runs
+     - closed: 69.58 mW, 19.37 mW in the standard cells, each row in ``runs/release_1_1.rst``
+   * - R28
+     - With no reset on the lane-select pipe, its gate enable is unknown after power-up, the ICG latches X,
+       and in four-state simulation the pipe never leaves X, so the read data turn X.
+     - low
+     - Both lane-select enables include the reset.
+     - ``make xcheck`` on RTL and the routed netlist, sign-off ``gatesim``
+     - passes: ``make xcheck`` on RTL and the routed netlist, sign-off ``gatesim`` in release 1.1
+   * - R29
+     - Spare cells: free sites are not defined during global placement, the spare flip-flop with its clock tied
+       low is an unclocked register that the scan chain checks and the constraint checks may reject, and the
+       requirement that every cell serves the function does not name spare cells.
+     - low
+     - Spares are placed after placement repair, before legalization, which finds them sites. The project's
+       chain checks leave out cells named ``spare_*``. Spare cells are what a metal-only change needs, and are
+       counted in every figure.
+     - ``make check-floorplan``, ``make scan-shift``, sign-off ``constrained``, ``equiv``, ``lvs``
+     - passes: equivalence, LVS and every sign-off check with 649 spare cells in release 1.1
+   * - R30
+     - A threshold swap that touches the macro clock's tap buffer or clock gate moves the advance that the
+       macros' input hold rests on, and "slack to spare" needs a number.
+     - low
+     - The swap leaves clock network cells, sequential cells and cells held from repair alone, and takes only
+       cells with more than 150 ps of setup slack at SS. The hold ECO runs after it.
+     - ``make eco`` log, sign-off ``slack`` at SS and FF
+     - passes: 480 cells moved, setup +62.1 ps at SS and hold +11.7 ps at FF in release 1.1
+   * - R31
+     - The macro's clock gate is now in the netlist. Taking only the macro's pin off the clock before the tree
+       would leave the gate a sink of the tree, which would balance the macro with the registers and lose the
+       advance.
+     - low
+     - The tree stage takes the gate's clock pin off the clock, and hangs the gate on the tap buffer after the
+       tree, at the macro's pin.
+     - macro clock report of each layout stage
+     - passes: advance 34.0 to 83.7 ps at FF on the routed layout of release 1.1
+   * - R32
+     - Scan cannot reach a stuck-at fault on a macro's clock gate, since the macros are black boxes to ATPG and
+       the gate is open in shift. A gate stuck closed in function passes every scan test.
+     - low
+     - None in this release. A functional test of the macros (write and read each macro after scan) is left
+       to the product test plan, and the integration notes say so.
+     - none
+     - open: no macro test
+   * - R33
+     - Every register of the change holds what it held before in every cycle, so a slower tile is a fault even
+       within the limit of 1,034 cycles.
+     - low
+     - The tile cycles are compared with release 1.0's 1,025 exactly.
+     - bench ``workload``, sign-off figure ``bench_tile_cycles``
+     - passes: 1,025 cycles in release 1.1
+   * - R34
+     - Codes written into the reorder buffer at G2: if a codes gate opens on a slot match alone, an idle G2 lane
+       that still holds an old slot number writes its old codes back into that slot once the slot is reserved
+       again, and the row retires with wrong codes.
+     - serious
+     - Each lane's match is qualified by its ``g2_valid`` flag, in the gate enable and in the data select. An RTL
+       assertion checks that no two lanes write one slot's codes in a cycle, and that no codes write meets a slot
+       whose value is written or being written.
+     - bench runs ``sparse``, ``lane15`` and ``random25`` (short groups and slot wrap, codes checked against the
+       reference model), assertions ``code_lanes_apart`` and ``codes_before_value``
+     - passes: every bench run in release 1.1, with both assertions
+   * - R35
+     - With the codes overwritten three edges after a slot is freed, where the value was overwritten six edges
+       after, a retired row read from the buffer after the freeing edge (an egress stall) would get the next row's
+       codes.
+     - medium
+     - None needed. The egress copies each retired row into its output or spare registers at the edge that frees
+       the slot (``out_value``, ``spare_value``), so nothing reads a slot after it is freed. The plan now states it.
+     - bench run ``backpressure``, which stalls ``m_axis_tready`` with the buffer full
+     - passes: bench ``backpressure`` in release 1.1
+   * - R36
+     - The codes write is a new path from the G2 registers across the block to the reorder buffer's 28 codes
+       gates, with a wide fan-out, checked at gates whose clock comes earlier than their registers'.
+     - medium
+     - Kept as a one-cycle path from registers, judged at layout. A registered one-hot write vector at G2, or a
+       write from a G3 copy, is the fallback if it does not close.
+     - sign-off ``slack`` in ``func`` at SS
+     - passes: setup +62.1 ps at SS in release 1.1
+   * - R37
+     - The change does not say where the tile-end marker travels once the codes leave G3 to G6, nor how the
+       missing lanes of a short group are handled.
+     - low
+     - None needed. The marker travels through Q, G0 and G1 only and never went with the codes, and a missing lane
+       reserves no slot and has no ``g2_valid``, so it writes no codes. The plan states both.
+     - bench runs ``sparse`` and ``held_ends``
+     - passes: bench ``sparse`` and ``held_ends`` in release 1.1

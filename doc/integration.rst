@@ -45,9 +45,14 @@ Power
 lands. The specification's limit is a static drop of 2% per rail (14 mV at 0.7 V). Because the drops of the two
 levels add, the block takes at most 0.5% (3.5 mV) from its M9 pins to any cell, and the chip's grid gets 1.5%
 (10.5 mV) down to those pins. With 64 slices on the chip each slice draws its own current through its own pins,
-so the share does not change with the slice count. The block measured 0.36% (2.49 mV) in the closure run
-(``runs/closure_signoff.rst``), with every M9 pin taken as a source. It draws 85.2 mW in the workload of the
-bench, 63.0 mW of that in the eight SRAMs, which the drop analysis takes at 5 mW each.
+so the share does not change with the slice count. Release 1.1 measured 0.41% (2.84 mV) with every M9 pin taken
+as a source (``runs/release_1_1.rst``).
+
+The block draws 69.6 mW in the workload of the bench at TT: 50.2 mW in the eight SRAMs, of which sign-off's power
+check and its drop analysis take 5 mW each by their own rule, and 19.4 mW in the standard cells. Each SRAM is
+clocked only in the cycles in which it is read or written, about 40% of the workload's cycles, so its clock pin
+takes 1.09 mW rather than 2.69 mW. The SRAMs' current therefore follows the gather's load and peaks when the
+gather runs at its full rate.
 
 Clocks
 ------
@@ -58,9 +63,13 @@ clocks as asynchronous at the chip level. In the shift mode both clocks run at 1
 
 The block's clock tree reaches the port registers within a budget that your clock plan can rely on: an insertion
 delay of at most 350 ps at SS and 250 ps at FF from the clock pin, spread over at most 30 ps within the ingress,
-the egress and the APB registers. ``make check-port-clocks`` holds the routed block to it. The closure run
-measured 316.8 ps at SS and 190.8 ps at FF, with a spread of at most 21.9 ps. The timing
-models carry the insertion in their arcs.
+the egress and the APB registers. ``make check-port-clocks`` holds the routed block to it. Release 1.1 measured
+305.6 ps at SS and 188.9 ps at FF, with a spread of at most 15.3 ps. The timing models carry the insertion in
+their arcs.
+
+Each SRAM's clock passes its own clock gate, which stands at the macro's clock pin and is fed from the net behind
+the root buffer, so that the macro's edge comes 34 to 84 ps ahead of its input registers at FF. 137 clock gates
+in all carry 96.4% of the registers, so the clock tree's load, and the current it draws, follow the traffic.
 
 Resets
 ------
@@ -127,12 +136,30 @@ Scan
 ----
 
 The block has nine chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 7 shift on ``clk`` and chain 8 on
-``apb_pclk``. Their lengths are 1,661 for chains 0 to 6, 1,662 for chain 7 and 77 for chain 8 flip-flops (``scan_chains.txt`` in the hand-off gives the order, from
-``scan_in`` on). To shift, hold both resets high, set ``scan_en`` to 1 and run both clocks at 10 ns. Clock gates
-pass the clock while ``scan_en`` is 1. A load takes 1,662 cycles, 16.62 us at 100 MHz. Every stage is
+``apb_pclk``. Chains 0, 2 and 5 hold 1,597 flip-flops, chains 1, 3, 4, 6 and 7 hold 1,598, and chain 8 holds 77
+(``scan_chains.txt`` in the hand-off gives the order, from ``scan_in`` on). To shift, hold both resets high, set ``scan_en`` to 1 and run both clocks at 10 ns. Clock gates
+pass the clock while ``scan_en`` is 1. A load takes 1,598 cycles, 15.98 us at 100 MHz. Every stage is
 a flip-flop with an inverting scan output, so a bit arrives at ``scan_out`` inverted once for each stage it passed.
 Synchronizer and reset synchronizer flip-flops are on no chain, so keep both resets high through capture as well.
 ``scan_out`` reads 0 while ``scan_en`` is 0.
+
+Scan does not reach the SRAMs or their clock gates. Each macro's clock gate is open while ``scan_en`` is 1, so the
+macros are clocked on every shift edge with enables from the shifted registers, and their contents are lost in a
+scan test. A gate stuck closed passes every scan pattern, so the product test must write and read each macro in
+the functional mode (design review R32).
+
+Spare cells
+-----------
+
+The block holds 59 groups of spare cells for a metal-only change after tape-out, 649 cells and 68.0 um2 in all,
+1.19% of its logic cells (release 1.1, ``runs/release_1_1.rst``). Each group holds two NAND2x1, two NOR2x1, two
+INVx1, a BUFx2, an AO22x1, an OA21x2 and an SDFHx1, all RVT, with every input on the group's own TIELOx1 and every
+output open. The flip-flop's clock is tied low too, so it is no sink of the clock tree and on no scan chain. 35
+groups stand on a grid over the standard-cell area at a pitch of 22.6 um, 8 along the datapath band between the
+banks, and 4 along each bank's channel. The cells are named ``spare_gNNN_KIND_N`` and the tie net
+``spare_gNNN_tie``, so a script finds a group by name and its cells by kind. They are held from repair in the
+block's flow, so a change must lift that hold on the cells it uses. They are in the netlist, the GDS, the LEF's
+obstructions and every figure of the block, and they pass equivalence and LVS as they stand.
 
 Hand-off views
 --------------
@@ -177,17 +204,17 @@ driving cells, so its arcs leave out the driver and you add your real one. The m
 inside their check and clock-to-output arcs, with the block's 5% on-chip variation already applied, so do not
 derate them again. A derate on the instance does not reach those arcs.
 
-``make check-handoff`` compares each view with the layout it comes from. On the closure layout the models agree
-with flat timing of the routed block within 7 ps on every interface at SS and FF, apart from two known
-limits:
+``make check-handoff`` compares each view with the layout it comes from. On the release 1.1 layout the models
+agree with flat timing of the routed block within 1 ps on every interface at SS and FF, apart from one known
+limit:
 
-- The model writer leaves out the full adders' arcs from CON to SN, which the block's flat timing follows. On
-  ``s_axis_tuser[3]`` and ``[8]`` to ``[16]`` the model therefore reads input setup up to 6.2 ps too high at
-  SS and 2.8 ps at FF. Keep that much more setup margin on those inputs.
-- The model's ``clk`` pin is a lumped load of about 16 fF, so your clock reaches it about 5 ps later than it
-  reaches the flat netlist. Input setup and output hold then look 3 to 4 ps better, and input hold and output
-  setup 4 to 6 ps worse. At FF the model reads the ingress input hold at 6.9 ps where the flat block
-  gives 12.1 ps.
+- The model writer leaves out the full adders' arcs from CON to SN, which the block's flat timing follows. On the
+  ``s_axis_tuser`` inputs the model therefore reads input setup up to 6.5 ps too high at SS and 1.8 ps at FF.
+  Keep that much more setup margin on those inputs.
+
+The model's ``clk`` pin is a lumped load, so your clock reaches it a few ps later than it reaches the flat
+netlist. On the release 1.0 layout that moved input setup and output hold 3 to 4 ps and input hold and output setup
+4 to 6 ps. On the release 1.1 layout every figure but the one above agrees within 1 ps.
 
 The SRAM has only a typical timing view, which every corner uses with a 10% derate. Every path through a macro,
 in the block's timing and in its models, and the macros' share of the power and the drop, are therefore estimates.

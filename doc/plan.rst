@@ -14,8 +14,9 @@ Pipeline
 A row beat that moves at edge *e* is held in I at *e*, P at *e* + 1, B1 at *e* + 2, B2 at *e* + 3 and K at
 *e* + 4, and its word enters Q at *e* + 5. The word's first group of four rows is loaded into G0 at *e* + 6 and its
 second at *e* + 7. A group in G0 at edge *g* passes G1 at *g* + 1, the macro input registers (G2) at *g* + 2 and
-the macro read (G3) at *g* + 3, reaches the value register (G4) at *g* + 4 and G5 and G6 after it, and is written into
-the reorder buffer at *g* + 7. A column beat that moves at edge *c* is in W1 at *c* + 1, in the macro input
+the macro read (G3) at *g* + 3, reaches the value register (G4) at *g* + 4 and G5 and G6 after it, and its value is
+written into the reorder buffer at *g* + 7. Each lane's codes are written into its slot from G2 at *g* + 3, so they
+leave the pipeline there. A column beat that moves at edge *c* is in W1 at *c* + 1, in the macro input
 registers at *c* + 2, and written at *c* + 3.
 
 ======== ======================= ============ ==========================================================================
@@ -193,6 +194,64 @@ by nearest neighbour. A link between branches then mostly runs from a later cloc
 location alone, every one of the 1,903 links that failed hold at FF before repair joined two leaves, and none
 failed before repair once the chains followed the new order.
 
+Power and spare cells
+---------------------
+
+The eight macros take most of the block's power, and nearly all of a macro's own share is the energy of its clock
+pin, which is charged on every edge that reaches it. Each macro is therefore clocked only in the cycles that read or
+write it. An ICG cell behind the ``scg_clock_gate`` wrapper sits in the macro wrapper ``scg_sram``, with the
+macro's registered ``chip_enable`` as its enable and ``scan_en`` as its test enable. ``chip_enable`` is loaded at
+*g* + 2 (or *c* + 2 for a column write) and the ICG's latch takes it while the clock is low, so the macro edge at
+*g* + 3 passes exactly when ``ce_in`` is high. The macro sees the same edges with ``ce_in`` high as before and
+none with it low, so the gather latency stays 7 cycles. In the layout the ICG stands at the macro's clock pin and
+drives only that pin, and the tap buffer on the register tree feeds its clock input. The advance is measured at
+the macro pin, so it includes the ICG's delay. The enable path runs from the bank's ``chip_enable`` register
+beside the macro to the ICG and has one cycle less the advance at SS, the ICG's delay and its setup.
+
+Each half's address register loads only when that half is read or written, through a clock gate of its own, so
+the address stands still while the macro is idle. Its enable is the same ``read_enable`` | ``write_enable`` that
+loads ``chip_enable``, so a macro is never enabled with an address from an earlier access. The column write data
+register already loads only while a column request waits.
+
+The larger register groups that were clocked on every edge now have clock gates whose enables keep every
+register's value equal, cycle by cycle, to that of an ungated register. Each enable includes the reset, so that
+a synchronous reset still clears the group and the registers leave an unknown state in four-state simulation.
+
+====================================== ======= ==================================================================
+Group                                  Bits    Gate enable
+====================================== ======= ==================================================================
+``select_issued`` (each bank)          32      reset, any position waiting in G1, or ``select_issued`` not zero
+``select_read`` (each bank)            32      reset, ``select_issued`` or ``select_read`` not zero
+``address`` (each macro)               8       ``read_enable`` | ``write_enable`` of that macro
+``g6_slot`` (gather)                   112     reset, or any lane flag in G5 or G6
+``base``, ``free_base``, ``read_base``  84      reset, or the beat done flag of the reorder buffer
+====================================== ======= ==================================================================
+
+A lane's ``g6_slot`` is not zero only while its G6 flag is set, and a lane select is not zero only while G1
+holds a position, so each gate opens in every cycle in which the register's next value differs from its present
+one. In shift mode every gate is open, so every macro is clocked on every shift edge, with ``ce_in`` and ``we_in``
+from the shifted ``chip_enable`` and ``macro_write``. A scan test does not keep the macros' contents, and scan does
+not reach a fault in a macro's clock gate, which is left to a functional test of the macros.
+
+Each lane's two codes leave the gather at G2. A lane with its ``g2_valid`` flag set writes them into the codes
+half of its slot at the next edge, through that half's own clock gate, while the value half is written from G6 as
+before. A lane that holds no row has no flag and writes nothing, and the tile-end marker never travels with the
+codes. The codes are in the slot four edges before the value, and the egress copies each retired row into its
+output or spare registers at the edge that frees the slot, so a slot that is reserved again at the next edge and
+takes new codes two edges later never hands out the wrong codes. This leaves out 512 registers of G3 to G6.
+
+About 1.2% of the cells are spare cells for metal-only changes after tape-out. A group holds two NAND2, two NOR2,
+two inverters, a buffer, an AO22, an OA21 and a scan flip-flop, all RVT, with every input on the group's own tie-low
+cell and every output open. The flip-flop's clock is tied low too, so it is no sink of the clock tree. Groups stand
+on a grid over the standard-cell area, with more along the datapath band and beside each bank's channel. Their
+names begin with ``spare_``. They are placed after placement repair and before legalization, and neither repair
+nor the tree builder touches them.
+
+Hold repair uses the RVT delay cells alone. After global routing the hold cells are held from the setup repair,
+and hold cells that repair puts in a bank's channel join the channel's region before legalization. After detailed
+routing, combinational cells that are not on the clock network and have more than 150 ps of setup slack at SS move
+from LVT or SLVT to RVT, and cells on any path that falls under 60 ps go back.
+
 Floorplan
 ---------
 
@@ -312,23 +371,30 @@ placement is 48%, because placement buffering grows the cell area.
 Figures from later runs
 -----------------------
 
-The RTL was frozen at commit 6478967, and the box was then resized to the frozen netlist. Each figure names its run
-record in ``runs/``.
+The RTL was frozen at commit 6478967 for release 1.0, and the box was then resized to the frozen netlist. Release
+1.1 changed the RTL for power only (gated macro clocks, held addresses, more gated groups, codes out at G2). Each
+figure names its run record in ``runs/``.
 
 ========================================== ============================================ ==========================
 Figure                                     Value                                        Record
 ========================================== ============================================ ==========================
 Cell count                                 50,711 synthesized (50,663 in sign-off)      ``first_synthesis.rst``
+                                           for release 1.0, 49,012 in sign-off for 1.1  ``release_1_1.rst``
 ``ROB_DEPTH``                              28                                           ``first_synthesis.rst``
 Frozen outline                             220 x 220 um box, L of 36,300 um2            ``outline.rst``
-Utilization at placement                   48.2% datapath, 39.4% overall                ``closure_signoff.rst``
-Scan chain lengths                         seven of 1,661 and one of 1,662 on ``clk``,  ``closure_signoff.rst``
-                                           77 on ``apb_pclk``
-Macro clock lead on the routed layout      80 to 143 ps at SS, 44 to 86 ps at FF        ``closure_signoff.rst``
-Hold cells                                 2,871 (11,515 before), 320 on macro inputs   ``closure_signoff.rst``
-Worst setup slack at SS, hold at FF        +121.7 ps, +5.7 ps                           ``closure_signoff.rst``
-Tile cycles at 25%                         1,025                                        ``closure_signoff.rst``
-Gather latency                             7 on RTL and both netlists                   ``closure_signoff.rst``
-Static drop                                0.36% (2.49 mV)                              ``closure_signoff.rst``
-Workload power                             85.2 mW, 63.0 mW of it in the SRAMs          ``closure_signoff.rst``
+Utilization at placement                   46.3% datapath                               ``release_1_1.rst``
+Scan chain lengths                         three of 1,597 and five of 1,598 on          ``release_1_1.rst``
+                                           ``clk``, 77 on ``apb_pclk``
+Macro clock advance on the routed layout   48.9 to 112.0 ps at SS, 34.0 to 83.7 ps at   ``release_1_1.rst``
+                                           FF
+Hold cells                                 2,149 (2,871 in release 1.0), 357 on macro   ``release_1_1.rst``
+                                           inputs, all in their channels
+Registers behind a clock gate              12,411 of 12,874 (96.4%)                     ``release_1_1.rst``
+Spare cells                                59 groups, 649 cells, 1.19%                  ``release_1_1.rst``
+Worst setup slack at SS, hold at FF        +62.1 ps, +11.7 ps                           ``release_1_1.rst``
+Tile cycles at 25%                         1,025                                        ``release_1_1.rst``
+Gather latency                             7 on RTL and both netlists                   ``release_1_1.rst``
+Static drop                                0.41% (2.84 mV)                              ``release_1_1.rst``
+Workload power                             69.6 mW, 50.2 mW of it in the SRAMs, 19.4 mW ``release_1_1.rst``
+                                           in the standard cells (85.2 mW in 1.0)
 ========================================== ============================================ ==========================

@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of the scg block is the routed layout of commit 05fedb8. ``make signoff`` rebuilt it from a clean
+clone and passed, with its whole sign-off run ending in ``SIGNOFF PASS scg: 28 passed``, and the release run on
+that build is recorded in ``runs/release_1_1.rst``. It has the function, the ports, the outline and the hand-off
+files of release 1.0, and these changes:
+
+- Each SRAM is clocked through a clock gate of its own, only in the cycles that read or write it, and holds its
+  address while idle. Workload power fell from 85.2 to 69.6 mW, and the standard cells' share from 22.2 to
+  19.4 mW.
+- More register groups are gated (96.4% of the registers, from 92.7%), the flip-flops are RVT, the clock tree's
+  buffers are sized by load, and each row's codes are written into the reorder buffer from G2, which leaves out
+  512 registers. The gather latency stays 7 cycles and a tile 1,025 cycles.
+- 649 spare cells in 59 groups stand over the block for metal-only changes ("Integration notes", Spare cells).
+- Hold repair uses delay cells only, and every hold cell on a macro input stands in its channel. The block holds
+  2,149 hold cells, from 2,871.
+- The core M5 straps stand on the track grid. The drop is 0.41% (2.84 mV).
+- The timing models' setup error on ``s_axis_tuser`` is 6.5 ps at SS, and the rest agree within 1 ps.
+
+Known limits of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAM has a typical timing view only. Every path through a macro, the macros' power and the drop that it
+  causes are estimates. Sign-off adds 5 mW to each macro's own power by its own rule, which the gated clocks do
+  not change.
+- The power check takes its activity from a simulation without cell delays, so glitch power is left out.
+- Scan does not reach the SRAMs or their clock gates, and a scan test loses the SRAMs' contents. The product test
+  must write and read each macro (design review R32).
+- Global routing ends with 87 edges over the capacity held back for detailed routing, all with free tracks, at the
+  mouths of the north channels. Detailed routing is clean.
+- Mutants 22 and 33 count as survivors in sign-off's check, and 110 in control logic. No input sequence exposes
+  them, and each has a finished proof of the project's own (``make proofs``). Mutant 109 needs 131,072 tiles, and
+  the bench of its own that catches it does not count at a release.
+- The timing models leave out the full adders' CON to SN arcs, as in release 1.0.
+
 Release 1.0
 -----------
 
@@ -10,8 +46,8 @@ PASS scg: 29 passed``. The RTL is frozen
 at commit 6478967, apart from assertions that no netlist contains, and the outline at the 220 x 220 um box.
 ``runs/release.rst`` records the run.
 
-Contents
-~~~~~~~~
+Contents of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` builds the hand-off folder ``build/handoff/`` from a checkout, and ``make signoff`` builds it and
 checks each view against the layout. ``MANIFEST`` in the folder gives every file with its size and SHA-256.
@@ -39,8 +75,8 @@ checks each view against the layout. ``MANIFEST`` in the folder gives every file
    * - ``tech.tcl``, ``tech.mk``
      - Technology set-up generated from the installed kit
 
-Known limits
-~~~~~~~~~~~~
+Known limits of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The SRAM has a typical timing view only. Every path through a macro, the macros' power and the drop that it
   causes are estimates, with a 10% derate on the macros at every corner.

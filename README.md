@@ -9,64 +9,91 @@ an L-shaped outline whose northeast quarter belongs to the neighbouring block.
 
 ![Routed layout of scg](doc/scg_layout.png)
 
-The picture is the routed layout of commit 7f8662d in the 220 um box: banks 0 and 1 on the north edge, banks 2
-and 3 below them on the south edge, all four pairs standing upright with their channels between the halves, and
-the neighbour's quarter shaded. It is written by `flow/final_picture.tcl` and scaled down for this page.
+The picture is the routed layout of release 1.1 (commit 05fedb8) in the 220 um box: banks 0 and 1 on the north
+edge, banks 2 and 3 below them on the south edge, all four pairs standing upright with their channels between the
+halves, and the neighbour's quarter shaded. It is written by `flow/final_picture.tcl` and scaled down for this page.
 
-**Release 1.0 is signed off.** `make signoff` from a clean clone of commit 7f8662d rebuilt the block and passed
-every check of the project's own, and its whole sign-off run ended in `SIGNOFF PASS scg: 28 passed`
-(`runs/closure_signoff.rst`, figures in `runs/signoff.csv`). The release run `signoff run signoff/scg.toml
---release` on that build then ended in `SIGNOFF PASS scg: 29 passed`, the record among them (`runs/release.rst`).
-The RTL is frozen at commit 6478967, apart from assertions that no netlist holds, and the outline at the 220 x 220
-um box, which the specification's limits now hold as a goal. `signoff/pending` lists no open item. `make handoff`
-builds the hand-off views, and the release notes (`doc/release_notes.rst`) list them with the known limits.
+**Release 1.1 is signed off.** `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit 05fedb8
+rebuilt the block, passed every check of the project's own, and its whole sign-off run ended in `SIGNOFF PASS scg:
+28 passed` (`runs/release_1_1.rst`, figures in `runs/signoff.csv`). The release run `signoff run signoff/scg.toml
+--release` on that build is recorded in the same file. Release 1.1 keeps the function and every port figure of
+release 1.0 and cuts the workload power from 85.2 to 69.6 mW: each macro is clocked only when it is read or
+written, more register groups are gated, the flip-flops are RVT, the clock tree's buffers are sized by load and
+the codes leave the gather at G2. It also holds 649 spare cells for metal-only changes. `signoff/pending` lists no
+open item. `make handoff` builds the hand-off views, and the release notes (`doc/release_notes.rst`) list them
+with the known limits.
+
+| Release | Commit it was built from | Record |
+|---|---|---|
+| 1.1 | 05fedb8 | `runs/release_1_1.rst` |
+| 1.0 | 7f8662d (tag `v1.0` on 89ace38, which adds its record) | `runs/closure_signoff.rst`, `runs/release.rst` |
+
+To rebuild release 1.0, check out the tag `v1.0` in a clone of its own and run `make signoff` there. Its flow,
+RTL and configuration are those of that commit, and `build/` must be empty or a folder of its own.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of `make signoff` on commit 7f8662d (`runs/closure_signoff.rst`) unless
+Figures come from the whole sign-off run of `make signoff` on commit 05fedb8 (`runs/release_1_1.rst`) unless
 the row names another run. Setup is at SS and hold at SS, TT and FF, with 5% OCV (10% on the macros) and the
 specification's uncertainty.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Main clock, setup at SS, func | 1.0 GHz, slack at least 0 | +121.7 ps | met | sign-off `slack` |
-| Hold, func, worst of SS/TT/FF | at least 0 | +5.7 ps (FF) | met | sign-off `slack` |
-| Scan shift at 100 MHz, setup and hold | at least 0 | +423.6 ps, +5.7 ps | met | sign-off `slack` |
+| Main clock, setup at SS, func | 1.0 GHz, slack at least 0 | +62.1 ps | met | sign-off `slack` |
+| Hold, func, worst of SS/TT/FF | at least 0 | +11.7 ps (FF) | met | sign-off `slack` |
+| Scan shift at 100 MHz, setup and hold | at least 0 | +382.5 ps, +11.7 ps | met | sign-off `slack` |
 | APB clock | 100 MHz, asynchronous | crossings listed and bounded | met | sign-off `crossings`, `constrained` |
 | Tile time at 25% selectivity | at most 1,034 cycles | 1,025 | met | bench `workload` |
 | Gather latency without conflicts | at most 7 cycles | 7 on RTL and both netlists | met | bench `latency`, sign-off `gatesim` |
-| Static IR drop per rail | at most 2% (0.5% for the block's own share) | 0.36% (2.49 mV) | met | sign-off `ir` |
-| SLVT share of cells | at most 32% | 2.36% | met | `scripts/vt_share.tcl` on the routed netlist |
-| Datapath utilization at placement | 48% | 48.2% (overall 39.4%) | met | `scripts/check_floorplan.tcl` |
+| Workload power at TT | at most 75.0 mW | 69.58 mW | met | sign-off `power`, `goals` |
+| Standard-cell power (all less the macros) | at most 20.0 mW | 19.37 mW | met | sign-off `power`, `goals` |
+| Static IR drop per rail | at most 2% (0.5% for the block's own share) | 0.41% (2.84 mV) | met | sign-off `ir` |
+| SLVT share of cells | at most 32% | 0.13% | met | `scripts/vt_share.tcl` on the routed netlist |
+| Datapath utilization at placement | 48% | 46.3% | met | `scripts/check_floorplan.tcl` |
 | Outline | the 220 x 220 um box | 48,400 um2 | met | sign-off `goals` |
-| Cells | about 50,000 | 50,663 synthesized, 59,739 placed | met | sign-off `size`, `placement` |
+| Cells | about 50,000 | 49,012 synthesized, 58,503 placed | met | sign-off `size`, `placement` |
+| Spare cells | 1% to 2% of the cells | 649 in 59 groups, 1.19% | met | `flow/spares.tcl` |
 | Signal layers | M1 to M7, M8 and M9 power only | as limited | met | sign-off `routing` (`top_layer`) |
-| Clock skew and port skew | sign-off's bars | 37.1 ps, 14.6 ps | met | sign-off `clocks` |
-| Clock spread and insertion at port registers | 30 ps; 350 ps SS, 250 ps FF | 21.9 ps; 316.8 ps SS, 190.8 ps FF | met | `make check-port-clocks` |
-| Full scan | every flip-flop but synchronizers | 9 chains (7 x 1,661, 1,662, 77) | met | `make scan-shift` on the routed netlist |
+| Clock skew and port skew | sign-off's bars | 27.1 ps, 9.7 ps | met | sign-off `clocks` |
+| Clock spread and insertion at port registers | 30 ps; 350 ps SS, 250 ps FF | 15.3 ps; 305.6 ps SS, 188.9 ps FF | met | `make check-port-clocks` |
+| Full scan | every flip-flop but synchronizers | 9 chains (3 x 1,597, 5 x 1,598, 77) | met | `make scan-shift` on the routed netlist |
 | No control output unknown after reset | four-state simulation | none unknown | met | `make xcheck` on RTL and the routed netlist |
 | Equivalence of the routed netlist | equal to the RTL | equivalent (`scan_en` = 0) | met | `make equiv-final`, sign-off `equiv` |
 | Line and branch coverage | at least 90% | 99.3%, 99.0% | met | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 100% (95.0% by the main bench alone, which binds at a release) | met | sign-off `mutants` |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 100% (90.0% by the main bench alone, which binds at a release) | met | sign-off `mutants` |
 | Routing, DRC, LVS | no marker, no open | none | met | sign-off `routing`, `drc`, `lvs` |
+| Global routing | no edge over the held-back capacity | 87 edges, all with free tracks | open | layout flow, `runs/release_1_1.rst` |
 | Slew, capacitance | Liberty's limits | within | met | sign-off `electrical` |
-| Hand-off views against the layout | models within 10 ps, constraints within 0.5 ps | models within 6.9 ps beyond the allowance for left-out arcs, constraints within 0.01 ps | met | `make check-handoff` |
+| Hand-off views against the layout | models within 10 ps, constraints within 0.5 ps | models within 0.8 ps beyond the allowance for left-out arcs, constraints within 0.01 ps | met | `make check-handoff` |
 
-The routed block holds 2,871 hold cells, where the layout before the closure run held 11,515. The scan chains now
-follow the clock tree, the macros' clock buffers stay at their pins, and hold repair uses delay cells
-(`runs/closure_signoff.rst`).
+Workload power by group at TT, from `make power-groups` on the whole sign-off run of each release:
+
+| Group | 1.0 (mW) | 1.1 (mW) |
+|---|---|---|
+| Macros, clock pin | 21.52 | 8.71 |
+| Macros, access and leakage | 1.49 | 1.50 |
+| Macros, sign-off's 5 mW each | 40.00 | 40.00 |
+| Clock tree and clock gates | 4.16 | 3.30 |
+| Registers | 10.16 | 8.78 |
+| Logic by unit | 4.71 | 4.40 |
+| Port buffers, timing repair, spare cells | 2.43 | 2.41 |
+| Hold cells | 0.70 | 0.48 |
+| All | 85.18 | 69.58 |
+
+Of 12,874 registers, 12,411 (96.4%) are behind one of 137 clock gates, where release 1.0 had 12,407 of 13,382
+(92.7%) behind 83. The routed block holds 2,149 hold cells (2,871 in release 1.0), all delay cells, and every one
+on a macro input stands in its channel (review R24). The core M5 straps now stand on the track grid (R22).
 
 Timing, power and drop figures rest on extracted parasitics and on the macros' typical-only timing view, so those
-that touch the macros are estimates. Sign-off's DRC samples 97 of the die's 484 windows, and its equivalence rests
-on random cycles for one of 41,871 compare points (`ingress.survivors[1]`). Mutants 22 and 31 survive in
-sign-off's count. No input sequence exposes them, and each has a finished proof of the project's own (`make
-proofs`). Mutant 104 is caught by a bench of its own, which does not count at a release, where it survives too. The
-timing models leave out the full adders' arcs from CON to SN, and the integration notes give what that and their
-lumped clock pin cost.
+that touch the macros are estimates. The power check takes the activity from a simulation without cell delays, so
+glitch power is left out. Sign-off's DRC samples some of the die's windows, and its equivalence rests on random
+cycles for one compare point. Mutants 22 and 33 survive in sign-off's count, and 110 in control logic. No input
+sequence exposes them, and each has a finished proof of the project's own (`make proofs`). Mutant 109 is caught by
+a bench of its own, which does not count at a release. The timing models leave out the full adders' arcs from CON
+to SN, and the integration notes give what that and their lumped clock pin cost.
 
-Two findings of the design review stay open for a later layout: 213 of the 320 hold cells on macro inputs stand
-outside their channel (R24), and three of every four M5 straps sit off the track grid (R22). Neither costs slack or
-a marker that sign-off sees.
+Global routing still ends with 87 gcell edges over the capacity that it holds back for detailed routing, all
+with free tracks, at the mouths of the north channels (`runs/release_1_1.rst`). Detailed routing ends clean.
 
 ## Building
 
@@ -86,10 +113,12 @@ Yices for the proofs, with the ASAP7 platform under `$FLOW_HOME`. `build/` recei
 | `make xcheck` | four-state check that no control output is unknown after reset, on RTL and netlist |
 | `make model` | the two Murphi models of the gather protocol (installs `rumur`; outside CI) |
 | `make hold-cells` | hold cells of a stage by class, with area and leakage |
-| `make proofs` | the proofs behind mutants 22, 31 and 105, and `make proofs-refusals` their failing cases |
+| `make gating-share` | the share of the synthesized registers behind a clock gate |
+| `make power-groups` | the workload power of the whole sign-off run by group, unit and flavour |
+| `make proofs` | the proofs behind the surviving mutants, and `make proofs-refusals` their failing cases |
 | `make handoff` | the hand-off folder `build/handoff/` with its manifest |
 | `make check-handoff` | the abstract, the hand-off constraints and the timing models against the layout |
-| `make signoff` | everything from a clean checkout to GDS, the project's checks, then `signoff run signoff/scg.toml` (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | everything from a clean checkout to GDS, the project's checks, then `signoff run signoff/scg.toml` (`SIGNOFF_FLAGS=--record` records the figures) and the power split |
 
 The test command is `bash .ci/run`. It runs `signoff run signoff/scg.toml --only lock,design,bench,coverage,mutants`
 beside synthesis and the flow through scan stitching with the floorplan check and its refusal cases, then the
@@ -102,6 +131,6 @@ and `signoff run --early` on the stitched DEF, side by side.
 - `doc/interface.rst`: everything seen at the ports and registers
 - `doc/integration.rst`: notes for chip integration
 - `doc/design_review.rst`: the review findings and what covers each
-- `doc/release_notes.rst`: what release 1.0 hands off and its known limits
+- `doc/release_notes.rst`: what each release hands off and its known limits
 - `runs/`: the table of runs and a record of each run that decided something
 - `tools/README.rst`: the tools, their versions and which runs each step
