@@ -247,7 +247,7 @@ on a grid over the standard-cell area, with more along the datapath band and bes
 names begin with ``spare_``. They are placed after placement repair and before legalization, and neither repair
 nor the tree builder touches them.
 
-Hold repair uses the RVT delay cells alone. After global routing the hold cells are held from the setup repair,
+Hold repair takes the RVT delay cells, with buffers barred. After global routing the hold cells are held from the setup repair,
 and hold cells that repair puts in a bank's channel join the channel's region before legalization. After detailed
 routing, combinational cells that are not on the clock network and have more than 150 ps of setup slack at SS move
 from LVT or SLVT to RVT, and cells on any path that falls under 60 ps go back.

@@ -16,8 +16,8 @@ files of release 1.0, and these changes:
   buffers are sized by load, and each row's codes are written into the reorder buffer from G2, which leaves out
   512 registers. The gather latency stays 7 cycles and a tile 1,025 cycles.
 - 649 spare cells in 59 groups stand over the block for metal-only changes ("Integration notes", Spare cells).
-- Hold repair uses delay cells only, and every hold cell on a macro input stands in its channel. The block holds
-  2,149 hold cells, from 2,871.
+- Hold repair takes delay cells, and every hold cell on a macro input stands in its channel. The block holds
+  2,149 hold cells, from 2,871, and 2,107 of them are delay cells.
 - The core M5 straps stand on the track grid. The drop is 0.41% (2.84 mV).
 - The timing models' setup error on ``s_axis_tuser`` is 6.5 ps at SS, and the rest agree within 1 ps.
 
@@ -32,10 +32,12 @@ Known limits of release 1.1
   must write and read each macro (design review R32).
 - Global routing ends with 87 edges over the capacity held back for detailed routing, all with free tracks, at the
   mouths of the north channels. Detailed routing is clean.
-- Mutants 22 and 33 count as survivors in sign-off's check, and 110 in control logic. No input sequence exposes
-  them, and each has a finished proof of the project's own (``make proofs``). Mutant 109 needs 131,072 tiles, and
+- Mutants 22 and 33 count as survivors in sign-off's check, and 110 in control logic survives in some runs and is
+  set aside by sign-off's own rule in others. No input sequence exposes them, and each has a finished proof of the project's own (``make proofs``). Mutant 109 needs 131,072 tiles, and
   the bench of its own that catches it does not count at a release.
 - The timing models leave out the full adders' CON to SN arcs, as in release 1.0.
+- Hold repair behind the clock tree put in 41 buffers although buffers were barred while it ran, so 42 of the
+  2,149 hold cells are buffers rather than delay cells.
 
 Release 1.0
 -----------

@@ -205,8 +205,10 @@ Hold cells
      - 0.703
      - 0.480
 
-Hold repair now takes the RVT delay cells alone, with buffers barred, and the setup repair on the global routes
-leaves the hold cells alone. The functional class fell from 1,470 to 213, since that repair no longer turns hold
+Hold repair now takes the RVT delay cells, with buffers barred while it runs, and the setup repair on the global
+routes leaves the hold cells alone. 2,107 of the 2,149 cells are delay cells. The repair behind the tree still put
+in 41 buffers (21 BUFx2, 20 BUFx4) although the buffers were barred, and one more came later; why it takes them is
+not known. The functional class fell from 1,470 to 213, since that repair no longer turns hold
 cells into SLVT buffers and pads the misses it makes. The port class grew, because a port path that took one
 BUFx2 now takes two or three HB1 delay cells, at less power in all. All 357 channel-class cells stand in their
 channels (R24): a hold cell whose loads are a macro of a bank or members of its channel joins the channel's
@@ -247,3 +249,117 @@ clocks, held inputs, gating, spare cells, hold repair and threshold swaps (R25 t
 for the codes written at G2 (R34 to R37). The findings that changed the RTL before it was committed: the first
 lane-select gate takes the registered G1 flags, every new gate of a group with a reset has the reset in its
 enable, and each codes write is qualified by its lane's ``g2_valid``.
+
+Worst paths
+-----------
+
+From sign-off's reports of the release run (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), on the same layout
+as the whole sign-off run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 10 34
+
+   * - Check
+     - Path
+     - Slack
+     - Cause
+   * - setup, ``func``, SS
+     - ``s_axis_tuser[16]`` to ``ingress.survivors[4]``
+     - +62.1 ps
+     - 400 ps of input budget, then the popcount's full-adder chain, as in release 1.0
+   * - setup, ``func``, SS
+     - ``s_axis_tuser[0]`` to ``ingress.row_bitmap[3]``
+     - +74.6 ps
+     - the beat type through the beat decode to the bitmap's load
+   * - setup, ``func``, SS
+     - ``s_axis_tuser[16]`` to ``ingress.survivors[2]``
+     - +75.1 ps
+     - the same chain to another bit of the survivor count
+   * - hold, ``func`` and ``shift``, FF
+     - ``scan_in[2]`` to the SI pin of ``rob.slot[14].value[14]``
+     - +11.7 ps
+     - zero minimum input delay against the mean clock arrival, held by a buffer behind the port buffer
+   * - hold, ``func`` and ``shift``, FF
+     - ``ingress_port_reset.stage`` to ``ingress_port_reset.rst_out_n``
+     - +12.2 ps
+     - a synchronizer's two stages on one leaf, with no cell between them
+   * - hold, ``func`` and ``shift``, FF
+     - ``ingress.g_entry[1].data[499]`` QN to ``ingress.g_entry[1].data[508]`` SI
+     - +12.8 ps
+     - a scan link between neighbours behind one clock gate
+
+Setup is 59.6 ps tighter than in release 1.0, on the same ingress path. The RVT flip-flops and the clock tree of
+sized buffers are the changes along it; how much each took was not measured. Hold gained 6.0 ps at FF.
+
+Whole sign-off
+--------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a clean clone of commit 69a4547 with an empty ``build/``.
+That first run built the layout and stopped in the refusal case of the hold cell count, whose buffer on ``rst_n``
+met a port buffer now held from repair (mended in 1b87f45). The second, at 1b87f45, stopped in the timing model's
+refusal case, whose 10 ps loosening no longer stood clear of the check's tolerance on this layout (mended in
+05fedb8). The third, at 05fedb8, ran through in the same clone in 54 min 37 s and rebuilt no stage of the layout,
+since no input of one had changed. Every check of the project's own passed: the shift simulation of the stitched and
+routed netlists (9 chains, 12,858 stages), the four-state checks, the equivalence of both netlists, the floorplan
+check of ``6_final``, the port clocks (spread at most 15.3 ps, insertion 305.6 ps at SS and 188.9 ps at FF), the
+hold cell count, the gating share, the hand-off checks (models within 0.8 ps beyond the allowance for the
+left-out arcs, constraints within 0.01 ps), the four proofs, the tile counter bench and every refusal case. The
+whole sign-off run ended:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 375 s
+   PASS  lvs          7 of 7 items passed, 579 s
+   PASS  slack        42 of 42 items passed, 957 s
+   PASS  power        4 of 4 items passed, 1818 s
+   PASS  ir           2 of 2 items passed, 2074 s
+   PASS  drc          3 of 3 items passed, 2375 s
+   PASS  mutants      2 of 2 items passed, 2587 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS scg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup at SS, ``func``
+     - +121.7 ps
+     - +62.1 ps
+   * - Hold at FF (SS, TT)
+     - +5.7 ps
+     - +11.7 ps (+39.9, +24.3)
+   * - Shift setup at SS
+     - +423.6 ps
+     - +382.5 ps
+   * - Clock skew, port skew
+     - 37.1 ps, 14.6 ps
+     - 27.1 ps, 9.7 ps
+   * - Workload power, standard cells
+     - 85.18 mW, 22.17 mW
+     - 69.58 mW, 19.37 mW
+   * - Drop
+     - 0.36% (2.49 mV)
+     - 0.41% (2.84 mV)
+   * - Cell area, wire
+     - 9,844 um2, 673,912 um
+     - 9,566 um2, 632,592 um
+   * - Cells synthesized, placed
+     - 50,663, 59,739
+     - 49,012, 58,503
+   * - SLVT share of cells
+     - 2.36%
+     - 0.13%
+   * - Coverage, lines and branches
+     - 99.3%, 99.0%
+     - 99.3%, 99.0%
+   * - Mutants, all and control
+     - 93.3%, 100%
+     - 93.3%, 100% (95.0% by the main bench)
+
+The mutants check caught 28 of 30 drawn over all modules, with 22 and 33 surviving, and 20 of 20 in control logic,
+109 among them by the tile counter bench. It set 110 aside by its own rule in this run; in the check of the same
+RTL before the run it survived. The proofs behind 22, 33 and 110 passed in the same ``make signoff``.

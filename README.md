@@ -13,9 +13,9 @@ The picture is the routed layout of release 1.1 (commit 05fedb8) in the 220 um b
 edge, banks 2 and 3 below them on the south edge, all four pairs standing upright with their channels between the
 halves, and the neighbour's quarter shaded. It is written by `flow/final_picture.tcl` and scaled down for this page.
 
-**Release 1.1 is signed off.** `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit 05fedb8
-rebuilt the block, passed every check of the project's own, and its whole sign-off run ended in `SIGNOFF PASS scg:
-28 passed` (`runs/release_1_1.rst`, figures in `runs/signoff.csv`). The release run `signoff run signoff/scg.toml
+**Release 1.1 is signed off.** `make signoff THREADS=8 SIGNOFF_FLAGS=--record` rebuilt the block in a clean clone
+and, at commit 05fedb8, passed every check of the project's own, and its whole sign-off run ended in `SIGNOFF PASS
+scg: 28 passed` (`runs/release_1_1.rst`, figures in `runs/signoff.csv`). The release run `signoff run signoff/scg.toml
 --release` on that build is recorded in the same file. Release 1.1 keeps the function and every port figure of
 release 1.0 and cuts the workload power from 85.2 to 69.6 mW: each macro is clocked only when it is read or
 written, more register groups are gated, the flip-flops are RVT, the clock tree's buffers are sized by load and
@@ -60,7 +60,7 @@ specification's uncertainty.
 | No control output unknown after reset | four-state simulation | none unknown | met | `make xcheck` on RTL and the routed netlist |
 | Equivalence of the routed netlist | equal to the RTL | equivalent (`scan_en` = 0) | met | `make equiv-final`, sign-off `equiv` |
 | Line and branch coverage | at least 90% | 99.3%, 99.0% | met | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 100% (90.0% by the main bench alone, which binds at a release) | met | sign-off `mutants` |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 100% (95.0% by the main bench alone, which binds at a release) | met | sign-off `mutants` |
 | Routing, DRC, LVS | no marker, no open | none | met | sign-off `routing`, `drc`, `lvs` |
 | Global routing | no edge over the held-back capacity | 87 edges, all with free tracks | open | layout flow, `runs/release_1_1.rst` |
 | Slew, capacitance | Liberty's limits | within | met | sign-off `electrical` |
@@ -81,14 +81,15 @@ Workload power by group at TT, from `make power-groups` on the whole sign-off ru
 | All | 85.18 | 69.58 |
 
 Of 12,874 registers, 12,411 (96.4%) are behind one of 137 clock gates, where release 1.0 had 12,407 of 13,382
-(92.7%) behind 83. The routed block holds 2,149 hold cells (2,871 in release 1.0), all delay cells, and every one
-on a macro input stands in its channel (review R24). The core M5 straps now stand on the track grid (R22).
+(92.7%) behind 83. The routed block holds 2,149 hold cells (2,871 in release 1.0), 2,107 of them delay cells, and
+every one on a macro input stands in its channel (review R24). The core M5 straps now stand on the track grid (R22).
 
 Timing, power and drop figures rest on extracted parasitics and on the macros' typical-only timing view, so those
 that touch the macros are estimates. The power check takes the activity from a simulation without cell delays, so
 glitch power is left out. Sign-off's DRC samples some of the die's windows, and its equivalence rests on random
-cycles for one compare point. Mutants 22 and 33 survive in sign-off's count, and 110 in control logic. No input
-sequence exposes them, and each has a finished proof of the project's own (`make proofs`). Mutant 109 is caught by
+cycles for one compare point. Mutants 22 and 33 survive in sign-off's count, and 110 in control logic survives in
+some runs and is set aside by sign-off's own rule in others. No input sequence exposes them, and each has a
+finished proof of the project's own (`make proofs`). Mutant 109 is caught by
 a bench of its own, which does not count at a release. The timing models leave out the full adders' arcs from CON
 to SN, and the integration notes give what that and their lumped clock pin cost.
 
