@@ -6,7 +6,7 @@ Release 1.1
 
 Release 1.1 of the scg block is the routed layout of commit 05fedb8. ``make signoff`` rebuilt it from a clean
 clone and passed, with its whole sign-off run ending in ``SIGNOFF PASS scg: 28 passed``, and the release run on
-that build is recorded in ``runs/release_1_1.rst``. It has the function, the ports, the outline and the hand-off
+that build ended in ``SIGNOFF PASS scg: 29 passed`` (``runs/release_1_1.rst``). It has the function, the ports, the outline and the hand-off
 files of release 1.0, and these changes:
 
 - Each SRAM is clocked through a clock gate of its own, only in the cycles that read or write it, and holds its

@@ -363,3 +363,45 @@ whole sign-off run ended:
 The mutants check caught 28 of 30 drawn over all modules, with 22 and 33 surviving, and 20 of 20 in control logic,
 109 among them by the tile counter bench. It set 110 aside by its own rule in this run; in the check of the same
 RTL before the run it survived. The proofs behind 22, 33 and 110 passed in the same ``make signoff``.
+
+Release run
+-----------
+
+The clone was then brought to commit f1d8a79, which adds the record of the whole run only, and ``signoff run
+signoff/scg.toml --release -j 8`` ran on the same build in 33 min 24 s. ``signoff/pending`` held no item. At a
+release the extra bench does not count, and nothing may stand open.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 421 s
+   PASS  power        4 of 4 items passed, 1261 s
+   PASS  ir           2 of 2 items passed, 1566 s
+   PASS  drc          3 of 3 items passed, 1866 s
+   PASS  mutants      2 of 2 items passed, 1990 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS scg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals the record of the whole run. The mutants check caught 28 of 30 over all modules (22 and 33
+survive) and 19 of 20 in control logic, where 109 survives because the tile counter bench that catches it does not
+count at a release, and 110 was set aside by sign-off's own rule.
+
+CI
+--
+
+``.ci/run`` passed 17 of 17 steps in a clean clone of commit 8cf2c48 with an empty HOME and ``THREADS=4``, beside
+the release run, in about 9 minutes.
+
+Not run
+-------
+
+- Antenna rules, which the kit does not have, and the DRC deck outside 97 of the die's 484 windows, with 105,658
+  markers in 16 rules that stock blocks also break.
+- Device extraction in LVS, for which the kit has no deck, and the SRAMs' layout, which the kit does not have.
+- Timing, power and drop through the SRAMs beyond their typical-only view, which are estimates, and glitch power,
+  since the activity comes from a simulation without delays.
+- One of 40,355 equivalence compare points, ``ingress.survivors[1]``, rests on 20,000 random cycles.
+- The models were compared with flat timing at SS and FF, not at TT.
+- The power of each attempt came from a layout-flow build and sign-off's power check alone, not from a whole
+  sign-off run.

@@ -16,7 +16,7 @@ halves, and the neighbour's quarter shaded. It is written by `flow/final_picture
 **Release 1.1 is signed off.** `make signoff THREADS=8 SIGNOFF_FLAGS=--record` rebuilt the block in a clean clone
 and, at commit 05fedb8, passed every check of the project's own, and its whole sign-off run ended in `SIGNOFF PASS
 scg: 28 passed` (`runs/release_1_1.rst`, figures in `runs/signoff.csv`). The release run `signoff run signoff/scg.toml
---release` on that build is recorded in the same file. Release 1.1 keeps the function and every port figure of
+--release` on that build, at commit f1d8a79, ended in `SIGNOFF PASS scg: 29 passed`, the record among them. Release 1.1 keeps the function and every port figure of
 release 1.0 and cuts the workload power from 85.2 to 69.6 mW: each macro is clocked only when it is read or
 written, more register groups are gated, the flip-flops are RVT, the clock tree's buffers are sized by load and
 the codes leave the gather at G2. It also holds 649 spare cells for metal-only changes. `signoff/pending` lists no
