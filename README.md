@@ -25,11 +25,12 @@ with the known limits.
 
 | Release | Commit it was built from | Record |
 |---|---|---|
-| 1.1 | 05fedb8 | `runs/release_1_1.rst` |
-| 1.0 | 7f8662d (tag `v1.0` on 89ace38, which adds its record) | `runs/closure_signoff.rst`, `runs/release.rst` |
+| 1.1 | 05fedb8 (record at f1d8a79 and e62c100) | `runs/release_1_1.rst` |
+| 1.0 | 7f8662d (record at 1a9a597 and 89ace38) | `runs/closure_signoff.rst`, `runs/release.rst` |
 
-To rebuild release 1.0, check out the tag `v1.0` in a clone of its own and run `make signoff` there. Its flow,
-RTL and configuration are those of that commit, and `build/` must be empty or a folder of its own.
+To rebuild release 1.0, check out commit 7f8662d in a clone of its own and run `make signoff THREADS=8` there.
+Its flow, RTL and configuration are those of that commit, and `build/` must be empty or a folder of its own. The
+release run of 1.0 compares with the record of commit 1a9a597.
 
 ## Targets and results
 
