@@ -8,7 +8,7 @@ own smoke test and in the Murphi pipeline model, and changed the reorder depth. 
 reading of the plan against the requirements. R14 changed the floorplan after RTL freeze, and the other four
 were already settled in the specification, where R18's rule is now stated outright. R19 to R24 came from a review of
 three later changes to the plan: the scan order along the clock tree, the denser M5 straps, and the macro clock
-lead aimed at FF with delay cells for hold. R25 to R33 came from a review of the release 1.1 change to the plan:
+advance aimed at FF with delay cells for hold. R25 to R33 came from a review of the release 1.1 change to the plan:
 gated macro clocks, held macro inputs, more register gating, spare cells, hold repair and threshold swaps. The
 review worked each case from the requirements and the changed plan alone. R34 to R37 came from a second review of
 the same kind, of the codes written into the reorder buffer from G2.
@@ -116,13 +116,13 @@ the same kind, of the codes written into the reorder buffer from G2.
      - sign-off checks ``macros``, ``grid`` and ``ir``
      - superseded by R14
    * - R11
-     - A macro clock 50 ps early at SS leads by about 25 ps at FF, less about 14 ps of OCV, which saves only about
+     - A macro clock 50 ps early at SS comes about 25 ps early at FF, less about 14 ps of OCV, which saves only about
        one of the five hold cells of each macro input.
      - minor
-     - The clock lead is set to about 90 ps at SS and measured at the first clock tree. Delay cells make up the rest,
+     - The clock advance is set to about 90 ps at SS and measured at the first clock tree. Delay cells make up the rest,
        within a budget of about 5,500.
      - sign-off check ``slack`` (hold at FF)
-     - measured on the routed layout: lead 34 to 112 ps at SS, 10 to 63 ps at FF, 2,029 hold buffers in the
+     - measured on the routed layout: advance 34 to 112 ps at SS, 10 to 63 ps at FF, 2,029 hold buffers in the
        channels; hold +2.0 ps at FF
    * - R12
      - By min(4, ``ROB_DEPTH`` / 6), a depth above 24 adds no throughput, so 28 entries look like padding toward
@@ -228,13 +228,13 @@ the same kind, of the codes written into the reorder buffer from G2.
      - closed in release 1.1: the core straps stand every 2.688 um with each centre on a track, 0 router
        markers, drop 0.41%
    * - R23
-     - The aim of 65 ps of lead at FF counts 28 ps of hold uncertainty where the specification's is 8 ps, so it
-       asks about 25 ps more lead than needed, which comes off the channel registers' path to the macros.
+     - The aim of 65 ps of advance at FF counts 28 ps of hold uncertainty where the specification's is 8 ps, so it
+       asks about 25 ps more advance than needed, which comes off the channel registers' path to the macros.
      - minor
      - None needed. The 20 ps above the specification's 8 ps is the flow's own margin for the estimate of the
        macro clock's long link before routing, which the plan now states. The read cycle keeps over 400 ps at SS.
      - sign-off ``slack`` in ``func`` at SS
-     - passes: setup +121.7 ps at SS; macro clock lead 80 to 143 ps at SS and 44 to 86 ps at FF
+     - passes: setup +121.7 ps at SS; macro clock advance 80 to 143 ps at SS and 44 to 86 ps at FF
    * - R24
      - Cells standing in a channel join its region once, after the tree. Hold cells that repair adds later on
        the macro inputs are not members, so legalization puts them outside the channel, against the plan's

@@ -143,7 +143,7 @@ Word select of eight words in the channel                         70
 Wire of up to 50 um with a repeater on M6 and M7                  50
 Bank select, 4 to 1                                               60
 Value register setup and setup uncertainty                        70
-Total, against 1,000 ps plus the macro clock lead                 490
+Total, against 1,000 ps plus the macro clock advance              490
 ================================================================= ======
 
 The offset carry is the other long path. The packed rows are 16 lanes of 45 bits, 720 bits, rotated by 0 to 7

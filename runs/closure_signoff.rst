@@ -64,7 +64,7 @@ The causes:
 
 The fixes: ``flow/scan_reorder.tcl`` orders the chains along the clock tree after it is built (at FF, latest
 branches first), which left no failing scan link before repair. Cells in a channel join the channel's region, so
-that legalization keeps the clock buffers at the macros, and the lead is aimed at 65 ps at FF. Hold repair may use
+that legalization keeps the clock buffers at the macros, and the advance is aimed at 65 ps at FF. Hold repair may use
 the RVT delay cells, which give two to three times a buffer's delay for a third of its leakage. The port budgets are
 the specification's, so the port paths keep their hold cells, now single delay cells.
 

@@ -75,8 +75,8 @@ repair added 9,727 cells, nearly all hold buffers. The routed block holds 11,514
 the bank channels, where the plan budgeted about 5,500. The rest sit on scan chain links and port paths, where a
 flip-flop's output reaches the next one's SI or D within a few microns.
 
-The macros' clock pins lead the channel registers that launch into them by 34 to 112 ps at SS and 10 to 63 ps at
-FF on the routed layout (``6_final.log``). Bank 2 has the least lead (34 and 41 ps at SS), because its clock
+The macros' clock pins come ahead of the channel registers that launch into them by 34 to 112 ps at SS and 10 to 63 ps at
+FF on the routed layout (``6_final.log``). Bank 2 has the least advance (34 and 41 ps at SS), because its clock
 wire came out longer than the tree stage's estimate, and its inputs take more hold cells than the other banks'.
 
 Checks of the project's own on the routed netlist and database, all passing:
