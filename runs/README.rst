@@ -23,3 +23,4 @@ estimates. The other files of this folder are the records of the runs.
    12, "828a416 to 1bf5558, before commit", "routed, sign-off of power (five trial layouts of release 1.1)", 220, "+33.8 to +90.5 (flow)", 0, not recorded, not recorded, "0 router", not recorded, release_1_1.rst
    13, 05fedb8, "routed, ECO, GDS, make signoff, whole sign-off (PASS)", 220, +62.1, 0, +11.7, "87 edges, all with free tracks", "0 router, 0 DRC", "9,566", release_1_1.rst
    14, f1d8a79, "release run on the build of row 13 (PASS)", 220, +62.1, 0, +11.7, "87 edges, all with free tracks", "0 router, 0 DRC", "9,566", release_1_1.rst
+   15, c08f219, "release run on the build of row 13, open routing target listed (PASS)", 220, +62.1, 0, +11.7, "87 edges, all with free tracks", "0 router, 0 DRC", "9,566", release_1_1.rst

@@ -20,7 +20,8 @@ scg: 28 passed` (`runs/release_1_1.rst`, figures in `runs/signoff.csv`). The rel
 release 1.0 and cuts the workload power from 85.2 to 69.6 mW: each macro is clocked only when it is read or
 written, more register groups are gated, the flip-flops are RVT, the clock tree's buffers are sized by load and
 the codes leave the gather at G2. It also holds 649 spare cells for metal-only changes. `signoff/pending` lists no
-open item. `make handoff` builds the hand-off views, and the release notes (`doc/release_notes.rst`) list them
+sign-off item, and one open target of the project's own: global routing ends with 87 edges over its held-back
+capacity, where the target is none. `make handoff` builds the hand-off views, and the release notes (`doc/release_notes.rst`) list them
 with the known limits.
 
 | Release | Commit it was built from | Record |
