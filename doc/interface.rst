@@ -265,7 +265,8 @@ and ignore writes.
      - ``ID``
      - APB
      - RO
-     - 0x5C470001.
+     - 0x5C470002 from release 1.2 (0x5C470001 in releases 1.0 and 1.1). Bits 7:0 give the revision of the metal
+       masks, which each metal-only change raises.
    * - 0x004
      - ``SCRATCH``
      - APB
@@ -281,13 +282,14 @@ and ignore writes.
      - main
      - WO
      - Writing 1 to bit 0 clears ``TILES``, ``ROWS`` and ``ERRORS``; bit 1 clears ``LATENCY``; bit 2 clears the sticky
-       error bits of ``STATUS``. Reads 0.
+       bits of ``STATUS`` (``done`` and the error bits). Reads 0.
    * - 0x010
      - ``STATUS``
      - main
      - RO
      - Bit 0 ``busy``: a tile is in the block (accepted and not yet ended on the egress). Bit 1 ``held``: ``hold`` has
-       stopped the ingress. Bit 4 ``err_type``, bit 5 ``err_early``, bit 6 ``err_late``: sticky error bits.
+       stopped the ingress. Bit 2 ``done`` (from release 1.2): sticky, a tile has ended on the egress. Bit 4
+       ``err_type``, bit 5 ``err_early``, bit 6 ``err_late``: sticky error bits.
    * - 0x014
      - ``TILES``
      - main
@@ -314,10 +316,25 @@ The first three errors of ``STATUS`` are set in the cycle in which the faulty be
 count in the cycle in which the egress beat moves. A clear through ``CMD`` and a count in the same cycle give the
 cleared value.
 
+``done`` is set in the cycle in which an egress beat with ``m_axis_tlast`` = 1 moves, the event that counts
+``TILES``, and stays set until a write of 1 to ``CMD`` bit 2 or ``rst_n`` clears it. A clear and a set in the same
+cycle leave it cleared, as for the error bits, and ``rst_n`` low clears it whatever the egress does. Software can
+so wait for the end of a tile by polling ``STATUS``, clear ``done`` through ``CMD``, and poll again for the next one.
+
 Every access to a register of the main domain crosses to ``clk`` through a four-phase handshake and takes from 3 to 6
 ``apb_pclk`` cycles, with ``apb_pready`` low while it waits. A read of ``TILES``, ``ROWS``, ``ERRORS``, ``LATENCY``
 or ``STATUS`` returns a snapshot taken in one ``clk`` cycle during the access. Accesses to ``ID`` and ``SCRATCH``
-complete without a wait state.
+complete without a wait state. The snapshot holds the registers' values before the ``clk`` edge at which it is
+taken, so a tile that ends at that edge shows in ``TILES`` and in ``done`` only from the next read on.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is a metal-only change of the release 1.1 layout, made from its spare cells. Two things change at the
+registers, and nothing else does (ports, pin order, timing budgets, latency and throughput stay as they were):
+
+* ``STATUS`` bit 2 ``done``, as described above. Before release 1.2 the bit read 0.
+* ``ID`` reads 0x5C470002. Its low byte is the revision of the metal masks, 1 for releases 1.0 and 1.1.
 
 Shared resources
 ----------------
@@ -372,6 +389,8 @@ This section lists every place where two requests can meet on one address or res
      - See Resets: the access completes with ``apb_pslverr`` = 1 and no effect.
    * - Clear through ``CMD`` against a count in the same cycle
      - The register reads the cleared value.
+   * - Clear of ``done`` through ``CMD`` against a tile's last egress beat in the same cycle
+     - ``done`` reads 0 afterwards, and the tile still counts in ``TILES``.
 
 Reorder buffer depth
 --------------------
