@@ -27,7 +27,8 @@ TECH_DIR := build/tech
 EQUIV_DIR := build/equiv
 
 # RTL sources, from the design description once it lists them
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN_DESCRIPTION := design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_DESCRIPTION)"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
@@ -77,7 +78,7 @@ techsetup-refuses-withdrawn: $(TECH_DIR)/tech.tcl
 synth: $(SYNTH_DIR)/scg.v
 
 $(SYNTH_DIR)/inputs.sha256: $(TECH_DIR)/tech.tcl tools-force
-	$(call content_stamp,$(RTL_FILES) design.json tools/synth.tcl constraints/scg_func.sdc $(SIGNOFF_SDC) $(TECH_DIR)/tech.tcl \
+	$(call content_stamp,$(RTL_FILES) $(DESIGN_DESCRIPTION) tools/synth.tcl constraints/scg_func.sdc $(SIGNOFF_SDC) $(TECH_DIR)/tech.tcl \
 		$$(sed -n 's/^TECH_CELL_LIBS_SLOW := //p; s/^TECH_MACRO_LIBS_SLOW := //p' $(TECH_DIR)/tech.mk),\
 		"$$($(SYNTH) --version)" "rob_depth=$(ROB_DEPTH)" "units=$(SYNTH_UNITS)")
 
@@ -96,7 +97,7 @@ EQUIV_RUN = tclsh tools/equiv.tcl
 equiv-synth: $(EQUIV_DIR)/synth/pass
 
 $(EQUIV_DIR)/synth/inputs.sha256: $(SYNTH_DIR)/scg.v tools-force
-	$(call content_stamp,$(SYNTH_DIR)/scg.v $(RTL_FILES) design.json tools/equiv.tcl tools/equiv.job.in $(TECH_DIR)/tech.tcl,\
+	$(call content_stamp,$(SYNTH_DIR)/scg.v $(RTL_FILES) $(DESIGN_DESCRIPTION) tools/equiv.tcl tools/equiv.job.in $(TECH_DIR)/tech.tcl,\
 		"$$($(SYNTH) --version)" "$$($(EQUIV) --version)" "rob_depth=$(ROB_DEPTH)")
 
 $(EQUIV_DIR)/synth/pass: $(EQUIV_DIR)/synth/inputs.sha256
@@ -111,7 +112,7 @@ equiv-stitch: $(EQUIV_DIR)/stitch/pass
 build/flow/4_scan_stitch.v: build/flow/4_scan_stitch.odb ;
 
 $(EQUIV_DIR)/stitch/inputs.sha256: build/flow/4_scan_stitch.v tools-force
-	$(call content_stamp,build/flow/4_scan_stitch.v $(RTL_FILES) design.json tools/equiv.tcl tools/equiv.job.in $(TECH_DIR)/tech.tcl,\
+	$(call content_stamp,build/flow/4_scan_stitch.v $(RTL_FILES) $(DESIGN_DESCRIPTION) tools/equiv.tcl tools/equiv.job.in $(TECH_DIR)/tech.tcl,\
 		"$$($(SYNTH) --version)" "$$($(EQUIV) --version)" "rob_depth=$(ROB_DEPTH)")
 
 $(EQUIV_DIR)/stitch/pass: $(EQUIV_DIR)/stitch/inputs.sha256
@@ -159,10 +160,12 @@ xcheck-refuses-unreset:
 	fi
 
 # Equivalence of the routed netlist with the RTL
-equiv-final: build/flow/6_final.v
+EQUIV_FINAL_NETLIST ?= build/flow/6_final.v
+
+equiv-final: $(EQUIV_FINAL_NETLIST)
 	rm -f $(EQUIV_DIR)/final/pass
 	SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" THREADS=$(THREADS) ROB_DEPTH="$(ROB_DEPTH)" \
-		$(EQUIV_RUN) build/flow/6_final.v $(EQUIV_DIR)/final $(TECH_DIR)/tech.tcl - $(RTL_FILES)
+		$(EQUIV_RUN) $(EQUIV_FINAL_NETLIST) $(EQUIV_DIR)/final $(TECH_DIR)/tech.tcl - $(RTL_FILES)
 	touch $(EQUIV_DIR)/final/pass
 
 # First words of the tool commands, for a check that the machine has them
