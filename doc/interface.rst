@@ -317,9 +317,11 @@ count in the cycle in which the egress beat moves. A clear through ``CMD`` and a
 cleared value.
 
 ``done`` is set in the cycle in which an egress beat with ``m_axis_tlast`` = 1 moves, the event that counts
-``TILES``, and stays set until a write of 1 to ``CMD`` bit 2 or ``rst_n`` clears it. A clear and a set in the same
-cycle leave it cleared, as for the error bits, and ``rst_n`` low clears it whatever the egress does. Software can
-so wait for the end of a tile by polling ``STATUS``, clear ``done`` through ``CMD``, and poll again for the next one.
+``TILES``, and stays set until a write of 1 to ``CMD`` bit 2 or ``rst_n`` clears it. It tells that at least one
+tile has ended since the last clear. A clear and a set in the same cycle give the cleared value, for ``done`` as
+for the error bits, and ``rst_n`` low clears it whatever the egress does. To wait for a tile, clear ``done`` before
+the tile is sent and then poll ``STATUS``. A tile that ends between a read of ``STATUS`` and the next clear leaves no
+mark in ``done``, though it counts in ``TILES``, so use ``TILES`` where every tile must be seen.
 
 Every access to a register of the main domain crosses to ``clk`` through a four-phase handshake and takes from 3 to 6
 ``apb_pclk`` cycles, with ``apb_pready`` low while it waits. A read of ``TILES``, ``ROWS``, ``ERRORS``, ``LATENCY``
@@ -335,6 +337,10 @@ registers, and nothing else does (ports, pin order, timing budgets, latency and 
 
 * ``STATUS`` bit 2 ``done``, as described above. Before release 1.2 the bit read 0.
 * ``ID`` reads 0x5C470002. Its low byte is the revision of the metal masks, 1 for releases 1.0 and 1.1.
+
+The flip-flop that holds ``done`` is a scan stage, so scan chain 0 grows from 1,597 to 1,598 stages, which is
+still the longest length, and the scan order of the hand-off views changes. Scan patterns of release 1.1 do not
+serve release 1.2 and must be generated again from the new scan order.
 
 Shared resources
 ----------------
@@ -391,6 +397,8 @@ This section lists every place where two requests can meet on one address or res
      - The register reads the cleared value.
    * - Clear of ``done`` through ``CMD`` against a tile's last egress beat in the same cycle
      - ``done`` reads 0 afterwards, and the tile still counts in ``TILES``.
+   * - Clear of the error bits through ``CMD`` against a faulty beat in the same cycle
+     - The error bits read 0 afterwards.
 
 Reorder buffer depth
 --------------------
