@@ -131,7 +131,7 @@ ECO_LAYOUT_ENV := FLOW_BUILD=$(ECO_FLOW) ECO_BASE=$(ECO_BASE)
 # which reproduces it byte for byte
 ECO_BASE_THREADS := 8
 
-.PHONY: eco-base-check eco-layout eco-views eco-checks eco-handoff-unchanged
+.PHONY: eco-base-check eco-layout eco-views eco-checks eco-handoff-unchanged eco-handoff-refuses-moved-pin
 
 eco-base-check: $(ECO_BASE)/6_final.def
 	@expected=$$(cut -d' ' -f1 eco/base_def.sha256); \
@@ -183,9 +183,20 @@ $(ECO_FLOW)/6_detail_place.def: $(ECO_BASE)/6_detail_place.def
 
 eco-layout: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_detail_place.def
 
-# Hand-off views of the changed layout, by the main rules
-eco-views: eco-layout
-	$(MAKE) --no-print-directory handoff FLOW_BUILD=$(ECO_FLOW) LAYOUT_VIEWS=$(ECO_VIEWS) HANDOFF_DIR=$(ECO_VIEWS)
+# Hand-off views of the changed layout, by the main rules. Those rules would
+# build the ECO's folder again from the floorplan on, so the sub-make takes the
+# ECO's final files as they are (-o), and the views are made anew whenever the
+# final database changes.
+ECO_AS_BUILT := -o $(ECO_FLOW)/6_final.odb -o $(ECO_FLOW)/6_final.def -o $(ECO_FLOW)/6_final.v \
+	-o $(ECO_FLOW)/6_final.gds
+ECO_VIEW_SETTINGS := $(ECO_AS_BUILT) FLOW_BUILD=$(ECO_FLOW) LAYOUT_VIEWS=$(ECO_VIEWS) HANDOFF_DIR=$(ECO_VIEWS)
+
+$(ECO_DIR)/handoff.built: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
+	rm -rf $(ECO_VIEWS) $@
+	$(MAKE) --no-print-directory handoff $(ECO_VIEW_SETTINGS)
+	touch $@
+
+eco-views: eco-layout $(ECO_DIR)/handoff.built
 
 # The project's own checks on the changed layout, as on release 1.1's
 eco-checks: eco-layout
@@ -194,20 +205,35 @@ eco-checks: eco-layout
 		SCAN_CHAINS=$(ECO_FLOW)/scan_chains_tree.txt SCAN_DIR=$(ECO_DIR)/scan
 	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(ECO_FLOW)/6_final.v XCHECK_DIR=$(ECO_DIR)/xcheck
 	$(MAKE) --no-print-directory equiv-final $(ECO_SETTINGS) EQUIV_FINAL_NETLIST=$(ECO_FLOW)/6_final.v
-	$(MAKE) --no-print-directory check-floorplan FLOW_BUILD=$(ECO_FLOW) FLOW_CHECK_STAGE=6_final
-	$(MAKE) --no-print-directory check-port-clocks FLOW_BUILD=$(ECO_FLOW)
-	$(MAKE) --no-print-directory hold-cells FLOW_BUILD=$(ECO_FLOW)
+	$(MAKE) --no-print-directory check-floorplan $(ECO_AS_BUILT) FLOW_BUILD=$(ECO_FLOW) FLOW_CHECK_STAGE=6_final
+	$(MAKE) --no-print-directory check-port-clocks $(ECO_AS_BUILT) FLOW_BUILD=$(ECO_FLOW)
+	$(MAKE) --no-print-directory hold-cells $(ECO_AS_BUILT) FLOW_BUILD=$(ECO_FLOW)
 	$(MAKE) --no-print-directory eco-views
-	$(MAKE) --no-print-directory check-handoff FLOW_BUILD=$(ECO_FLOW) LAYOUT_VIEWS=$(ECO_VIEWS) HANDOFF_DIR=$(ECO_VIEWS)
-	$(MAKE) --no-print-directory eco-handoff-unchanged
+	$(MAKE) --no-print-directory check-handoff $(ECO_VIEW_SETTINGS)
+	$(MAKE) --no-print-directory eco-handoff-unchanged eco-handoff-refuses-moved-pin
 	$(MAKE) --no-print-directory mask-diff
 
-# The abstract and the pin order of the changed layout must equal release 1.1's
+# The abstract and the pin order of the changed layout must equal release 1.1's.
+# The abstract's pins come in the order of the database, which reading the DEF
+# changes, so they are compared by name.
 eco-handoff-unchanged:
-	@for view in scg.lef pin_order.txt; do \
-		if cmp -s $(HANDOFF_DIR)/$$view $(ECO_VIEWS)/$$view; then \
-			echo "eco-handoff-unchanged: $$view equals release 1.1's"; \
-		else \
-			echo "eco-handoff-unchanged: FAIL, $(ECO_VIEWS)/$$view differs from $(HANDOFF_DIR)/$$view"; exit 1; \
-		fi; \
-	done
+	python3 scripts/same_abstract.py $(HANDOFF_DIR)/scg.lef $(ECO_VIEWS)/scg.lef
+	@if cmp -s $(HANDOFF_DIR)/pin_order.txt $(ECO_VIEWS)/pin_order.txt; then \
+		echo "eco-handoff-unchanged: pin_order.txt equals release 1.1's"; \
+	else \
+		echo "eco-handoff-unchanged: FAIL, $(ECO_VIEWS)/pin_order.txt differs from $(HANDOFF_DIR)/pin_order.txt"; exit 1; \
+	fi
+
+# Show the abstract comparison refusing a copy with one pin shape moved
+ECO_ABSTRACT_CASE := $(ECO_CASES)/abstract_moved_pin.lef
+eco-handoff-refuses-moved-pin:
+	@mkdir -p $(ECO_CASES)
+	@awk '!done && /^      LAYER M4 ;/ { print; getline; sub(/RECT  [0-9.]+/, "RECT  0.5"); done = 1 } { print }' \
+		$(HANDOFF_DIR)/scg.lef > $(ECO_ABSTRACT_CASE)
+	@echo "eco-handoff-refuses-moved-pin: $(ECO_ABSTRACT_CASE) has one M4 pin shape moved, which must fail"
+	@status=0; python3 scripts/same_abstract.py $(HANDOFF_DIR)/scg.lef $(ECO_ABSTRACT_CASE) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+		echo "eco-handoff-refuses-moved-pin: PASS, the moved pin was refused"; \
+	else \
+		echo "eco-handoff-refuses-moved-pin: FAIL, exit $$status without the refusal"; exit 1; \
+	fi
