@@ -11,7 +11,9 @@ three later changes to the plan: the scan order along the clock tree, the denser
 advance aimed at FF with delay cells for hold. R25 to R33 came from a review of the release 1.1 change to the plan:
 gated macro clocks, held macro inputs, more register gating, spare cells, hold repair and threshold swaps. The
 review worked each case from the requirements and the changed plan alone. R34 to R37 came from a second review of
-the same kind, of the codes written into the reorder buffer from G2.
+the same kind, of the codes written into the reorder buffer from G2. R38 to R44 came from a review of the release
+1.2 change (``STATUS`` ``done`` and the new ``ID`` from spare cells), worked from the requirements, the changed
+interface description and the change's plan alone, before its patches were committed.
 
 .. list-table::
    :header-rows: 1
@@ -361,3 +363,61 @@ the same kind, of the codes written into the reorder buffer from G2.
        reserves no slot and has no ``g2_valid``, so it writes no codes. The plan states both.
      - bench runs ``sparse`` and ``held_ends``
      - passes: bench ``sparse`` and ``held_ends`` in release 1.1
+   * - R38
+     - The new flip-flop lengthens scan chain 0 from 1,597 to 1,598 stages and adds an inverting stage, while the
+       release 1.2 changes said that nothing else changed at the ports. Release 1.1's patterns, loaded through
+       ``scan_in[0]``, arrive a shift later and inverted, so every pattern on chain 0 fails.
+     - medium
+     - The changes in release 1.2 now name chain 0's new length and the new scan order, and say that patterns must
+       be generated again. The hand-off scan order is written from the changed chains.
+     - ``make eco-checks`` scan shift through all nine chains with the hand-off order
+     - passes: scan shift of the release 1.2 netlist, chain 0 with 1,598 stages
+   * - R39
+     - "Poll ``STATUS``, clear ``done``, poll again" loses a tile. Tile A ends, a read sees ``done``, tile B ends
+       before the clear reaches ``clk`` (3 to 6 ``apb_pclk`` cycles), and the clear wipes out B's end, so software
+       waiting for B waits for ever.
+     - medium
+     - The description now says that ``done`` means at least one tile ended since the last clear, that it is
+       cleared before the tile that software waits for is sent, and that ``TILES`` serves where every tile counts.
+     - description only
+     - closed by the description
+   * - R40
+     - The flip-flop's clock pin joins a clock leaf, so the whole leaf is routed again with the other changed nets,
+       and the arrival at its other sinks (egress port registers among them) can move. The frozen clock-tree
+       comparison excepts only the flip-flop.
+     - medium
+     - The leaf keeps its wiring, and the flip-flop's clock pin gets a branch from the leaf buffer's output. So do
+       the other changed nets that only gain pins and reach above M3, which also keeps M6, M7 and their vias out
+       of the change. The port registers' clock spread and insertion are measured on the changed layout.
+     - ``make check-port-clocks`` on the changed layout, sign-off ``clocks`` and ``frozen``
+     - fixed: every old wire of the leaf is kept (comparison of the two DEFs)
+   * - R41
+     - The description gave "a clear and a set in the same cycle give the cleared value" for a count only, so the
+       outcome of a ``CMD`` bit 2 clear against a faulty beat in the same cycle was not stated.
+     - low
+     - Stated for the error bits and for ``done``, with a row among the shared resources.
+     - bench ``done`` for ``done``; no bench case lands a clear on a faulty beat
+     - closed by the description; the error-bit case is not tested
+   * - R42
+     - The plan promised what the change costs and gave no figure: masks, slack on the new paths, power.
+     - low
+     - The change's record gives the changed masks from the mask comparison, the slacks on the new paths at SS and
+       FF, and power before and after.
+     - ``make mask-diff``, sign-off ``slack`` and ``power`` on the changed layout
+     - closed by the record
+   * - R43
+     - The snapshot's AO22 names three signals for four inputs. If A2 stayed on the tie-low cell, bit 2 of every
+       snapshot would lose its old value (``TILES`` = 4 would read 0).
+     - low
+     - Both A inputs take the old D net, and the plan gives the pin map. The script takes every used input off the
+       tie net before it connects it.
+     - equivalence of the changed netlist with the patched RTL, sign-off ``equiv``
+     - passes: equivalence of the release 1.2 netlist
+   * - R44
+     - The scan links into and out of the new flip-flop are short paths between two clock leaves, and no cell may
+       be added to pad them for hold at FF.
+     - low
+     - The link is chosen as the one that the flip-flop lengthens least, and its hold is measured. A spare buffer
+       or inverter pair of the group is the remedy if it misses.
+     - sign-off ``slack`` in ``func`` and ``shift`` at FF
+     - passes: hold +8.2 ps at FF on the link into ``gather.g_replays[8]`` (layout's own report)
