@@ -39,7 +39,7 @@ signoff: layout
 	$(MAKE) check-handoff
 	$(MAKE) eco-base-check eco-src eco-src-refuses-bad-patch
 	$(MAKE) eco-equiv-synth
-	$(MAKE) eco-checks mask-diff-refuses-base
+	$(MAKE) eco-checks mask-diff-refuses-base eco-base-check-refuses-other
 	$(MAKE) -j 2 signoff-release-1-1 signoff-eco
 	$(MAKE) power-groups power-groups-refuses
 

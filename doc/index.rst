@@ -7,5 +7,6 @@ The scg block
    plan
    interface
    integration
+   eco
    design_review
    release_notes

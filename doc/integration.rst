@@ -137,7 +137,9 @@ Scan
 
 The block has nine chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 7 shift on ``clk`` and chain 8 on
 ``apb_pclk``. Chains 0, 2 and 5 hold 1,597 flip-flops, chains 1, 3, 4, 6 and 7 hold 1,598, and chain 8 holds 77
-(``scan_chains.txt`` in the hand-off gives the order, from ``scan_in`` on). To shift, hold both resets high, set ``scan_en`` to 1 and run both clocks at 10 ns. Clock gates
+(``scan_chains.txt`` in the hand-off gives the order, from ``scan_in`` on). In release 1.2 chain 0 holds 1,598,
+since the flip-flop of ``STATUS`` ``done`` joins it between ``gather.g_replays[0]`` and ``gather.g_replays[8]``, so
+patterns must be generated again from release 1.2's scan order. To shift, hold both resets high, set ``scan_en`` to 1 and run both clocks at 10 ns. Clock gates
 pass the clock while ``scan_en`` is 1. A load takes 1,598 cycles, 15.98 us at 100 MHz. Every stage is
 a flip-flop with an inverting scan output, so a bit arrives at ``scan_out`` inverted once for each stage it passed.
 Synchronizer and reset synchronizer flip-flops are on no chain, so keep both resets high through capture as well.
@@ -160,6 +162,10 @@ banks, and 4 along each bank's channel. The cells are named ``spare_gNNN_KIND_N`
 ``spare_gNNN_tie``, so a script finds a group by name and its cells by kind. They are held from repair in the
 block's flow, so a change must lift that hold on the cells it uses. They are in the netlist, the GDS, the LEF's
 obstructions and every figure of the block, and they pass equivalence and LVS as they stand.
+
+Release 1.2 uses eight cells of two groups, g025 and g024, for ``STATUS`` ``done`` and the new ``ID``
+("Release 1.2: metal-only change"). Its flip-flop is clocked from a ``clk`` leaf and is on scan chain 0. The other
+57 groups and the unused cells of the two are left as they were, 641 cells in all.
 
 Hand-off views
 --------------

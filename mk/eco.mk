@@ -131,7 +131,7 @@ ECO_LAYOUT_ENV := FLOW_BUILD=$(ECO_FLOW) ECO_BASE=$(ECO_BASE)
 # which reproduces it byte for byte
 ECO_BASE_THREADS := 8
 
-.PHONY: eco-base-check eco-layout eco-views eco-checks eco-handoff-unchanged eco-handoff-refuses-moved-pin
+.PHONY: eco-base-check eco-base-check-refuses-other eco-layout eco-views eco-checks eco-handoff-unchanged eco-handoff-refuses-moved-pin
 
 eco-base-check: $(ECO_BASE)/6_final.def
 	@expected=$$(cut -d' ' -f1 eco/base_def.sha256); \
@@ -142,6 +142,18 @@ eco-base-check: $(ECO_BASE)/6_final.def
 		echo "eco-base-check: FAIL, $(ECO_BASE)/6_final.def has sha256 $${actual:0:16}, release 1.1's has $${expected:0:16}."; \
 		echo "eco-base-check: the ECO starts only from release 1.1's database, which the flow rebuilds with THREADS=$(ECO_BASE_THREADS)"; \
 		exit 1; \
+	fi
+
+# Show the check refusing another routed database: the ECO's own
+eco-base-check-refuses-other: $(ECO_FLOW)/6_final.def
+	@echo "eco-base-check-refuses-other: the ECO's own DEF as the base, which must fail"
+	@status=0; $(MAKE) --no-print-directory eco-base-check ECO_BASE=$(ECO_FLOW) -o $(ECO_FLOW)/6_final.def \
+		> $(ECO_DIR)/base_refusal.log 2>&1 || status=$$?; \
+	grep '^eco-base-check: FAIL' $(ECO_DIR)/base_refusal.log || true; \
+	if [ $$status -ne 0 ] && grep -q '^eco-base-check: FAIL, .* has sha256' $(ECO_DIR)/base_refusal.log; then \
+		echo "eco-base-check-refuses-other: PASS, the other database was refused"; \
+	else \
+		echo "eco-base-check-refuses-other: FAIL, exit $$status without the refusal"; exit 1; \
 	fi
 
 $(ECO_FLOW)/%.stamp: FORCE
