@@ -420,4 +420,5 @@ interface description and the change's plan alone, before its patches were commi
      - The link is chosen as the one that the flip-flop lengthens least, and its hold is measured. A spare buffer
        or inverter pair of the group is the remedy if it misses.
      - sign-off ``slack`` in ``func`` and ``shift`` at FF
-     - passes: hold +8.2 ps at FF on the link into ``gather.g_replays[8]`` (layout's own report)
+     - passes: hold +6.3 ps at FF on the link into ``gather.g_replays[8]``, the block's worst (sign-off of release
+       1.2); the spare buffer was not needed

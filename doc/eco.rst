@@ -75,8 +75,20 @@ members are still free. Two groups are used:
      - NOR2x1
      - ``apb.read_data[1]``: NOT (the AO22's output OR "idle or reset"), so ``ID`` bit 1 reads 1.
 
+The functions follow the patched netlist's cones. Synthesis of the patched RTL gives ``regs.done`` an OA21 of
+``done``, the event's AND3 and the sticky bits' clear, ORs ``done`` into snapshot bit 2 under the ``STATUS``
+decode and ``armed``, and gives ``apb.read_data[0]`` the form that bit 1 had (capture AND response, OR scratch
+select AND ``SCRATCH``) and ``apb.read_data[1]`` the form that bit 0 had. The spare gates build the same functions
+on the existing nets, each AO22 with both inputs of a pair on one net where it serves as a two-input term.
+
 The old drivers of the three changed D pins stay in place. Two of them feed the new gates, and the AO32 that drove
 ``apb.read_data[1]`` is left without a load. No cell is added, removed, moved or resized.
+
+.. figure:: eco_change.png
+
+   The change around the two groups, g024 on the left and g025 on the right, from the clean build of release
+   1.2: the 25 changed nets (whole, with the wiring that the branched nets keep) and the eight used spare cells
+   highlighted. ``make eco-picture`` writes it (``eco/eco_picture.tcl``), scaled down here.
 
 The flip-flop is clocked from the leaf of an ungated ``clk`` register that takes the same event, found by query
 (``regs.tiles_carry``, leaf ``clknet_leaf_77_clk``), so it is an egress port register on a leaf of the port

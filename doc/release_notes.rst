@@ -1,6 +1,34 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of the scg block is release 1.1's routed layout changed in its metal and via layers alone, from its
+spare cells, by the ECO stage of commit 14c6da6 (``runs/release_1_2.rst``, "Release 1.2: metal-only change").
+``make signoff`` rebuilt release 1.1 byte for byte in a clean clone, applied the change and passed, with the
+whole sign-off runs ending in ``SIGNOFF PASS scg_eco: 29 passed`` and ``SIGNOFF PASS scg: 29 passed``. The base
+layers, the placement, the clock tree, the ports, the pins, the pin order and the outline are release 1.1's, and
+the sign-off's frozen comparison holds them so. The hand-off views keep release 1.1's abstract and pin order.
+The changes:
+
+- ``STATUS`` bit 2 ``done``: sticky, set by a tile's last egress beat, cleared by ``CMD`` bit 2 and ``rst_n``.
+- ``ID`` reads 0x5C470002, whose low byte is the revision of the metal masks.
+- Scan chain 0 holds 1,598 flip-flops (1,597 before), so scan patterns must be generated again from the hand-off's
+  scan order.
+- Eight spare cells of groups g025 and g024 are used, and 641 remain. The masks M2 to M5 and V1 to V4 change.
+
+Known limits of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every known limit of release 1.1 below stands, the open global routing target among them.
+- The old driver of ``apb.read_data[1]``, an AO32, stays in place with no load.
+- The tests of ``done`` against a clear or a snapshot in the same cycle rest on the error bits, which share the
+  clear and the snapshot: they check that ``done`` and ``err_early`` agree at every offset of a sweep. No test lands
+  a clear exactly on a faulty beat by itself.
+- The scan link from the new flip-flop into ``gather.g_replays[8]`` is now the block's tightest hold path at FF,
+  +6.3 ps after the 8 ps uncertainty (+11.7 ps was the worst in release 1.1).
+
 Release 1.1
 -----------
 

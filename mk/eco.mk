@@ -131,7 +131,7 @@ ECO_LAYOUT_ENV := FLOW_BUILD=$(ECO_FLOW) ECO_BASE=$(ECO_BASE)
 # which reproduces it byte for byte
 ECO_BASE_THREADS := 8
 
-.PHONY: eco-base-check eco-base-check-refuses-other eco-layout eco-views eco-checks eco-handoff-unchanged eco-handoff-refuses-moved-pin
+.PHONY: eco-picture eco-base-check eco-base-check-refuses-other eco-layout eco-views eco-checks eco-handoff-unchanged eco-handoff-refuses-moved-pin
 
 eco-base-check: $(ECO_BASE)/6_final.def
 	@expected=$$(cut -d' ' -f1 eco/base_def.sha256); \
@@ -249,3 +249,7 @@ eco-handoff-refuses-moved-pin:
 	else \
 		echo "eco-handoff-refuses-moved-pin: FAIL, exit $$status without the refusal"; exit 1; \
 	fi
+
+# Picture of the change: the changed nets and the used spare cells highlighted
+eco-picture: $(ECO_FLOW)/6_final.def
+	FLOW_BUILD=$(ECO_FLOW) QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -gui eco/eco_picture.tcl 2>&1 | grep '^eco picture' 

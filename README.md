@@ -12,38 +12,45 @@ an L-shaped outline whose northeast quarter belongs to the neighbouring block.
 The picture is the routed layout of release 1.1 (commit 05fedb8) in the 220 um box: banks 0 and 1 on the north
 edge, banks 2 and 3 below them on the south edge, all four pairs standing upright with their channels between the
 halves, and the neighbour's quarter shaded. It is written by `flow/final_picture.tcl` and scaled down for this page.
+Release 1.2 differs only in 289 um of wiring on M2 to M5 around two spare-cell groups, which this scale does not
+show; `doc/eco.rst` has a picture of the change.
 
-**Release 1.1 is signed off.** `make signoff THREADS=8 SIGNOFF_FLAGS=--record` rebuilt the block in a clean clone
-and, at commit 05fedb8, passed every check of the project's own, and its whole sign-off run ended in `SIGNOFF PASS
-scg: 28 passed` (`runs/release_1_1.rst`, figures in `runs/signoff.csv`). The release run `signoff run signoff/scg.toml
---release` on that build, at commit f1d8a79, ended in `SIGNOFF PASS scg: 29 passed`, the record among them. Release 1.1 keeps the function and every port figure of
-release 1.0 and cuts the workload power from 85.2 to 69.6 mW: each macro is clocked only when it is read or
-written, more register groups are gated, the flip-flops are RVT, the clock tree's buffers are sized by load and
-the codes leave the gather at G2. It also holds 649 spare cells for metal-only changes. `signoff/pending` lists no
-sign-off item, and one open target of the project's own: global routing ends with 87 edges over its held-back
-capacity, where the target is none. `make handoff` builds the hand-off views, and the release notes (`doc/release_notes.rst`) list them
-with the known limits.
+**Release 1.2 is signed off.** It is release 1.1's routed layout changed in its metal and via layers alone, from
+its spare cells: `STATUS` bit 2 `done` and `ID` 0x5C470002 (`doc/eco.rst`). `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` in a clean clone of commit 14c6da6 with an empty `build/` rebuilt release 1.1 byte for
+byte, checked its hash, applied the patches and the ECO stage, passed every check of the project's own on both
+layouts, and ended in `SIGNOFF PASS scg_eco: 29 passed` for release 1.2 and `SIGNOFF PASS scg: 29 passed` for
+release 1.1 (`runs/release_1_2.rst`, figures in `runs/signoff.csv`). The frozen comparison with release 1.1 found
+no cell added, removed, resized or moved, and 25 nets rerouted, the ones that the change touches. Eight masks
+change: M2 to M5 and V1 to V4. The release run `signoff run signoff/scg_eco.toml --release` on that build is
+recorded in `runs/release_1_2.rst`. `signoff/pending` lists no sign-off item, and one open target of the project's
+own: global routing of release 1.1 ended with 87 edges over its held-back capacity, where the target is none.
+`make handoff` and `make eco-views` build the hand-off views of the two releases, and the release notes
+(`doc/release_notes.rst`) list them with the known limits.
 
 | Release | Commit it was built from | Record |
 |---|---|---|
+| 1.2 | 14c6da6 (record at 8c51360) | `runs/release_1_2.rst` |
 | 1.1 | 05fedb8 (record at f1d8a79 and e62c100) | `runs/release_1_1.rst` |
 | 1.0 | 7f8662d (record at 1a9a597 and 89ace38) | `runs/closure_signoff.rst`, `runs/release.rst` |
 
-To rebuild release 1.0, check out commit 7f8662d in a clone of its own and run `make signoff THREADS=8` there.
-Its flow, RTL and configuration are those of that commit, and `build/` must be empty or a folder of its own. The
-release run of 1.0 compares with the record of commit 1a9a597.
+Release 1.1's sources are unchanged since, so `make layout THREADS=8` at any later commit rebuilds its database
+(`build/flow`), which release 1.2's `make eco-base-check` holds to the recorded hash; its sign-off configuration is
+`signoff/scg.toml`. To rebuild release 1.0, check out commit 7f8662d in a clone of its own and run `make signoff
+THREADS=8` there. Its flow, RTL and configuration are those of that commit, and `build/` must be empty or a folder
+of its own. The release run of 1.0 compares with the record of commit 1a9a597.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of `make signoff` on commit 05fedb8 (`runs/release_1_1.rst`) unless
-the row names another run. Setup is at SS and hold at SS, TT and FF, with 5% OCV (10% on the macros) and the
+Figures come from release 1.2's whole sign-off run in `make signoff` on commit 14c6da6 (`runs/release_1_2.rst`)
+unless the row names another run; release 1.1's are in `runs/release_1_1.rst`. Setup is at SS and hold at SS, TT and FF, with 5% OCV (10% on the macros) and the
 specification's uncertainty.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Main clock, setup at SS, func | 1.0 GHz, slack at least 0 | +62.1 ps | met | sign-off `slack` |
-| Hold, func, worst of SS/TT/FF | at least 0 | +11.7 ps (FF) | met | sign-off `slack` |
-| Scan shift at 100 MHz, setup and hold | at least 0 | +382.5 ps, +11.7 ps | met | sign-off `slack` |
+| Main clock, setup at SS, func | 1.0 GHz, slack at least 0 | +62.5 ps | met | sign-off `slack` |
+| Hold, func, worst of SS/TT/FF | at least 0 | +6.3 ps (FF, the new scan link) | met | sign-off `slack` |
+| Scan shift at 100 MHz, setup and hold | at least 0 | +381.1 ps, +6.3 ps | met | sign-off `slack` |
 | APB clock | 100 MHz, asynchronous | crossings listed and bounded | met | sign-off `crossings`, `constrained` |
 | Tile time at 25% selectivity | at most 1,034 cycles | 1,025 | met | bench `workload` |
 | Gather latency without conflicts | at most 7 cycles | 7 on RTL and both netlists | met | bench `latency`, sign-off `gatesim` |
@@ -53,19 +60,21 @@ specification's uncertainty.
 | SLVT share of cells | at most 32% | 0.13% | met | `scripts/vt_share.tcl` on the routed netlist |
 | Datapath utilization at placement | 48% | 46.3% | met | `scripts/check_floorplan.tcl` |
 | Outline | the 220 x 220 um box | 48,400 um2 | met | sign-off `goals` |
-| Cells | about 50,000 | 49,012 synthesized, 58,503 placed | met | sign-off `size`, `placement` |
-| Spare cells | 1% to 2% of the cells | 649 in 59 groups, 1.19% | met | `flow/spares.tcl` |
+| Cells | about 50,000 | 49,570 synthesized (patched RTL), 58,503 placed | met | sign-off `size`, `placement` |
+| Spare cells | 1% to 2% of the cells | 649 in 59 groups, 1.19%; 8 used by release 1.2, 641 left | met | `flow/spares.tcl`, `eco/spare_eco.tcl` |
 | Signal layers | M1 to M7, M8 and M9 power only | as limited | met | sign-off `routing` (`top_layer`) |
 | Clock skew and port skew | sign-off's bars | 27.1 ps, 9.7 ps | met | sign-off `clocks` |
-| Clock spread and insertion at port registers | 30 ps; 350 ps SS, 250 ps FF | 15.3 ps; 305.6 ps SS, 188.9 ps FF | met | `make check-port-clocks` |
-| Full scan | every flip-flop but synchronizers | 9 chains (3 x 1,597, 5 x 1,598, 77) | met | `make scan-shift` on the routed netlist |
+| Clock spread and insertion at port registers | 30 ps; 350 ps SS, 250 ps FF | 13.9 ps; 305.6 ps SS, 188.9 ps FF | met | `make check-port-clocks` |
+| Full scan | every flip-flop but synchronizers | 9 chains (2 x 1,597, 6 x 1,598, 77) | met | `make scan-shift` on the routed netlist |
 | No control output unknown after reset | four-state simulation | none unknown | met | `make xcheck` on RTL and the routed netlist |
-| Equivalence of the routed netlist | equal to the RTL | equivalent (`scan_en` = 0) | met | `make equiv-final`, sign-off `equiv` |
+| Equivalence of the routed netlist | equal to the RTL | equivalent to the patched RTL (`scan_en` = 0) | met | `make eco-checks`, sign-off `equiv` |
 | Line and branch coverage | at least 90% | 99.3%, 99.0% | met | sign-off `coverage` |
 | Mutants caught, all and control | 85%, 70% | 93.3%, 100% (95.0% by the main bench alone, which binds at a release) | met | sign-off `mutants` |
 | Routing, DRC, LVS | no marker, no open | none | met | sign-off `routing`, `drc`, `lvs` |
 | Global routing | no edge over the held-back capacity | 87 edges, all with free tracks | open | layout flow, `runs/release_1_1.rst` |
 | Slew, capacitance | Liberty's limits | within | met | sign-off `electrical` |
+| Frozen layout of release 1.2 | no cell added, removed, resized or moved; at most the 25 changed nets rerouted | 0, 0, 0, 0; 25 | met | sign-off `frozen`, `goals` |
+| Masks of release 1.2 | no base layer changed | M2 to M5, V1 to V4 changed; no base layer | met | `make mask-diff` |
 | Hand-off views against the layout | models within 10 ps, constraints within 0.5 ps | models within 0.8 ps beyond the allowance for left-out arcs, constraints within 0.01 ps | met | `make check-handoff` |
 
 Workload power by group at TT, from `make power-groups` on the whole sign-off run of each release:
@@ -121,10 +130,14 @@ Yices for the proofs, with the ASAP7 platform under `$FLOW_HOME`. `build/` recei
 | `make proofs` | the proofs behind the surviving mutants, and `make proofs-refusals` their failing cases |
 | `make handoff` | the hand-off folder `build/handoff/` with its manifest |
 | `make check-handoff` | the abstract, the hand-off constraints and the timing models against the layout |
-| `make signoff` | everything from a clean checkout to GDS, the project's checks, then `signoff run signoff/scg.toml` (`SIGNOFF_FLAGS=--record` records the figures) and the power split |
+| `make eco-src`, `make eco-synth` | the patched copy of the sources for release 1.2 in `build/eco/src`, and its synthesis |
+| `make eco-layout` | release 1.2: the base check, then the change on the spare cells of release 1.1's routed database, in `build/eco/flow` |
+| `make eco-checks` | the project's checks on release 1.2's layout, its hand-off views in `build/eco/handoff`, and the mask comparison |
+| `make mask-diff` | the masks that differ between release 1.1's GDS and release 1.2's, failing on any base layer |
+| `make signoff` | everything from a clean checkout to GDS, the project's checks on both releases, then `signoff run` on `signoff/scg.toml` and `signoff/scg_eco.toml` side by side (`SIGNOFF_FLAGS=--record` records release 1.2's figures) and the power split |
 
-The test command is `bash .ci/run`. It runs `signoff run signoff/scg.toml --only lock,design,bench,coverage,mutants`
-beside synthesis and the flow through scan stitching with the floorplan check and its refusal cases, then the
+The test command is `bash .ci/run`. It runs `signoff run signoff/scg.toml --only lock,design,bench,coverage,mutants`,
+and the same for `signoff/scg_eco.toml` on the patched copy, beside synthesis and the flow through scan stitching with the floorplan check and its refusal cases, then the
 equivalence of the stitched netlist, the scan shift and four-state simulations, the proofs, their refusal cases,
 and `signoff run --early` on the stitched DEF, side by side.
 
@@ -133,6 +146,7 @@ and `signoff run --early` on the stitched DEF, side by side.
 - `doc/plan.rst`: the design plan (pipeline, memory map, throughput, clocks, floorplan, utilization)
 - `doc/interface.rst`: everything seen at the ports and registers
 - `doc/integration.rst`: notes for chip integration
+- `doc/eco.rst`: release 1.2, the metal-only change on the spare cells
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/release_notes.rst`: what each release hands off and its known limits
 - `runs/`: the table of runs and a record of each run that decided something
