@@ -131,3 +131,38 @@ the gather latency on the changed netlist.
 through all nine chains, the four-state check, the equivalence with the patched RTL, port clocks, hold cells, the
 floorplan check, the hand-off views and their checks, and the mask comparison. ``scripts/mask_diff.py`` compares
 the two GDS files layer by layer and lists the masks that the change needs, and fails if a base layer differs.
+
+Cost
+----
+
+The figures come from the whole sign-off runs of both releases in one ``make signoff`` (``runs/release_1_2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Masks changed
+     - none
+     - M2 to M5, V1 to V4
+   * - Spare cells left
+     - 649
+     - 641
+   * - Wire length
+     - 632,592 um
+     - 632,843 um
+   * - Setup slack at SS
+     - +62.1 ps
+     - +62.5 ps
+   * - Hold slack at FF
+     - +11.7 ps
+     - +6.3 ps
+   * - Workload power at TT
+     - 69.58 mW
+     - 69.58 mW
+
+M2 to M4 with V1 to V3 carry the new wiring. M5 and V4 change because the old D net of snapshot bit 2, which loses
+its flip-flop pin and is routed again, ran on M5. The worst hold path is now the scan link from the new flip-flop
+into ``gather.g_replays[8]``, which meets without the group's spare buffer.
