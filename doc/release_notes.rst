@@ -7,7 +7,8 @@ Release 1.2
 Release 1.2 of the scg block is release 1.1's routed layout changed in its metal and via layers alone, from its
 spare cells, by the ECO stage of commit 14c6da6 (``runs/release_1_2.rst``, "Release 1.2: metal-only change").
 ``make signoff`` rebuilt release 1.1 byte for byte in a clean clone, applied the change and passed, with the
-whole sign-off runs ending in ``SIGNOFF PASS scg_eco: 29 passed`` and ``SIGNOFF PASS scg: 29 passed``. The base
+whole sign-off runs ending in ``SIGNOFF PASS scg_eco: 29 passed`` and ``SIGNOFF PASS scg: 29 passed``, and the
+release run on that build, at commit 8c51360, ended in ``SIGNOFF PASS scg_eco: 30 passed``. The base
 layers, the placement, the clock tree, the ports, the pins, the pin order and the outline are release 1.1's, and
 the sign-off's frozen comparison holds them so. The hand-off views keep release 1.1's abstract and pin order.
 The changes:

@@ -207,6 +207,17 @@ the RTL without the patch (``done``, ``identity`` and the tiles bench's final ``
 of ``scg_regs.sv`` made by hand (set beating clear, no reset of ``done``, the snapshot after the edge, a set by any
 beat, a clear by ``CMD`` bit 0, a set a cycle late), each caught by the ``done`` test.
 
+Release run
+-----------
+
+``signoff run signoff/scg_eco.toml --release -j 8`` on the build of that ``make signoff``, at commit 8c51360 with
+the record in place, took 41 min 48 s and ended::
+
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS scg_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure equalled the record (setup +62.5 ps, hold +6.3 ps, power 69.579 mW, standard cells 19.37 mW).
+
 Not run
 -------
 

@@ -22,15 +22,15 @@ byte, checked its hash, applied the patches and the ECO stage, passed every chec
 layouts, and ended in `SIGNOFF PASS scg_eco: 29 passed` for release 1.2 and `SIGNOFF PASS scg: 29 passed` for
 release 1.1 (`runs/release_1_2.rst`, figures in `runs/signoff.csv`). The frozen comparison with release 1.1 found
 no cell added, removed, resized or moved, and 25 nets rerouted, the ones that the change touches. Eight masks
-change: M2 to M5 and V1 to V4. The release run `signoff run signoff/scg_eco.toml --release` on that build is
-recorded in `runs/release_1_2.rst`. `signoff/pending` lists no sign-off item, and one open target of the project's
+change: M2 to M5 and V1 to V4. The release run `signoff run signoff/scg_eco.toml --release` on that build, at
+commit 8c51360, ended in `SIGNOFF PASS scg_eco: 30 passed`, the record among them. `signoff/pending` lists no sign-off item, and one open target of the project's
 own: global routing of release 1.1 ended with 87 edges over its held-back capacity, where the target is none.
 `make handoff` and `make eco-views` build the hand-off views of the two releases, and the release notes
 (`doc/release_notes.rst`) list them with the known limits.
 
 | Release | Commit it was built from | Record |
 |---|---|---|
-| 1.2 | 14c6da6 (record at 8c51360) | `runs/release_1_2.rst` |
+| 1.2 | 14c6da6 (record and release run at 8c51360) | `runs/release_1_2.rst` |
 | 1.1 | 05fedb8 (record at f1d8a79 and e62c100) | `runs/release_1_1.rst` |
 | 1.0 | 7f8662d (record at 1a9a597 and 89ace38) | `runs/closure_signoff.rst`, `runs/release.rst` |
 
