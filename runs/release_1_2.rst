@@ -218,6 +218,14 @@ the record in place, took 41 min 48 s and ended::
 
 Every figure equalled the record (setup +62.5 ps, hold +6.3 ps, power 69.579 mW, standard cells 19.37 mW).
 
+CI
+--
+
+``.ci/run`` passed 18 of 18 steps in a clean clone of commit 4d5ef05 with an empty HOME, in 10 min 24 s with
+``THREADS=8``, the ECO's lock, design, bench, coverage and mutants on the patched copy among them (the ECO step
+ended 619 s after its start). An earlier run on commit 14c6da6, beside ``make signoff``, passed 18 of 18 in 11 min 20 s with
+``THREADS=4``.
+
 Not run
 -------
 
