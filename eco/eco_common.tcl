@@ -28,6 +28,15 @@ proc is_register {inst} {
   return [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]
 }
 
+# The net on a cell's output Y, or NULL where it has none
+proc gate_output_net {inst} {
+  set out [$inst findITerm Y]
+  if {$out eq "NULL"} {
+    return NULL
+  }
+  return [$out getNet]
+}
+
 proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -149,9 +158,9 @@ proc status_decode_net {} {
     foreach net $frontier {
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && ![is_register [$iterm getInst]]} {
-          set out [[$iterm getInst] findITerm Y]
-          if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-            lappend next [$out getNet]
+          set out [gate_output_net [$iterm getInst]]
+          if {$out ne "NULL"} {
+            lappend next $out
           }
         }
       }
@@ -194,26 +203,26 @@ proc tile_end_event_net {} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        set out [$inst findITerm Y]
-        if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+        set out [gate_output_net $inst]
+        if {$out eq "NULL"} {
           continue
         }
         if {[string match BUFx* $master]} {
-          lappend next [$out getNet]
+          lappend next $out
         } elseif {[string match AND3x* $master]} {
           set values [dict create [$net getName] 1 [$valid getName] 0 [$last getName] 0]
-          if {![catch {net_value [$out getNet] $values}]} {
+          if {![catch {net_value $out $values}]} {
             set all 1
             foreach {v l r} {1 0 0  0 0 0  1 1 0  1 0 1} {
               dict set values [$net getName] $v
               dict set values [$valid getName] $l
               dict set values [$last getName] $r
-              if {[net_value [$out getNet] $values] != ($v && !$l && !$r)} {
+              if {[net_value $out $values] != ($v && !$l && !$r)} {
                 set all 0
               }
             }
             if {$all} {
-              return [$out getNet]
+              return $out
             }
           }
         }
@@ -269,9 +278,9 @@ proc nearest_ungated_event_register {event_net near} {
             lappend registers $inst
           }
         } else {
-          set out [$inst findITerm Y]
-          if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-            lappend next [$out getNet]
+          set out [gate_output_net $inst]
+          if {$out ne "NULL"} {
+            lappend next $out
           }
         }
       }
@@ -452,7 +461,13 @@ proc connect_pin {inst pin net} {
   dict lappend ::eco_new_pins [$net getName] [list [$inst getName] $pin]
 }
 
-# Free a spare cell's inputs from its group's tie net, and its output too
+# Drive a pin from a gate's output over a net
+proc drive_pin {gate inst pin net} {
+  connect_pin $gate Y $net
+  connect_pin $inst $pin $net
+}
+
+# Free a spare cell's inputs from its group's tie net
 proc untie_inputs {inst} {
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {

@@ -91,8 +91,7 @@ connect_pin $done_inverter Y $done_net
 connect_pin $done_next A1 $done_net
 connect_pin $done_next A2 $event_net
 connect_pin $done_next B $clear_n_net
-connect_pin $done_next Y $done_d
-connect_pin $done_flop D $done_d
+drive_pin $done_next $done_flop D $done_d
 
 # Add done to bit 2 of the STATUS snapshot: old D OR (armed AND STATUS AND done)
 set status_gate [group_member $groups $done_group nor2_0]
@@ -107,9 +106,7 @@ connect_pin $status_or A1 $response2_old
 connect_pin $status_or A2 $response2_old
 connect_pin $status_or B1 $armed_net
 connect_pin $status_or B2 $status_done
-disconnect_pin $response2 D
-connect_pin $status_or Y $response2_d
-connect_pin $response2 D $response2_d
+drive_pin $status_or $response2 D $response2_d
 
 # Turn ID bit 0 into a 0: keep the old D only for a capture or a scratch read
 set id0_gate [group_member $groups $id_group oa21]
@@ -118,9 +115,7 @@ set read0_d [eco_net eco_read_data_0]
 connect_pin $id0_gate A1 $capture_net
 connect_pin $id0_gate A2 $scratch_select_net
 connect_pin $id0_gate B $read0_old
-disconnect_pin $read0 D
-connect_pin $id0_gate Y $read0_d
-connect_pin $read0 D $read0_d
+drive_pin $id0_gate $read0 D $read0_d
 
 # Turn ID bit 1 into a 1 with bit 0's old form on bit 1's response and scratch
 set id1_terms_gate [group_member $groups $id_group ao22]
@@ -132,12 +127,9 @@ connect_pin $id1_terms_gate A1 $capture_net
 connect_pin $id1_terms_gate A2 [pin_net $response1 QN]
 connect_pin $id1_terms_gate B1 [pin_net $scratch1 QN]
 connect_pin $id1_terms_gate B2 $scratch_select_net
-connect_pin $id1_terms_gate Y $id1_terms
-connect_pin $id1_gate A $id1_terms
+drive_pin $id1_terms_gate $id1_gate A $id1_terms
 connect_pin $id1_gate B $idle_or_reset_net
-disconnect_pin $read1 D
-connect_pin $id1_gate Y $read1_d
-connect_pin $read1 D $read1_d
+drive_pin $id1_gate $read1 D $read1_d
 
 # Stitch the flip-flop into the nearest link of a shortest clk chain
 set chains [read_scan_chains $base_dir/scan_chains_tree.txt]
@@ -147,7 +139,6 @@ set before_inst [find_instance $before]
 set after_inst [find_instance $after]
 set link_net [pin_net $before_inst QN]
 puts "eco: stitched into chain $chain between $before and $after ([$link_net getName])"
-disconnect_pin $after_inst SI
 connect_pin $after_inst SI $done_qn
 connect_pin $done_flop SI $link_net
 write_scan_chains $chains $chain $position [$done_flop getName] $::env(FLOW_BUILD)/scan_chains_tree.txt
@@ -177,6 +168,5 @@ puts "eco: [llength $changed] nets changed"
 puts "eco: [llength $rerouted] new or rewired nets to route whole: $rerouted"
 puts "eco: [llength $branched] nets that keep their wiring and get a branch: $branched"
 
-write_db $::env(FLOW_BUILD)/eco_edit.odb
 write_def $::env(FLOW_BUILD)/eco_edit.def
 puts "eco: wrote the edited layout"
