@@ -26,7 +26,7 @@ module scg_apb (
   input  logic        main_rst_n
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h5C47_0001;
+  localparam logic [31:0] IDENTIFIER = 32'h5C47_0002;
 
   // Every write writes all 32 bits.
   logic unused_strobe;
