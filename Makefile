@@ -20,9 +20,9 @@ include $(sort $(wildcard mk/*.mk))
 
 all: layout
 
-# Sign-off: every result from the checkout to GDS, the project's own checks on release 1.1's layout and
-# on the ECO's, then both whole sign-off runs (SIGNOFF_FLAGS=--record writes the ECO's rows of
-# runs/signoff.csv) and the split of release 1.1's workload power by group
+# Sign-off: every result from the checkout to GDS, the project's own checks on the layout, the
+# whole sign-off run (SIGNOFF_FLAGS=--record writes its rows of runs/signoff.csv) and the split of
+# the workload power by group
 .PHONY: signoff
 signoff: layout
 	$(MAKE) vt-share-refuses-slvt techsetup-refuses-withdrawn equiv-stitch scan-shift scan-shift-refuses-broken \
@@ -35,24 +35,13 @@ signoff: layout
 	$(MAKE) check-floorplan FLOW_CHECK_STAGE=6_final
 	$(MAKE) check-port-clocks port-clocks-refuses-skew
 	$(MAKE) hold-cells hold-cells-refuses
-	$(MAKE) handoff timing-model-refuses-bad handoff-sdc-refuses-budget abstract-refuses-bad
+	$(MAKE) handoff register-id-refuses-missing timing-model-refuses-bad handoff-sdc-refuses-budget abstract-refuses-bad
 	$(MAKE) check-handoff
-	$(MAKE) eco-base-check eco-src eco-src-refuses-bad-patch
-	$(MAKE) eco-equiv-synth
-	$(MAKE) eco-checks mask-diff-refuses-base eco-base-check-refuses-other
-	$(MAKE) -j 2 signoff-release-1-1 signoff-eco
+	$(MAKE) signoff-scg
 	$(MAKE) power-groups power-groups-refuses
 
-# The whole sign-off runs of both layouts, side by side. Release 1.1's run is
-# held to its record, and only the ECO's run takes SIGNOFF_FLAGS (--record),
-# since two runs must not write the record at once.
-SIGNOFF_SIDE_THREADS := $(shell expr $(THREADS) - 1)
-
-.PHONY: signoff-release-1-1 signoff-eco
-signoff-release-1-1:
-	signoff run signoff/scg.toml -j $(SIGNOFF_SIDE_THREADS) > $(BUILD)/signoff_scg.log 2>&1; \
+# The whole sign-off run of the layout
+.PHONY: signoff-scg
+signoff-scg:
+	signoff run signoff/scg.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_scg.log 2>&1; \
 		status=$$?; tail -40 $(BUILD)/signoff_scg.log; exit $$status
-
-signoff-eco:
-	signoff run signoff/scg_eco.toml -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_scg_eco.log 2>&1; \
-		status=$$?; tail -40 $(BUILD)/signoff_scg_eco.log; exit $$status

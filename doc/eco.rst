@@ -6,6 +6,12 @@ Release 1.2 is the routed layout of release 1.1 with two register changes made i
 revision of the metal masks. The interface description gives the function. This note gives how the change is
 built from the spare cells that release 1.1 placed, how it is checked, and what it costs.
 
+This note describes the repository as it stood for release 1.2, up to commit 8a8eda8. Release 2.0 folded the two
+patches into ``rtl/`` and ``tb/`` and removed the change's stage (``eco/``, ``mk/eco.mk``, ``mk/masks.mk``), its
+sign-off configuration and its base hash check from main, since they apply to release 1.1's database only. The
+files, targets and paths named below are those of commit 8a8eda8, where ``make signoff`` still rebuilds release
+1.2 (README, the rebuild of earlier releases).
+
 The frozen design
 -----------------
 
