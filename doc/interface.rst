@@ -21,7 +21,7 @@ Ports
    * - ``clk``
      - in
      -
-     - Main clock, 1.0 GHz in the functional mode.
+     - Main clock, 1.0 GHz in the functional mode; release 2.0 adds a grade at 1.1 GHz.
    * - ``rst_n``
      - in
      - async
@@ -265,8 +265,10 @@ and ignore writes.
      - ``ID``
      - APB
      - RO
-     - 0x5C470002 from release 1.2 (0x5C470001 in releases 1.0 and 1.1). Bits 7:0 give the revision of the metal
-       masks, which each metal-only change raises.
+     - 0x5C470002 from release 1.2 on (0x5C470001 in releases 1.0 and 1.1). From release 2.0 on the value names
+       the register interface: it changes only when the registers change, and a new layout or metal fix with the
+       same registers keeps it. In releases 1.0 to 1.2 bits 7:0 counted the metal mask revisions. The hand-off
+       manifest gives the base and metal revision of each layout (see Releases).
    * - 0x004
      - ``SCRATCH``
      - APB
@@ -336,11 +338,53 @@ Release 1.2 is a metal-only change of the release 1.1 layout, made from its spar
 registers, and nothing else does (ports, pin order, timing budgets, latency and throughput stay as they were):
 
 * ``STATUS`` bit 2 ``done``, as described above. Before release 1.2 the bit read 0.
-* ``ID`` reads 0x5C470002. Its low byte is the revision of the metal masks, 1 for releases 1.0 and 1.1.
+* ``ID`` reads 0x5C470002. In release 1.2 its low byte counted the metal mask revisions, 1 for releases 1.0 and
+  1.1; from release 2.0 on the value names the register interface.
 
 The flip-flop that holds ``done`` is a scan stage, so scan chain 0 grows from 1,597 to 1,598 stages, which is
 still the longest length, and the scan order of the hand-off views changes. Scan patterns of release 1.1 do not
 serve release 1.2 and must be generated again from the new scan order.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a new layout of release 1.2's design, with new base layers, built to be rated at 1.1 GHz as well as
+1.0 GHz on ``clk``. The ports, the pin order, the registers, ``ID`` (0x5C470002), the port timing budgets in
+absolute time, ``apb_pclk``, the gather latency and the cycle behaviour at every port are release 1.2's. The scan
+chains are stitched again in the new layout, so their lengths and order are those of release 2.0's hand-off views,
+and scan patterns of release 1.2 do not serve it.
+
+Releases
+--------
+
+``ID`` tells software which register interface it talks to. Which layout a part carries is told by the hand-off
+manifest, which gives the base revision (a new set of base layers) and the metal revision (a metal-only change on
+that base).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 24 48
+
+   * - Release
+     - ``ID``
+     - Layout
+     - Registers
+   * - 1.0
+     - 0x5C470001
+     - base 1, metal 1
+     - As described, with ``STATUS`` bit 2 reading 0
+   * - 1.1
+     - 0x5C470001
+     - base 2, metal 1
+     - As release 1.0
+   * - 1.2
+     - 0x5C470002
+     - base 2, metal 2
+     - ``STATUS`` bit 2 ``done`` added
+   * - 2.0
+     - 0x5C470002
+     - base 3, metal 1
+     - As release 1.2
 
 Shared resources
 ----------------

@@ -32,6 +32,16 @@ $(HANDOFF_DIR)/scan_chains.txt: $(FLOW_BUILD)/6_final.odb
 HANDOFF_COPIES := $(HANDOFF_DIR)/scg.gds $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/tech.tcl $(HANDOFF_DIR)/tech.mk \
 	$(HANDOFF_DIR)/scan_chains.txt
 
+# The layout's release and its base and metal revision. The base revision counts
+# new base-layer layouts (1.0: 1, 1.1: 2, 2.0: 3), the metal revision the metal
+# changes on one base (1.2 was metal revision 2 of base 2). The register
+# interface ID is read from the RTL.
+LAYOUT_RELEASE := 2.0
+LAYOUT_BASE_REVISION := 3
+LAYOUT_METAL_REVISION := 1
+REGISTER_ID_SOURCE := rtl/scg_apb.sv
+REGISTER_ID_CASES := $(BUILD)/handoff-cases/register_id
+
 # Manifest of every file in the folder, the work folder aside. A work tree
 # that differs from its commit is named so, since the files then come from
 # uncommitted sources. The views come from mk/layout.mk, which make reads
@@ -39,7 +49,10 @@ HANDOFF_COPIES := $(HANDOFF_DIR)/scg.gds $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_
 handoff: views $(HANDOFF_COPIES)
 	@commit=$$(git rev-parse HEAD); \
 	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit with uncommitted changes"; fi; \
+	register_id=$$(python3 scripts/register_id.py $(REGISTER_ID_SOURCE)) || { echo "handoff: $$register_id"; exit 1; }; \
 	{ echo "# scg hand-off, built from commit $$commit"; \
+	  echo "# layout of release $(LAYOUT_RELEASE): base revision $(LAYOUT_BASE_REVISION), metal revision $(LAYOUT_METAL_REVISION)"; \
+	  echo "# register interface ID $$register_id"; \
 	  echo "# file size_bytes sha256"; \
 	  cd $(HANDOFF_DIR) && find . -path ./work -prune -o -type f ! -name 'MANIFEST*' -printf '%P\n' | LC_ALL=C sort \
 	    | while read -r file; do echo "$$file $$(stat -c %s "$$file") $$(sha256sum "$$file" | cut -d' ' -f1)"; done; \
@@ -50,7 +63,16 @@ handoff: views $(HANDOFF_COPIES)
 	done; \
 	mv $(HANDOFF_DIR)/MANIFEST.new $(HANDOFF_DIR)/MANIFEST; \
 	echo "handoff: $$listed files in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/MANIFEST"
-	@head -1 $(HANDOFF_DIR)/MANIFEST
+	@head -3 $(HANDOFF_DIR)/MANIFEST
+
+# Show the ID reading failing on a copy of the APB unit without its IDENTIFIER
+.PHONY: register-id-refuses-missing
+register-id-refuses-missing:
+	@mkdir -p $(REGISTER_ID_CASES)
+	sed '/localparam.*IDENTIFIER/d' $(REGISTER_ID_SOURCE) > $(REGISTER_ID_CASES)/no_identifier.sv
+	@if python3 scripts/register_id.py $(REGISTER_ID_CASES)/no_identifier.sv; then \
+		echo "register-id-refuses-missing: FAIL, an ID was read from a unit without one"; exit 1; \
+	else echo "register-id-refuses-missing: PASS, the reading failed"; fi
 
 # Every check of the views against the layout
 check-handoff: check-abstract check-handoff-sdc check-timing-model
