@@ -15,35 +15,49 @@ halves, and the neighbour's quarter shaded. It is written by `flow/final_picture
 Release 1.2 differs only in 289 um of wiring on M2 to M5 around two spare-cell groups, which this scale does not
 show; `doc/eco.rst` has a picture of the change.
 
-**Release 1.2 is signed off.** It is release 1.1's routed layout changed in its metal and via layers alone, from
-its spare cells: `STATUS` bit 2 `done` and `ID` 0x5C470002 (`doc/eco.rst`). `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a clean clone of commit 14c6da6 with an empty `build/` rebuilt release 1.1 byte for
-byte, checked its hash, applied the patches and the ECO stage, passed every check of the project's own on both
-layouts, and ended in `SIGNOFF PASS scg_eco: 29 passed` for release 1.2 and `SIGNOFF PASS scg: 29 passed` for
-release 1.1 (`runs/release_1_2.rst`, figures in `runs/signoff.csv`). The frozen comparison with release 1.1 found
-no cell added, removed, resized or moved, and 25 nets rerouted, the ones that the change touches. Eight masks
-change: M2 to M5 and V1 to V4. The release run `signoff run signoff/scg_eco.toml --release` on that build, at
-commit 8c51360, ended in `SIGNOFF PASS scg_eco: 30 passed`, the record among them. `signoff/pending` lists no sign-off item, and one open target of the project's
-own: global routing of release 1.1 ended with 87 edges over its held-back capacity, where the target is none.
-`make handoff` and `make eco-views` build the hand-off views of the two releases, and the release notes
-(`doc/release_notes.rst`) list them with the known limits.
+**Release 1.2 is signed off; release 2.0 is in progress on main.** Release 2.0 is the same block closed at 1.1 GHz
+as well as 1.0 GHz on a new base-layer revision. Its first step is done: release 1.2's RTL and bench changes
+(`STATUS` bit 2 `done`, `ID` 0x5C470002) are folded into `rtl/`, `tb/` and `tests/bench/`, and release 1.2's
+metal-only change stage, its patches, its base hash check and its sign-off configuration have left main, since
+they apply to release 1.1's database only. `make layout` on main therefore builds a new layout of release 1.2's
+function at 1.0 GHz, which is not yet signed off; `runs/release_2_0.rst` records what has been run on it. From
+release 2.0 on `ID` names the register interface, and the hand-off manifest gives each layout's base and metal
+revision (`doc/interface.rst`, Releases). The figures below are release 1.2's.
+
+Release 1.2 is release 1.1's routed layout changed in its metal and via layers alone, from its spare cells
+(`doc/eco.rst`). `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit 14c6da6 with an empty
+`build/` rebuilt release 1.1 byte for byte, checked its hash, applied the patches and the change, passed every check
+of the project's own on both layouts, and ended in `SIGNOFF PASS scg_eco: 29 passed` for release 1.2 and `SIGNOFF
+PASS scg: 29 passed` for release 1.1 (`runs/release_1_2.rst`, figures in `runs/signoff.csv`). The frozen
+comparison with release 1.1 found no cell added, removed, resized or moved, and 25 nets rerouted, the ones that the
+change touches. Eight masks change: M2 to M5 and V1 to V4. The release run `signoff run signoff/scg_eco.toml
+--release` on that build, at commit 8c51360, ended in `SIGNOFF PASS scg_eco: 30 passed`, the record among them.
+`signoff/pending` lists no sign-off item, and one open target of the project's own: global routing of release 1.1
+ended with 87 edges over its held-back capacity, where the target is none. The release notes
+(`doc/release_notes.rst`) list the hand-off views of each release with the known limits.
 
 | Release | Commit it was built from | Record |
 |---|---|---|
-| 1.2 | 14c6da6 (record and release run at 8c51360) | `runs/release_1_2.rst` |
+| 1.2 | 14c6da6 (record and release run at 8c51360; the change's scripts last mended at 8a8eda8) | `runs/release_1_2.rst` |
 | 1.1 | 05fedb8 (record at f1d8a79 and e62c100) | `runs/release_1_1.rst` |
 | 1.0 | 7f8662d (record at 1a9a597 and 89ace38) | `runs/closure_signoff.rst`, `runs/release.rst` |
 
-Release 1.1's sources are unchanged since, so `make layout THREADS=8` at any later commit rebuilds its database
-(`build/flow`), which release 1.2's `make eco-base-check` holds to the recorded hash; its sign-off configuration is
-`signoff/scg.toml`. To rebuild release 1.0, check out commit 7f8662d in a clone of its own and run `make signoff
-THREADS=8` there. Its flow, RTL and configuration are those of that commit, and `build/` must be empty or a folder
-of its own. The release run of 1.0 compares with the record of commit 1a9a597.
+Each earlier release is rebuilt from its own commit, in a clone of its own with an empty `build/` (or a folder of
+its own), by `make signoff THREADS=8`; that commit's flow, RTL and configuration are the release's:
+
+- Release 1.2: check out commit 8a8eda8 (or 14c6da6, from which it was signed off; the later commits up to 8a8eda8
+  change records and the change's scripts only, and rebuild the same DEF and netlist). `make signoff` rebuilds
+  release 1.1's database with `THREADS=8`, holds it to the recorded hash, applies the change, and runs
+  `signoff/scg_eco.toml` for release 1.2 and `signoff/scg.toml` for release 1.1. `make eco-views` then builds
+  release 1.2's hand-off views in `build/eco/handoff`. Its release run compares with the record of commit 8c51360.
+- Release 1.1: the same `make signoff` at commit 8a8eda8 rebuilds it in `build/flow`, and `build/handoff` holds its
+  views; or check out 05fedb8. Its release run compares with the record of commit e62c100.
+- Release 1.0: check out commit 7f8662d. Its release run compares with the record of commit 1a9a597.
 
 ## Targets and results
 
-Figures come from release 1.2's whole sign-off run in `make signoff` on commit 14c6da6 (`runs/release_1_2.rst`)
-unless the row names another run; release 1.1's are in `runs/release_1_1.rst`. Setup is at SS and hold at SS, TT and FF, with 5% OCV (10% on the macros) and the
+These are release 1.2's figures. They come from its whole sign-off run in `make signoff` on commit 14c6da6
+(`runs/release_1_2.rst`) unless the row names another run; release 1.1's are in `runs/release_1_1.rst`. Setup is at SS and hold at SS, TT and FF, with 5% OCV (10% on the macros) and the
 specification's uncertainty.
 
 | Target | Limit | Measured | Status | Run |
@@ -61,13 +75,13 @@ specification's uncertainty.
 | Datapath utilization at placement | 48% | 46.3% | met | `scripts/check_floorplan.tcl` |
 | Outline | the 220 x 220 um box | 48,400 um2 | met | sign-off `goals` |
 | Cells | about 50,000 | 49,570 synthesized (patched RTL), 58,503 placed | met | sign-off `size`, `placement` |
-| Spare cells | 1% to 2% of the cells | 649 in 59 groups, 1.19%; 8 used by release 1.2, 641 left | met | `flow/spares.tcl`, `eco/spare_eco.tcl` |
+| Spare cells | 1% to 2% of the cells | 649 in 59 groups, 1.19%; 8 used by release 1.2, 641 left | met | `flow/spares.tcl`, `eco/spare_eco.tcl` at 8a8eda8 |
 | Signal layers | M1 to M7, M8 and M9 power only | as limited | met | sign-off `routing` (`top_layer`) |
 | Clock skew and port skew | sign-off's bars | 27.1 ps, 9.7 ps | met | sign-off `clocks` |
 | Clock spread and insertion at port registers | 30 ps; 350 ps SS, 250 ps FF | 13.9 ps; 305.6 ps SS, 188.9 ps FF | met | `make check-port-clocks` |
 | Full scan | every flip-flop but synchronizers | 9 chains (2 x 1,597, 6 x 1,598, 77) | met | `make scan-shift` on the routed netlist |
 | No control output unknown after reset | four-state simulation | none unknown | met | `make xcheck` on RTL and the routed netlist |
-| Equivalence of the routed netlist | equal to the RTL | equivalent to the patched RTL (`scan_en` = 0) | met | `make eco-checks`, sign-off `equiv` |
+| Equivalence of the routed netlist | equal to the RTL | equivalent to the patched RTL (`scan_en` = 0) | met | `make eco-checks` at 8a8eda8, sign-off `equiv` |
 | Line and branch coverage | at least 90% | 99.3%, 99.0% | met | sign-off `coverage` |
 | Mutants caught, all and control | 85%, 70% | 93.3%, 100% (95.0% by the main bench alone, which binds at a release) | met | sign-off `mutants` |
 | Routing, DRC, LVS | no marker, no open | none | met | sign-off `routing`, `drc`, `lvs` |
@@ -128,16 +142,12 @@ Yices for the proofs, with the ASAP7 platform under `$FLOW_HOME`. `build/` recei
 | `make gating-share` | the share of the synthesized registers behind a clock gate |
 | `make power-groups` | the workload power of the whole sign-off run by group, unit and flavour |
 | `make proofs` | the proofs behind the surviving mutants, and `make proofs-refusals` their failing cases |
-| `make handoff` | the hand-off folder `build/handoff/` with its manifest |
+| `make handoff` | the hand-off folder `build/handoff/` with its manifest, which names the layout's base and metal revision and the register interface ID |
 | `make check-handoff` | the abstract, the hand-off constraints and the timing models against the layout |
-| `make eco-src`, `make eco-synth` | the patched copy of the sources for release 1.2 in `build/eco/src`, and its synthesis |
-| `make eco-layout` | release 1.2: the base check, then the change on the spare cells of release 1.1's routed database, in `build/eco/flow` |
-| `make eco-checks` | the project's checks on release 1.2's layout, its hand-off views in `build/eco/handoff`, and the mask comparison |
-| `make mask-diff` | the masks that differ between release 1.1's GDS and release 1.2's, failing on any base layer |
-| `make signoff` | everything from a clean checkout to GDS, the project's checks on both releases, then `signoff run` on `signoff/scg.toml` and `signoff/scg_eco.toml` side by side (`SIGNOFF_FLAGS=--record` records release 1.2's figures) and the power split |
+| `make signoff` | everything from a clean checkout to GDS, the project's checks on the layout, then `signoff run` on `signoff/scg.toml` (`SIGNOFF_FLAGS=--record` records its figures) and the power split |
 
-The test command is `bash .ci/run`. It runs `signoff run signoff/scg.toml --only lock,design,bench,coverage,mutants`,
-and the same for `signoff/scg_eco.toml` on the patched copy, beside synthesis and the flow through scan stitching with the floorplan check and its refusal cases, then the
+The test command is `bash .ci/run`. It runs `signoff run signoff/scg.toml --only lock,design,bench,coverage,mutants`
+beside synthesis and the flow through scan stitching with the floorplan check and its refusal cases, then the
 equivalence of the stitched netlist, the scan shift and four-state simulations, the proofs, their refusal cases,
 and `signoff run --early` on the stitched DEF, side by side.
 
@@ -146,7 +156,7 @@ and `signoff run --early` on the stitched DEF, side by side.
 - `doc/plan.rst`: the design plan (pipeline, memory map, throughput, clocks, floorplan, utilization)
 - `doc/interface.rst`: everything seen at the ports and registers
 - `doc/integration.rst`: notes for chip integration
-- `doc/eco.rst`: release 1.2, the metal-only change on the spare cells
+- `doc/eco.rst`: release 1.2, the metal-only change on the spare cells (its scripts are at commit 8a8eda8)
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/release_notes.rst`: what each release hands off and its known limits
 - `runs/`: the table of runs and a record of each run that decided something
