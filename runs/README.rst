@@ -27,3 +27,4 @@ estimates. The other files of this folder are the records of the runs.
    16, "37dde63 to a2a604f, before commit", "ECO on release 1.1's database: three routing attempts, sign-off of logic, timing, layout and decks (trial)", 220, "+55.2 (flow)", 0, "+8.1 to +8.2 (flow)", not run, "0 router", "9,566", release_1_2.rst
    17, 14c6da6, "ECO on release 1.1's database, GDS, make signoff, both whole sign-offs (PASS)", 220, +62.5, 0, +6.3, "87 edges, release 1.1's global route", "0 router, 0 DRC", "9,566", release_1_2.rst
    18, 8c51360, "release run of release 1.2 on the build of row 17 (PASS)", 220, +62.5, 0, +6.3, "87 edges, release 1.1's global route", "0 router, 0 DRC", "9,566", release_1_2.rst
+   19, 0494c5c, "release 1.2 folded into the sources: function checks and CI through scan stitching", none, "+2 (synthesis estimate)", 0, not run, not run, not run, "49,578 cells synthesized", release_2_0.rst
