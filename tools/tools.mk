@@ -80,7 +80,7 @@ synth: $(SYNTH_DIR)/scg.v
 $(SYNTH_DIR)/inputs.sha256: $(TECH_DIR)/tech.tcl tools-force
 	$(call content_stamp,$(RTL_FILES) $(DESIGN_DESCRIPTION) tools/synth.tcl constraints/scg_func.sdc $(SIGNOFF_SDC) $(TECH_DIR)/tech.tcl \
 		$$(sed -n 's/^TECH_CELL_LIBS_SLOW := //p; s/^TECH_MACRO_LIBS_SLOW := //p' $(TECH_DIR)/tech.mk),\
-		"$$($(SYNTH) --version)" "rob_depth=$(ROB_DEPTH)" "units=$(SYNTH_UNITS)")
+		"$$($(SYNTH) --version)" "rob_depth=$(ROB_DEPTH)" "units=$(SYNTH_UNITS)" "clk_period=$(SCG_CLK_PERIOD)")
 
 $(SYNTH_DIR)/scg.v $(SYNTH_DIR)/cells_by_unit.txt &: SHELL := /bin/bash
 $(SYNTH_DIR)/scg.v $(SYNTH_DIR)/cells_by_unit.txt &: $(SYNTH_DIR)/inputs.sha256
