@@ -10,6 +10,17 @@ ROOT := $(CURDIR)
 BUILD := build
 STAMP := sh scripts/stamp.sh
 
+# Period of clk in ps that synthesis and the layout close at: the 1.1 GHz grade.
+# The constraints read it from the environment. A step that judges the layout
+# at the other grade sets it on its own command line. The period is kept in a
+# file that is rewritten only when it changes, so that the stages see a new
+# period as content.
+LAYOUT_CLK_PERIOD := 909
+override SCG_CLK_PERIOD := $(LAYOUT_CLK_PERIOD)
+export SCG_CLK_PERIOD
+GRADE_FILE := $(BUILD)/clk_period.txt
+$(shell mkdir -p $(BUILD) && { [ "$$(cat $(GRADE_FILE) 2>/dev/null)" = "$(LAYOUT_CLK_PERIOD)" ] || echo $(LAYOUT_CLK_PERIOD) > $(GRADE_FILE); })
+
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: all FORCE
@@ -21,8 +32,8 @@ include $(sort $(wildcard mk/*.mk))
 all: layout
 
 # Sign-off: every result from the checkout to GDS, the project's own checks on the layout, the
-# whole sign-off run (SIGNOFF_FLAGS=--record writes its rows of runs/signoff.csv) and the split of
-# the workload power by group
+# whole sign-off run at each grade (SIGNOFF_FLAGS=--record writes their rows of runs/signoff.csv)
+# and the split of the workload power by group
 .PHONY: signoff
 signoff: layout
 	$(MAKE) vt-share-refuses-slvt techsetup-refuses-withdrawn equiv-stitch scan-shift scan-shift-refuses-broken \
@@ -37,11 +48,16 @@ signoff: layout
 	$(MAKE) hold-cells hold-cells-refuses
 	$(MAKE) handoff register-id-refuses-missing timing-model-refuses-bad handoff-sdc-refuses-budget abstract-refuses-bad
 	$(MAKE) check-handoff
-	$(MAKE) signoff-scg
-	$(MAKE) power-groups power-groups-refuses
+	$(MAKE) signoff-grades
+	$(MAKE) power-groups POWER_SIGNOFF=$(BUILD)/signoff/scg_1g1 POWER_DIR=$(BUILD)/power/scg_1g1
+	$(MAKE) power-groups POWER_SIGNOFF=$(BUILD)/signoff/scg POWER_DIR=$(BUILD)/power/scg
+	$(MAKE) power-groups-refuses POWER_SIGNOFF=$(BUILD)/signoff/scg_1g1
 
-# The whole sign-off run of the layout
-.PHONY: signoff-scg
-signoff-scg:
-	signoff run signoff/scg.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_scg.log 2>&1; \
-		status=$$?; tail -40 $(BUILD)/signoff_scg.log; exit $$status
+# The whole sign-off run of the layout at each speed grade, side by side, each
+# with half the threads. Each writes its own rows of runs/signoff.csv.
+SIGNOFF_CONFIGS := scg_1g1 scg
+SIGNOFF_THREADS ?= $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
+
+.PHONY: signoff-grades
+signoff-grades:
+	@pids=""; for config in $(SIGNOFF_CONFIGS); do 		echo "signoff-grades: $$config started"; 		signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$config.log 2>&1 & 		pids="$$pids $$!"; 	done; 	status=0; for pid in $$pids; do wait $$pid || status=1; done; 	for config in $(SIGNOFF_CONFIGS); do echo "=== $$config"; tail -40 $(BUILD)/signoff_$$config.log; done; 	exit $$status

@@ -1,7 +1,12 @@
 # scg functional mode
 
+# Grade
+# The two speed grades differ only in clk's period: 1000 ps at 1.0 GHz and 909 ps at 1.1 GHz.
+# The configuration of each grade sets SCG_CLK_PERIOD, and the layout is closed at 909 ps.
+set clk_period $::env(SCG_CLK_PERIOD)
+
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -58,7 +63,7 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 # Scan inputs
 # The tester holds scan_in still in this mode, but the scan flip-flops keep their scan-input checks,
 # so each chain's input gets half a cycle of its own clock.
-set_input_delay {*}$main_clock -max 500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$main_clock -max [expr {$clk_period / 2.0}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$main_clock -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$apb_clock -max 5000 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[8]}]
@@ -66,27 +71,27 @@ set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[8]}]
 # Asynchronous resets
 # rst_n asserts at any time and is released through its reset synchronizer, so it has no input delay.
 # One clk period bounds its net, which keeps the release spread small.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # Hold does not apply to an asynchronous assertion
 set_false_path -hold -from [get_ports rst_n]
 # apb_presetn is bounded like rst_n, though its own clock is ten times slower
-set_max_delay 1000 -ignore_clock_latency -from [get_ports apb_presetn]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports apb_presetn]
 # Hold does not apply to an asynchronous assertion
 set_false_path -hold -from [get_ports apb_presetn]
 
 # Crossings between clk and apb_pclk
 # Each single bit enters a two-flop synchronizer. One clk period bounds the path to the first stage,
 # which leaves that stage nearly a full cycle to resolve.
-set_max_delay 1000 -ignore_clock_latency -to [get_cells -hierarchical {*request_sync.stage* *acknowledge_sync.stage* *main_reset_sync.stage*}]
+set_max_delay $clk_period -ignore_clock_latency -to [get_cells -hierarchical {*request_sync.stage* *acknowledge_sync.stage* *main_reset_sync.stage*}]
 # Hold does not apply between asynchronous clocks
 set_false_path -hold -to [get_cells -hierarchical {*request_sync.stage* *acknowledge_sync.stage* *main_reset_sync.stage*}]
 # The request fields are loaded with the request and read only after it has passed its synchronizer,
 # at least one clk period later, so one clk period bounds them.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells -hierarchical {*request_write* *request_index* *request_data*}] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_cells -hierarchical {*request_write* *request_index* *request_data*}] -to [get_clocks clk]
 # Hold does not apply between asynchronous clocks
 set_false_path -hold -from [get_cells -hierarchical {*request_write* *request_index* *request_data*}] -to [get_clocks clk]
 # The response is loaded with the acknowledge and read only after that has passed its synchronizer,
 # at least one apb_pclk period later, so one clk period bounds it with room to spare.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells -hierarchical {*response_data* *response_error*}] -to [get_clocks apb_pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_cells -hierarchical {*response_data* *response_error*}] -to [get_clocks apb_pclk]
 # Hold does not apply between asynchronous clocks
 set_false_path -hold -from [get_cells -hierarchical {*response_data* *response_error*}] -to [get_clocks apb_pclk]

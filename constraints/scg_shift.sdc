@@ -1,5 +1,8 @@
 # scg scan shift mode
 
+# Functional clk period of the grade, which bounds the resets and crossings as in the functional mode
+set clk_period $::env(SCG_CLK_PERIOD)
+
 # Clocks, both shifting at 100 MHz
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
@@ -54,27 +57,27 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 # Asynchronous resets
 # rst_n asserts at any time and is released through its reset synchronizer, so it has no input delay.
 # It keeps the functional mode's bound of one clk period, so that one layout serves both modes.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # Hold does not apply to an asynchronous assertion
 set_false_path -hold -from [get_ports rst_n]
 # apb_presetn is bounded like rst_n
-set_max_delay 1000 -ignore_clock_latency -from [get_ports apb_presetn]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports apb_presetn]
 # Hold does not apply to an asynchronous assertion
 set_false_path -hold -from [get_ports apb_presetn]
 
 # Crossings between clk and apb_pclk
 # Each single bit enters a two-flop synchronizer. One clk period bounds the path to the first stage,
 # which leaves that stage nearly a full cycle to resolve.
-set_max_delay 1000 -ignore_clock_latency -to [get_cells -hierarchical {*request_sync.stage* *acknowledge_sync.stage* *main_reset_sync.stage*}]
+set_max_delay $clk_period -ignore_clock_latency -to [get_cells -hierarchical {*request_sync.stage* *acknowledge_sync.stage* *main_reset_sync.stage*}]
 # Hold does not apply between asynchronous clocks
 set_false_path -hold -to [get_cells -hierarchical {*request_sync.stage* *acknowledge_sync.stage* *main_reset_sync.stage*}]
 # The request fields are loaded with the request and read only after it has passed its synchronizer,
 # at least one clk period later, so one clk period bounds them.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells -hierarchical {*request_write* *request_index* *request_data*}] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_cells -hierarchical {*request_write* *request_index* *request_data*}] -to [get_clocks clk]
 # Hold does not apply between asynchronous clocks
 set_false_path -hold -from [get_cells -hierarchical {*request_write* *request_index* *request_data*}] -to [get_clocks clk]
 # The response is loaded with the acknowledge and read only after that has passed its synchronizer,
 # at least one apb_pclk period later, so one clk period bounds it with room to spare.
-set_max_delay 1000 -ignore_clock_latency -from [get_cells -hierarchical {*response_data* *response_error*}] -to [get_clocks apb_pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_cells -hierarchical {*response_data* *response_error*}] -to [get_clocks apb_pclk]
 # Hold does not apply between asynchronous clocks
 set_false_path -hold -from [get_cells -hierarchical {*response_data* *response_error*}] -to [get_clocks apb_pclk]

@@ -10,7 +10,7 @@ ifdef FLOW_DIE_SIZE
 export FLOW_DIE_SIZE
 endif
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(GRADE_FILE)
 LAYOUT_VIEWER ?= openroad
 
 .PHONY: floorplan scan-swap global-place scan-stitch place flow-ci check-floorplan \
