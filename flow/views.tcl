@@ -55,7 +55,7 @@ if {$view eq "model"} {
   set corner [lindex $corners 0]
   set model_file $view_dir/scg_${mode}_$corner.lib
   write_timing_model -library_name scg_${mode}_$corner -cell_name $design $model_file
-  puts "views: wrote $model_file"
+  puts "views: wrote $model_file with clk at $::env(SCG_CLK_PERIOD) ps"
   exit
 }
 
@@ -71,12 +71,12 @@ if {$view eq "spef"} {
 }
 
 if {$view eq "sdc"} {
-  # Read the mode's constraints on the extracted layout, so that the port
-  # budgets take the routed clock arrival, then write them out evaluated
+  # Read the mode's constraints of the grade on the extracted layout, so that
+  # the port budgets take the routed clock arrival, then write them out evaluated
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   read_constraints
   set mode $::env(FLOW_VIEW_MODE)
-  set sdc_out $view_dir/scg_$mode.sdc
+  set sdc_out [file normalize $::env(FLOW_VIEW_FILE)]
   write_sdc -digits 6 $sdc_out
 
   # Drop the library name from the driving cells, which names the slow corner's
@@ -91,7 +91,7 @@ if {$view eq "sdc"} {
   set channel [open $sdc_out w]
   puts -nonewline $channel $text
   close $channel
-  puts "views: wrote $sdc_out"
+  puts "views: wrote $sdc_out, the $mode mode at the grade of $::env(SCG_CLK_PERIOD) ps"
   exit
 }
 

@@ -74,92 +74,143 @@ register-id-refuses-missing:
 		echo "register-id-refuses-missing: FAIL, an ID was read from a unit without one"; exit 1; \
 	else echo "register-id-refuses-missing: PASS, the reading failed"; fi
 
-# Every check of the views against the layout
+# Every check of the views against the layout: the abstract once, the
+# constraints and the timing models at each speed grade
 check-handoff: check-abstract check-handoff-sdc check-timing-model
 
-# Timing models at SS and FF of each mode against the flat netlist, its SPEF and the mode's constraints.
-# The flat timing comes first, for all four runs, and the models are then compared with it.
-TIMING_MODEL_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_WORK=$(HANDOFF_WORK) $(PNR) scripts/check_timing_model.tcl
+# Open a shell loop over the grades given, setting grade, period (clk's, in ps)
+# and prefix (of the grade's constraint files). The grades come from mk/layout.mk.
+handoff_grade_loop = for entry in $(foreach grade,$(1),$(grade):$(VIEW_GRADE_PERIOD_$(grade)):$(VIEW_GRADE_PREFIX_$(grade))); do \
+	IFS=: read -r grade period prefix <<< "$$entry";
+
+# Grades of the refusal cases, each run taking seconds: the layout's grade first, then the other
+HANDOFF_REFUSAL_GRADES = $(VIEW_LAYOUT_GRADE) $(filter-out $(VIEW_LAYOUT_GRADE),$(VIEW_GRADES))
+
+# Timing models at SS and FF of each mode against the flat netlist, its SPEF and the mode's constraints of each
+# grade. Both grades share the models, and each grade's flat timing judges them with its own port constraints.
+# The flat timing comes first, for all eight runs, and the models are then compared with it.
+TIMING_MODEL_RUN = $(call timing_model_run)
+
+# Run the check in a work folder, $(1), or in the check's own
+timing_model_run = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_WORK=$(or $(1),$(HANDOFF_WORK)) $(PNR) scripts/check_timing_model.tcl
 
 timing-model-flat: handoff
 	@mkdir -p $(HANDOFF_WORK)
-	@for mode in $(VIEW_MODES); do for corner in $(HANDOFF_CHECK_CORNERS); do \
-		log=$(HANDOFF_WORK)/timing_model_$${mode}_$${corner}.flat.log; \
-		echo "timing-model-flat: $$mode at $$corner"; \
-		HANDOFF_ROLE=flat HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(TIMING_MODEL_RUN) > $$log 2>&1 \
-			|| { grep 'FAIL\|Error' $$log; echo "timing-model-flat: FAIL, see $$log"; exit 1; }; \
-	done; done
+	@$(call handoff_grade_loop,$(VIEW_GRADES)) for mode in $(VIEW_MODES); do for corner in $(HANDOFF_CHECK_CORNERS); do \
+		log=$(HANDOFF_WORK)/timing_model_$${grade}_$${mode}_$${corner}.flat.log; \
+		echo "timing-model-flat: $$grade ($$period ps) $$mode at $$corner"; \
+		SCG_CLK_PERIOD=$$period HANDOFF_ROLE=flat HANDOFF_GRADE=$$grade HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+			HANDOFF_SDC=$(HANDOFF_DIR)/scg_$$prefix$$mode.sdc $(TIMING_MODEL_RUN) > $$log 2>&1 \
+			|| { grep 'FAIL\|Error' $$log; echo "timing-model-flat: FAIL at $$grade, see $$log"; exit 1; }; \
+	done; done; done
 
 check-timing-model: timing-model-flat
-	@faults=0; for mode in $(VIEW_MODES); do for corner in $(HANDOFF_CHECK_CORNERS); do \
-		log=$(HANDOFF_WORK)/timing_model_$${mode}_$${corner}.model.log; \
-		HANDOFF_ROLE=model HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(TIMING_MODEL_RUN) > $$log 2>&1 || faults=$$((faults + 1)); \
-		grep '^check_timing_model\|^FAIL\|Error' $$log; \
-	done; done; \
-	if [ $$faults -ne 0 ]; then echo "check-timing-model: FAIL, $$faults of 4 runs failed"; exit 1; fi; \
-	echo "check-timing-model: PASS"
+	@failed=""; $(call handoff_grade_loop,$(VIEW_GRADES)) \
+		runs=0; faults=0; for mode in $(VIEW_MODES); do for corner in $(HANDOFF_CHECK_CORNERS); do \
+			log=$(HANDOFF_WORK)/timing_model_$${grade}_$${mode}_$${corner}.model.log; runs=$$((runs + 1)); \
+			SCG_CLK_PERIOD=$$period HANDOFF_ROLE=model HANDOFF_GRADE=$$grade HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+				$(TIMING_MODEL_RUN) > $$log 2>&1 || faults=$$((faults + 1)); \
+			grep '^check_timing_model\|^FAIL\|Error' $$log | grep -v '^check_timing_model [^:]*: port ' || true; \
+		done; done; \
+		if [ $$faults -ne 0 ]; then \
+			echo "check-timing-model: FAIL at $$grade ($$period ps), $$faults of $$runs runs failed"; failed="$$failed $$grade"; \
+		else echo "check-timing-model: PASS at $$grade ($$period ps), $$runs runs"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-timing-model: FAIL at$$failed"; exit 1; fi; \
+	echo "check-timing-model: PASS at $(VIEW_GRADES)"
 
 # Show the check failing on a model with one arc changed, on one whose popcount inputs' setup is 15 ps
-# looser than the allowance for the left-out output arcs covers, and on a model of the wrong corner
+# looser than the allowance for the left-out output arcs covers, on a model of the wrong corner, and on
+# constraints whose ingress budget leaves the block negative slack in the flat timing and the model alike.
+# The loosened setup is looked for on its port bus, since it need not move its group's worst slack.
 timing-model-refuses-bad: timing-model-flat
 	@mkdir -p $(HANDOFF_CASES)/timing_model
 	tclsh tests/cases/timing_model_arc_changed.tcl $(HANDOFF_DIR)/scg_func_slow.lib $(HANDOFF_CASES)/timing_model/arc_changed.lib
 	tclsh tests/cases/timing_model_setup_loosened.tcl $(HANDOFF_DIR)/scg_func_slow.lib $(HANDOFF_CASES)/timing_model/setup_loosened.lib
-	@for case in arc_changed:ingress/outputs/setup:$(HANDOFF_CASES)/timing_model/arc_changed.lib \
-			setup_loosened:ingress/inputs/setup:$(HANDOFF_CASES)/timing_model/setup_loosened.lib \
-			wrong_corner:.*:$(HANDOFF_DIR)/scg_func_fast.lib; do \
-		name=$${case%%:*}; figure=$${case#*:}; figure=$${figure%%:*}; model=$${case##*:}; \
-		log=$(HANDOFF_CASES)/timing_model/$$name.log; \
-		echo "timing-model-refuses-bad: $$name, func at SS with $$(basename $$model), which must fail"; \
-		status=0; HANDOFF_ROLE=model HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_MODEL=$$model \
-			HANDOFF_CASE_WORK=$(HANDOFF_CASES)/timing_model \
-			$(TIMING_MODEL_RUN) > $$log 2>&1 || status=$$?; \
-		grep '^FAIL\|FAIL,' $$log | head -4 || true; \
-		if [ $$status -eq 1 ] && grep -q "^FAIL $$figure: .*off the flat timing's" $$log; then \
-			echo "timing-model-refuses-bad: $$name refused"; \
+	@$(call handoff_grade_loop,$(HANDOFF_REFUSAL_GRADES)) \
+		for case in arc_changed:ingress/outputs/setup:$(HANDOFF_CASES)/timing_model/arc_changed.lib \
+				setup_loosened:port\ s_axis_tuser/inputs/setup:$(HANDOFF_CASES)/timing_model/setup_loosened.lib \
+				wrong_corner:.*:$(HANDOFF_DIR)/scg_func_fast.lib; do \
+			name=$${case%%:*}; figure=$${case#*:}; figure=$${figure%%:*}; model=$${case##*:}; \
+			log=$(HANDOFF_CASES)/timing_model/$${grade}_$$name.log; \
+			echo "timing-model-refuses-bad: $$name, $$grade ($$period ps) func at SS with $$(basename $$model), which must fail"; \
+			status=0; SCG_CLK_PERIOD=$$period HANDOFF_ROLE=model HANDOFF_GRADE=$$grade HANDOFF_MODE=func HANDOFF_CORNER=slow \
+				HANDOFF_MODEL=$$model HANDOFF_CASE_WORK=$(HANDOFF_CASES)/timing_model \
+				$(TIMING_MODEL_RUN) > $$log 2>&1 || status=$$?; \
+			grep '^FAIL\|FAIL,' $$log | head -4 || true; \
+			if [ $$status -eq 1 ] && grep -q "^FAIL $$figure: .*off the flat timing's" $$log; then \
+				echo "timing-model-refuses-bad: $$name refused at $$grade"; \
+			else \
+				echo "timing-model-refuses-bad: FAIL at $$grade, exit $$status without $$figure off the flat timing"; exit 1; \
+			fi; \
+		done; \
+		work=$(HANDOFF_CASES)/timing_model/$${grade}_budget_overrun; mkdir -p $$work; \
+		sed -f tests/cases/timing_model_budget_overrun.sed $(HANDOFF_DIR)/scg_$${prefix}func.sdc > $$work/scg_func.sdc; \
+		if cmp -s $(HANDOFF_DIR)/scg_$${prefix}func.sdc $$work/scg_func.sdc; then \
+			echo "timing-model-refuses-bad: FAIL at $$grade, budget_overrun changed no budget"; exit 1; fi; \
+		echo "timing-model-refuses-bad: budget_overrun, $$grade ($$period ps) func at SS with the ingress inputs' budget at 900 ps"; \
+		echo "timing-model-refuses-bad: budget_overrun must fail on negative slack alone"; \
+		SCG_CLK_PERIOD=$$period HANDOFF_ROLE=flat HANDOFF_GRADE=$$grade HANDOFF_MODE=func HANDOFF_CORNER=slow \
+			HANDOFF_SDC=$$work/scg_func.sdc $(call timing_model_run,$$work) > $$work/flat.log 2>&1 \
+			|| { grep 'FAIL\|Error' $$work/flat.log; echo "timing-model-refuses-bad: FAIL, the flat timing of budget_overrun failed"; exit 1; }; \
+		status=0; SCG_CLK_PERIOD=$$period HANDOFF_ROLE=model HANDOFF_GRADE=$$grade HANDOFF_MODE=func HANDOFF_CORNER=slow \
+			$(call timing_model_run,$$work) > $$work/model.log 2>&1 || status=$$?; \
+		grep '^FAIL\|FAIL,' $$work/model.log | head -4 || true; \
+		if [ $$status -eq 1 ] && grep -q '^FAIL ingress/inputs/setup: negative port slack' $$work/model.log \
+				&& ! grep -q "off the flat timing's" $$work/model.log; then \
+			echo "timing-model-refuses-bad: budget_overrun refused at $$grade"; \
 		else \
-			echo "timing-model-refuses-bad: FAIL, exit $$status without $$figure off the flat timing"; exit 1; \
+			echo "timing-model-refuses-bad: FAIL at $$grade, exit $$status without negative slack alone on ingress/inputs/setup"; exit 1; \
 		fi; \
 	done
-	@echo "timing-model-refuses-bad: PASS, all three bad models were refused"
+	@echo "timing-model-refuses-bad: PASS at $(HANDOFF_REFUSAL_GRADES), all three bad models and the overrun budget were refused"
 
-# Hand-off constraints with the hand-off netlist and SPEF against the routed layout with the committed constraints.
-# The layout's timing comes first, for both modes.
+# Hand-off constraints of each grade with the hand-off netlist and SPEF against the routed layout with the
+# committed constraints at the grade's period. The layout's timing comes first, for both modes at both grades.
 HANDOFF_SDC_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CHECK_WORK=$(HANDOFF_WORK) $(PNR) scripts/check_handoff_sdc.tcl
 
 handoff-sdc-layout: handoff
 	@mkdir -p $(HANDOFF_WORK)
-	@for mode in $(VIEW_MODES); do \
-		log=$(HANDOFF_WORK)/handoff_sdc_$$mode.layout.log; \
-		echo "handoff-sdc-layout: $$mode"; \
-		HANDOFF_ROLE=layout HANDOFF_MODE=$$mode FLOW_SDC=constraints/scg_$$mode.sdc $(HANDOFF_SDC_RUN) > $$log 2>&1 \
-			|| { grep 'FAIL\|Error' $$log; echo "handoff-sdc-layout: FAIL, see $$log"; exit 1; }; \
-	done
+	@$(call handoff_grade_loop,$(VIEW_GRADES)) for mode in $(VIEW_MODES); do \
+		log=$(HANDOFF_WORK)/handoff_sdc_$${grade}_$$mode.layout.log; \
+		echo "handoff-sdc-layout: $$grade ($$period ps) $$mode"; \
+		SCG_CLK_PERIOD=$$period HANDOFF_ROLE=layout HANDOFF_GRADE=$$grade HANDOFF_MODE=$$mode FLOW_SDC=constraints/scg_$$mode.sdc \
+			$(HANDOFF_SDC_RUN) > $$log 2>&1 \
+			|| { grep 'FAIL\|Error' $$log; echo "handoff-sdc-layout: FAIL at $$grade, see $$log"; exit 1; }; \
+	done; done
 
 check-handoff-sdc: handoff-sdc-layout
-	@faults=0; for mode in $(VIEW_MODES); do \
-		log=$(HANDOFF_WORK)/handoff_sdc_$$mode.handoff.log; \
-		HANDOFF_ROLE=handoff HANDOFF_MODE=$$mode $(HANDOFF_SDC_RUN) > $$log 2>&1 || faults=$$((faults + 1)); \
-		grep '^check_handoff_sdc\|^FAIL\|Error' $$log; \
+	@failed=""; $(call handoff_grade_loop,$(VIEW_GRADES)) \
+		runs=0; faults=0; for mode in $(VIEW_MODES); do \
+			log=$(HANDOFF_WORK)/handoff_sdc_$${grade}_$$mode.handoff.log; runs=$$((runs + 1)); \
+			SCG_CLK_PERIOD=$$period HANDOFF_ROLE=handoff HANDOFF_GRADE=$$grade HANDOFF_MODE=$$mode \
+				HANDOFF_SDC=$(HANDOFF_DIR)/scg_$$prefix$$mode.sdc $(HANDOFF_SDC_RUN) > $$log 2>&1 || faults=$$((faults + 1)); \
+			grep '^check_handoff_sdc\|^FAIL\|Error' $$log; \
+		done; \
+		if [ $$faults -ne 0 ]; then \
+			echo "check-handoff-sdc: FAIL at $$grade ($$period ps), $$faults of $$runs modes failed"; failed="$$failed $$grade"; \
+		else echo "check-handoff-sdc: PASS at $$grade ($$period ps), $$runs modes"; fi; \
 	done; \
-	if [ $$faults -ne 0 ]; then echo "check-handoff-sdc: FAIL, $$faults of 2 modes failed"; exit 1; fi; \
-	echo "check-handoff-sdc: PASS"
+	if [ -n "$$failed" ]; then echo "check-handoff-sdc: FAIL at$$failed"; exit 1; fi; \
+	echo "check-handoff-sdc: PASS at $(VIEW_GRADES)"
 
 # Show the check failing on hand-off constraints that give the chip 50 ps more of the ingress cycle
 handoff-sdc-refuses-budget: handoff-sdc-layout
-	@mkdir -p $(HANDOFF_CASES)/handoff_sdc
-	sed -f tests/cases/handoff_sdc_budget.sed $(HANDOFF_DIR)/scg_func.sdc > $(HANDOFF_CASES)/handoff_sdc/scg_func.sdc
-	@if cmp -s $(HANDOFF_DIR)/scg_func.sdc $(HANDOFF_CASES)/handoff_sdc/scg_func.sdc; then \
-		echo "handoff-sdc-refuses-budget: FAIL, no budget was changed"; exit 1; fi
-	@echo "handoff-sdc-refuses-budget: func constraints with the ingress inputs' budget at 450 ps, which must fail"
-	@log=$(HANDOFF_CASES)/handoff_sdc/check.log; status=0; \
-	HANDOFF_ROLE=handoff HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_CASES)/handoff_sdc/scg_func.sdc $(HANDOFF_SDC_RUN) > $$log 2>&1 || status=$$?; \
-	grep '^FAIL\|FAIL,' $$log | head -4 || true; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL .*setup.*off the layout' $$log; then \
-		echo "handoff-sdc-refuses-budget: PASS, the changed budget was found"; \
-	else \
-		echo "handoff-sdc-refuses-budget: FAIL, exit $$status without a slack off the layout's"; exit 1; \
-	fi
+	@$(call handoff_grade_loop,$(HANDOFF_REFUSAL_GRADES)) \
+		work=$(HANDOFF_CASES)/handoff_sdc/$$grade; mkdir -p $$work; \
+		sed -f tests/cases/handoff_sdc_budget.sed $(HANDOFF_DIR)/scg_$${prefix}func.sdc > $$work/scg_func.sdc; \
+		if cmp -s $(HANDOFF_DIR)/scg_$${prefix}func.sdc $$work/scg_func.sdc; then \
+			echo "handoff-sdc-refuses-budget: FAIL at $$grade, no budget was changed"; exit 1; fi; \
+		echo "handoff-sdc-refuses-budget: $$grade ($$period ps) func constraints with the ingress inputs' budget at 450 ps, which must fail"; \
+		status=0; SCG_CLK_PERIOD=$$period HANDOFF_ROLE=handoff HANDOFF_GRADE=$$grade HANDOFF_MODE=func \
+			HANDOFF_SDC=$$work/scg_func.sdc $(HANDOFF_SDC_RUN) > $$work/check.log 2>&1 || status=$$?; \
+		grep '^FAIL\|FAIL,' $$work/check.log | head -4 || true; \
+		if [ $$status -eq 1 ] && grep -q '^FAIL .*setup.*off the layout' $$work/check.log; then \
+			echo "handoff-sdc-refuses-budget: PASS at $$grade, the changed budget was found"; \
+		else \
+			echo "handoff-sdc-refuses-budget: FAIL at $$grade, exit $$status without a slack off the layout's"; exit 1; \
+		fi; \
+	done
 
 # Abstract against the pin order and the routed layout
 check-abstract: $(HANDOFF_DIR)/scg.lef $(FLOW_BUILD)/6_final.def

@@ -65,22 +65,36 @@ gds-refuses-missing-cell: $(FLOW_BUILD)/6_final.def
 
 # Hand-off views: a timing model of each mode at each corner, each in a session of
 # its own from constraints without the driving cells, the parasitics of each
-# extraction corner, each mode's constraints evaluated on the routed layout, the
-# abstract and the netlist
+# extraction corner, each mode's constraints of each speed grade evaluated on
+# the routed layout, the abstract and the netlist
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 VIEW_WORK := $(LAYOUT_VIEWS)/work
 VIEW_INPUTS := $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_COMMON) $(SIGNOFF_SDC)
 VIEW_RUN = FLOW_VIEW_DIR=$(LAYOUT_VIEWS) $(PNR) flow/views.tcl
 
+# Speed grades cut from the one layout: clk's period in ps and the prefix of the
+# grade's constraint files. The 1.0 GHz grade keeps the names without a prefix.
+VIEW_GRADES := 1g0 1g1
+VIEW_GRADE_PERIOD_1g0 := 1000
+VIEW_GRADE_PREFIX_1g0 :=
+VIEW_GRADE_PERIOD_1g1 := $(LAYOUT_CLK_PERIOD)
+VIEW_GRADE_PREFIX_1g1 := 1g1_
+
+# Grade the layout closes at
+VIEW_LAYOUT_GRADE := 1g1
+
 $(VIEW_WORK)/scg_%_undriven.sdc: constraints/scg_%.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell /d' $< > $@
 
+# Write the timing models once, at the layout's grade. They hold the block's
+# arcs and checks, which the clock period does not change, so both grades
+# share them.
 define view_model_rule
 $(LAYOUT_VIEWS)/scg_$(1)_%.lib: $(VIEW_WORK)/scg_$(1)_undriven.sdc $(VIEW_INPUTS)
-	FLOW_VIEW=model FLOW_VIEW_MODE=$(1) FLOW_VIEW_CORNER=$$* FLOW_SDC=$$< $(VIEW_RUN) 2>&1 \
-		| tee $(VIEW_WORK)/scg_$(1)_$$*.log || { rm -f $$@; exit 1; }
+	SCG_CLK_PERIOD=$(VIEW_GRADE_PERIOD_$(VIEW_LAYOUT_GRADE)) FLOW_VIEW=model FLOW_VIEW_MODE=$(1) FLOW_VIEW_CORNER=$$* \
+		FLOW_SDC=$$< $(VIEW_RUN) 2>&1 | tee $(VIEW_WORK)/scg_$(1)_$$*.log || { rm -f $$@; exit 1; }
 endef
 $(foreach mode,$(VIEW_MODES),$(eval $(call view_model_rule,$(mode))))
 
@@ -88,9 +102,14 @@ $(LAYOUT_VIEWS)/scg_%.spef: $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_WORK)
 	FLOW_VIEW=spef FLOW_VIEW_CORNER=$* $(VIEW_RUN) 2>&1 | tee $(VIEW_WORK)/scg_$*_spef.log || { rm -f $@; exit 1; }
 
-$(LAYOUT_VIEWS)/scg_%.sdc: constraints/scg_%.sdc $(VIEW_INPUTS)
+# Write each mode's constraints at each grade's period
+define view_sdc_rule
+$(LAYOUT_VIEWS)/scg_$(VIEW_GRADE_PREFIX_$(1))$(2).sdc: constraints/scg_$(2).sdc $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_WORK)
-	FLOW_VIEW=sdc FLOW_VIEW_MODE=$* FLOW_SDC=$< $(VIEW_RUN) 2>&1 | tee $(VIEW_WORK)/scg_$*_sdc.log || { rm -f $@; exit 1; }
+	SCG_CLK_PERIOD=$(VIEW_GRADE_PERIOD_$(1)) FLOW_VIEW=sdc FLOW_VIEW_MODE=$(2) FLOW_VIEW_FILE=$$@ FLOW_SDC=$$< $(VIEW_RUN) 2>&1 \
+		| tee $(VIEW_WORK)/scg_$(1)_$(2)_sdc.log || { rm -f $$@; exit 1; }
+endef
+$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(eval $(call view_sdc_rule,$(grade),$(mode)))))
 
 $(LAYOUT_VIEWS)/scg.lef: $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_WORK)
@@ -101,7 +120,8 @@ $(LAYOUT_VIEWS)/scg.v: $(FLOW_BUILD)/6_final.v
 	cp $< $@
 
 VIEW_FILES := $(LAYOUT_VIEWS)/scg.lef $(LAYOUT_VIEWS)/scg.v \
-	$(foreach mode,$(VIEW_MODES),$(LAYOUT_VIEWS)/scg_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_VIEWS)/scg_$(mode)_$(corner).lib)) \
+	$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(LAYOUT_VIEWS)/scg_$(VIEW_GRADE_PREFIX_$(grade))$(mode).sdc)) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_VIEWS)/scg_$(mode)_$(corner).lib)) \
 	$(foreach corner,$(VIEW_CORNERS),$(LAYOUT_VIEWS)/scg_$(corner).spef)
 views: $(VIEW_FILES)
 

@@ -3,12 +3,13 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 set role $::env(HANDOFF_ROLE)
+set grade $::env(HANDOFF_GRADE)
 set mode $::env(HANDOFF_MODE)
 set handoff_dir [file normalize $::env(HANDOFF_DIR)]
 set check_work [file normalize $::env(HANDOFF_CHECK_WORK)]
-set label "check_handoff_sdc $mode"
+set label "check_handoff_sdc $grade $mode"
 set corners {slow typical fast}
-set layout_figures_file $check_work/handoff_sdc_${mode}_layout.txt
+set layout_figures_file $check_work/handoff_sdc_${grade}_${mode}_layout.txt
 file mkdir $check_work
 
 # Tolerance on each corner's worst slack, in ps
@@ -54,10 +55,10 @@ proc corner_figures {} {
 }
 
 # Time the routed database on its own extraction with the mode's committed
-# constraints, read after the extraction as sign-off reads them, and write the
-# worst slack of each corner for the hand-off run
+# constraints at the grade's period, read after the extraction as sign-off
+# reads them, and write the worst slack of each corner for the hand-off run
 if {$role eq "layout"} {
-  puts "$label: routed layout $build_dir/6_final.odb with $sdc_file"
+  puts "$label: routed layout $build_dir/6_final.odb with $sdc_file at the grade of $::env(SCG_CLK_PERIOD) ps"
   read_db $build_dir/6_final.odb
   set ::clock_tree_built 1
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
@@ -77,9 +78,9 @@ if {$role ne "handoff"} {
   fail "unknown role $role"
 }
 
-# Time the hand-off netlist, SPEF and constraints alone
+# Time the hand-off netlist, SPEF and the grade's constraints alone
 set netlist $handoff_dir/scg.v
-set sdc [expr {[info exists ::env(HANDOFF_SDC)] ? [file normalize $::env(HANDOFF_SDC)] : "$handoff_dir/scg_$mode.sdc"}]
+set sdc [file normalize $::env(HANDOFF_SDC)]
 foreach file [concat [list $netlist $sdc $layout_figures_file] [lmap corner $corners {set _ $handoff_dir/scg_$corner.spef}]] {
   if {![file exists $file]} {
     fail "$file is missing"
@@ -103,6 +104,11 @@ foreach corner $corners {
 tee -variable messages [list read_sdc $sdc]
 if {[regexp {WARNING|ERROR} $messages]} {
   fail "$sdc gives warnings"
+}
+
+# Report the clocks, whose periods tell the grade
+foreach clock [get_clocks *] {
+  puts "$label: clock [get_property $clock name], period [format %.1f [get_property $clock period]] ps"
 }
 
 set figures [corner_figures]

@@ -3,16 +3,17 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set role $::env(HANDOFF_ROLE)
+set grade $::env(HANDOFF_GRADE)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set handoff_dir [file normalize $::env(HANDOFF_DIR)]
 set check_work [file normalize $::env(HANDOFF_CHECK_WORK)]
-set label "check_timing_model $mode $corner"
+set label "check_timing_model $grade $mode $corner"
 file mkdir $check_work
 
-# Tolerance on each group's worst slack, in ps: 10 either way, and 5 where the
-# model is optimistic on hold, which keeps its error within the 8 ps of hold
-# uncertainty
+# Tolerance on each group's and each port bus's worst slack, in ps: 10 either
+# way, and 5 where the model is optimistic on hold, which keeps its error
+# within the 8 ps of hold uncertainty
 set tolerance 10.0
 set optimistic_hold_tolerance 5.0
 
@@ -39,9 +40,19 @@ set group_outputs(scan) {scan_out[*]}
 set no_path(func) {scan/outputs/setup scan/outputs/hold}
 set no_path(shift) {}
 
-set flat_figures_file $check_work/timing_model_${mode}_${corner}_flat.txt
-set port_sdc_file $check_work/timing_model_${mode}_${corner}_ports.sdc
-set without_arcs_file $check_work/timing_model_${mode}_${corner}_flat_without_output_arcs.txt
+# Port buses are compared too, since a group's worst slack hides a model
+# optimistic on a bus that is not the group's worst. A bus has no path where
+# its group has none, and apb_pstrb has none in either mode, since the block
+# ignores it and every write writes all 32 bits.
+set no_path_buses {apb_pstrb/inputs/setup apb_pstrb/inputs/hold}
+
+# Work files of the grade, since each grade has its own constraints
+set work_name timing_model_${grade}_${mode}_$corner
+set flat_figures_file $check_work/${work_name}_flat.txt
+set port_sdc_file $check_work/${work_name}_ports.sdc
+set without_arcs_file $check_work/${work_name}_flat_without_output_arcs.txt
+set flat_buses_file $check_work/${work_name}_flat_buses.txt
+set without_arcs_buses_file $check_work/${work_name}_flat_buses_without_output_arcs.txt
 
 proc read_text {name} {
   set channel [open $name]
@@ -101,12 +112,48 @@ proc group_figures {} {
   return $figures
 }
 
-# Time the hand-off netlist with its SPEF, and write the worst slack of each
-# group and the port constraints for the model's run
+# Figures of every port bus, by the ports' base names: {s_axis_tuser/inputs/setup slack ...}.
+# Each bus's group goes to bus_group.
+proc bus_figures {} {
+  set figures [dict create]
+  foreach group $::groups {
+    foreach {kind side} {inputs from outputs to} {
+      set buses [dict create]
+      foreach port [get_ports [set ::group_$kind\($group)]] {
+        dict lappend buses [regsub {\[[0-9]+\]$} [get_property $port name] {}] $port
+      }
+      dict for {bus ports} $buses {
+        set ::bus_group($bus/$kind) $group
+        foreach {check delay} {setup max hold min} {
+          dict set figures $bus/$kind/$check [worst_slack $side $ports $delay]
+        }
+      }
+    }
+  }
+  return $figures
+}
+
+# Allowance for the left-out output arcs: what leaving them out adds to a slack
+proc arcs_allowance {without_arcs_slack flat_slack} {
+  return [expr {$without_arcs_slack eq "" ? 0.0 : max(0.0, $without_arcs_slack - $flat_slack)}]
+}
+
+# Limit on a difference: the tolerance, and the allowance on top where the model is optimistic
+proc difference_limit {name difference allowance} {
+  set limit [expr {[string match */hold $name] && $difference > 0 ? $::optimistic_hold_tolerance : $::tolerance}]
+  if {$difference > 0} {
+    set limit [expr {$limit + $allowance}]
+  }
+  return $limit
+}
+
+# Time the hand-off netlist with its SPEF and the grade's hand-off constraints,
+# and write the worst slack of each group and port bus and the port
+# constraints for the model's run
 if {$role eq "flat"} {
   set netlist $handoff_dir/scg.v
   set spef $handoff_dir/scg_$corner.spef
-  set sdc $handoff_dir/scg_$mode.sdc
+  set sdc [file normalize $::env(HANDOFF_SDC)]
   foreach file [list $netlist $spef $sdc] {
     if {![file exists $file]} {
       fail "$file is missing"
@@ -141,8 +188,13 @@ if {$role eq "flat"} {
   if {[llength $delays] == 0} {
     fail "$sdc sets no port delay"
   }
-  write_text $check_work/timing_model_${mode}_${corner}_base.sdc "[join $others \n]\n"
-  read_sdc $check_work/timing_model_${mode}_${corner}_base.sdc
+  write_text $check_work/${work_name}_base.sdc "[join $others \n]\n"
+  read_sdc $check_work/${work_name}_base.sdc
+
+  # Report the clocks, whose periods tell the grade
+  foreach clock [get_clocks *] {
+    puts "$label: clock [get_property $clock name], period [format %.1f [get_property $clock period]] ps"
+  }
 
   # Turn each delay against a reference pin into a number. An input delay gains
   # the pin's clock arrival at this corner and an output delay loses it, late
@@ -174,8 +226,8 @@ if {$role eq "flat"} {
     }
     lappend port_delays [format "%s %.6f -clock %s %s -add_delay %s" $verb $number $clock $side $ports]
   }
-  write_text $check_work/timing_model_${mode}_${corner}_delays.sdc "[join $port_delays \n]\n"
-  read_sdc $check_work/timing_model_${mode}_${corner}_delays.sdc
+  write_text $check_work/${work_name}_delays.sdc "[join $port_delays \n]\n"
+  read_sdc $check_work/${work_name}_delays.sdc
 
   # Keep for the model the constraints that name ports and clocks only
   set port_commands [lmap command $others {
@@ -188,6 +240,9 @@ if {$role eq "flat"} {
   dict for {name slack} $figures {
     puts [format "%s: flat %-22s %s" $label $name [expr {$slack eq "" ? "no path" : [format "%.2f ps" $slack]}]]
   }
+  set buses [bus_figures]
+  write_text $flat_buses_file "$buses\n"
+  puts "$label: flat timing of [dict size $buses] port bus figures"
 
   # Find the arcs from one output to another, one instance of each cell
   set output_arcs [dict create]
@@ -223,7 +278,15 @@ if {$role eq "flat"} {
       puts [format "%s: flat without output arcs %-22s %.2f ps, %+.2f ps" $label $name $slack [expr {$slack - $full}]]
     }
   }
-  puts "$label: wrote $flat_figures_file, $without_arcs_file and $port_sdc_file"
+  set without_arcs_buses [bus_figures]
+  write_text $without_arcs_buses_file "$without_arcs_buses\n"
+  dict for {name slack} $without_arcs_buses {
+    set full [dict get $buses $name]
+    if {$slack ne "" && $full ne "" && abs($slack - $full) >= 0.005} {
+      puts [format "%s: flat without output arcs, port %-26s %.2f ps, %+.2f ps" $label $name $slack [expr {$slack - $full}]]
+    }
+  }
+  puts "$label: wrote $flat_figures_file, $without_arcs_file, $flat_buses_file, $without_arcs_buses_file and $port_sdc_file"
   exit 0
 }
 
@@ -235,7 +298,8 @@ if {$role ne "model"} {
 set model [expr {[info exists ::env(HANDOFF_MODEL)] ? [file normalize $::env(HANDOFF_MODEL)] : "$handoff_dir/scg_${mode}_$corner.lib"}]
 set case_work [expr {[info exists ::env(HANDOFF_CASE_WORK)] ? [file normalize $::env(HANDOFF_CASE_WORK)] : $check_work}]
 file mkdir $case_work
-foreach file [list $model $flat_figures_file $without_arcs_file $port_sdc_file $handoff_dir/scg.v] {
+foreach file [list $model $flat_figures_file $without_arcs_file $flat_buses_file $without_arcs_buses_file $port_sdc_file \
+    $handoff_dir/scg.v] {
   if {![file exists $file]} {
     fail "$file is missing"
   }
@@ -275,8 +339,11 @@ set figures [group_figures]
 set flat [read_text $flat_figures_file]
 set without_arcs [read_text $without_arcs_file]
 set faults 0
+set below_zero 0
 set compared 0
 set worst_difference 0.0
+set least_flat {}
+set least_model {}
 set worst_beyond_allowance 0.0
 set allowed_figures {}
 puts [format "%s: %-22s %10s %10s %10s %10s" $label figure "flat ps" "model ps" "diff ps" "arcs ps"]
@@ -307,12 +374,9 @@ foreach name [lsort [dict keys $flat]] {
   incr compared
 
   # Allow an optimistic model what the left-out output arcs take off this figure
-  set allowance [expr {$without_arcs_slack eq "" ? 0.0 : max(0.0, $without_arcs_slack - $flat_slack)}]
+  set allowance [arcs_allowance $without_arcs_slack $flat_slack]
   puts [format "%s: %-22s %10.2f %10.2f %+10.2f %10.2f" $label $name $flat_slack $model_slack $difference $allowance]
-  set limit [expr {[string match */hold $name] && $difference > 0 ? $optimistic_hold_tolerance : $tolerance}]
-  if {$difference > 0} {
-    set limit [expr {$limit + $allowance}]
-  }
+  set limit [difference_limit $name $difference $allowance]
   set beyond_allowance [expr {$difference > 0 ? max(0.0, $difference - $allowance) : -$difference}]
   set worst_beyond_allowance [expr {max($worst_beyond_allowance, $beyond_allowance)}]
   if {$allowance >= 0.005} {
@@ -323,6 +387,19 @@ foreach name [lsort [dict keys $flat]] {
       [expr {$difference > 0 && $allowance >= 0.005 ? [format " (%.2f ps of it for the left-out output arcs)" $allowance] : ""}]]
     incr faults
   }
+
+  # Judge the slack itself: at the grade's period the block meets every port
+  # budget, in its flat timing and in its model
+  if {$least_flat eq "" || $flat_slack < [lindex $least_flat 1]} {
+    set least_flat [list $name $flat_slack]
+  }
+  if {$least_model eq "" || $model_slack < [lindex $least_model 1]} {
+    set least_model [list $name $model_slack]
+  }
+  if {$flat_slack < 0 || $model_slack < 0} {
+    puts [format "FAIL %s: negative port slack, %.2f ps in the flat timing and %.2f ps in the model" $name $flat_slack $model_slack]
+    incr below_zero
+  }
 }
 if {[llength $allowed_figures] > 0} {
   puts "$label: known limit, the model leaves out the cells' arcs from one output to another, allowed on [join $allowed_figures {, }]"
@@ -330,9 +407,102 @@ if {[llength $allowed_figures] > 0} {
 if {$compared == 0} {
   fail "no figure was compared"
 }
-if {$faults > 0} {
-  fail "$faults of [dict size $flat] figures off, worst difference [format %.2f $worst_difference] ps"
+
+# Compare each port bus with the same tolerance and allowance. One line per
+# bus and kind gives hold and setup: flat, model, difference and allowance.
+set buses [bus_figures]
+set flat_buses [read_text $flat_buses_file]
+set without_arcs_buses [read_text $without_arcs_buses_file]
+set bus_faults 0
+set bus_compared 0
+set bus_allowed {}
+set least_margin {}
+set rows [dict create]
+foreach name [lsort [dict keys $flat_buses]] {
+  set flat_slack [dict get $flat_buses $name]
+  if {![dict exists $without_arcs_buses $name]} {
+    fail "$without_arcs_buses_file lacks $name"
+  }
+  set without_arcs_slack [dict get $without_arcs_buses $name]
+  set model_slack [expr {[dict exists $buses $name] ? [dict get $buses $name] : ""}]
+  set bus_kind [file dirname $name]
+  set check [file tail $name]
+  if {![info exists bus_group($bus_kind)]} {
+    fail "the model has no port of $bus_kind"
+  }
+  set expected_none [expr {"$bus_group($bus_kind)/[file tail $bus_kind]/$check" in $no_path($mode) || $name in $no_path_buses}]
+  if {$flat_slack eq "" || $model_slack eq ""} {
+    dict set rows $bus_kind $check [format "%s %s %s" $check \
+      [expr {$flat_slack eq "" ? "no path" : [format %.2f $flat_slack]}] \
+      [expr {$model_slack eq "" ? "no path" : [format %.2f $model_slack]}]]
+    if {!($flat_slack eq "" && $model_slack eq "" && $expected_none)} {
+      puts "FAIL port $name: a path on one side only, or none where one is expected"
+      incr bus_faults
+    }
+    continue
+  }
+  if {$expected_none} {
+    puts "FAIL port $name: timed, though no path is expected in $mode"
+    incr bus_faults
+  }
+  set difference [expr {$model_slack - $flat_slack}]
+  set worst_difference [expr {max($worst_difference, abs($difference))}]
+  incr bus_compared
+
+  # Allow an optimistic model what the left-out output arcs take off this bus
+  set allowance [arcs_allowance $without_arcs_slack $flat_slack]
+  dict set rows $bus_kind $check [format "%s %.2f %.2f %+.2f %.2f" $check $flat_slack $model_slack $difference $allowance]
+  set limit [difference_limit $name $difference $allowance]
+  set beyond_allowance [expr {$difference > 0 ? max(0.0, $difference - $allowance) : -$difference}]
+  set worst_beyond_allowance [expr {max($worst_beyond_allowance, $beyond_allowance)}]
+  if {$allowance >= 0.005} {
+    lappend bus_allowed [format "%s %.2f ps" $name $allowance]
+  }
+  set margin [expr {$limit - abs($difference)}]
+  if {$least_margin eq "" || $margin < [lindex $least_margin 1]} {
+    set least_margin [list $name $margin $difference $limit]
+  }
+  if {abs($difference) > $limit} {
+    puts [format "FAIL port %s: the model's worst slack is %+.2f ps off the flat timing's, over %.2f ps%s" $name $difference $limit \
+      [expr {$difference > 0 && $allowance >= 0.005 ? [format " (%.2f ps of it for the left-out output arcs)" $allowance] : ""}]]
+    incr bus_faults
+  }
 }
-puts "$label: PASS, $compared figures within $tolerance ps ($optimistic_hold_tolerance ps for an optimistic hold)\
-  beyond the allowance for the left-out output arcs, worst difference [format %.2f $worst_difference] ps,\
-  [format %.2f $worst_beyond_allowance] ps beyond the allowance"
+dict for {bus_kind row} $rows {
+  puts [format "%s: port %-22s %s" $label $bus_kind [join [dict values $row] {, }]]
+}
+if {[llength $bus_allowed] > 0} {
+  puts "$label: known limit on the port buses, allowed on [join $bus_allowed {, }]"
+}
+if {$bus_compared == 0} {
+  fail "no port bus figure was compared"
+}
+lassign $least_margin margin_name margin margin_difference margin_limit
+set margin_text [format "least port bus margin %.2f ps (%s, %+.2f ps off within %.2f ps)" \
+  $margin $margin_name $margin_difference $margin_limit]
+puts "$label: $bus_compared port bus figures of [dict size $rows] buses compared, $bus_faults off, $margin_text"
+
+# Least port slack
+lassign $least_flat least_flat_name least_flat_slack
+lassign $least_model least_model_name least_model_slack
+set least_text [format "least port slack %.2f ps in the model (%s) and %.2f ps in the flat timing (%s)" \
+  $least_model_slack $least_model_name $least_flat_slack $least_flat_name]
+puts "$label: $least_text"
+
+set failures {}
+if {$faults > 0} {
+  lappend failures "$faults of [dict size $flat] figures off, worst difference [format %.2f $worst_difference] ps"
+}
+if {$bus_faults > 0} {
+  lappend failures "$bus_faults of [dict size $flat_buses] port bus figures off, $margin_text"
+}
+if {$below_zero > 0} {
+  lappend failures "$below_zero of [dict size $flat] figures with negative slack, $least_text"
+}
+if {[llength $failures] > 0} {
+  fail [join $failures {; }]
+}
+puts "$label: PASS, $compared figures and $bus_compared port bus figures within $tolerance ps\
+  ($optimistic_hold_tolerance ps for an optimistic hold) beyond the allowance for the left-out output arcs,\
+  worst difference [format %.2f $worst_difference] ps, [format %.2f $worst_beyond_allowance] ps beyond the allowance,\
+  $margin_text, no negative slack, $least_text"
