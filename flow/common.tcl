@@ -261,6 +261,22 @@ proc join_channel_regions {label} {
 # weak cells. They give two to three times a buffer's delay for less area and
 # a third of its leakage, so buffers are kept out of this repair.
 proc repair_hold_with_delay_cells {margin} {
+  # Take out the buffers that setup repair put in for hold. Setup repair mends
+  # the hold misses that its own moves make, with the cells that dont_use
+  # leaves it, which are buffers, and names them as hold cells. The repair
+  # below pads those ends again with delay cells.
+  set buffers {}
+  foreach inst [hold_cell_instances] {
+    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend buffers [$inst getName]
+    }
+  }
+  if {[llength $buffers] > 0} {
+    remove_buffers [get_cells $buffers]
+  }
+  puts "hold: [llength $buffers] buffers that setup repair put in for hold taken out"
+
+  # Pad hold with the delay cells alone
   set_dont_use {BUF*}
   unset_dont_use $::hold_cells
   repair_timing -hold -hold_margin $margin

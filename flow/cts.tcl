@@ -76,10 +76,13 @@ proc macro_clock_gate {inst} {
   return $gate
 }
 
-# Take the macros' clock gates off the clock, so that the tree builder leaves
-# them out of its balance; they are hung on the register tree once it stands
+# Size up the macros' clock gates and take them off the clock, so that the tree
+# builder leaves them out of its balance; they are hung on the register tree once it stands
+set gate_master [$db findMaster $macro_clock_gate_cell]
 foreach inst [macro_instances] {
-  set iterm [[macro_clock_gate $inst] findITerm CLK]
+  set gate [macro_clock_gate $inst]
+  $gate swapMaster $gate_master
+  set iterm [$gate findITerm CLK]
   if {[[$iterm getNet] getName] ne "clk"} {
     error "clocks: the clock gate of [$inst getName] is clocked by [[$iterm getNet] getName], not clk"
   }

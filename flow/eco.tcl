@@ -87,6 +87,44 @@ proc raise_thresholds {spare floor} {
   return [dict size $swapped]
 }
 
+# Move the RVT cells on paths under the floor at the slow corner to LVT, a
+# few rounds until no path under it has one left. The RVT cells there come
+# from synthesis, which maps much of the logic in RVT, and from repair; SLVT
+# is left alone, so that its share of the cells does not grow.
+proc lower_thresholds {floor} {
+  set db [ord::get_db]
+  set lowered 0
+  for {set round 1} {$round <= 5} {incr round} {
+    set count 0
+    foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $floor -group_path_count 1000 \
+        -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$inst isDoNotTouch] || [$master isSequential] || [[$iterm getNet] getSigType] eq "CLOCK" ||
+            ![regexp {^(.*)_ASAP7_75t_R$} [$master getName] -> base] || [string match HB* $base]} {
+          continue
+        }
+        set target [$db findMaster ${base}_ASAP7_75t_L]
+        if {$target ne "NULL"} {
+          $inst swapMaster $target
+          incr count
+        }
+      }
+    }
+    puts "eco: round $round moves $count RVT cells on paths under $floor ps to LVT"
+    incr lowered $count
+    if {$count == 0} {
+      break
+    }
+  }
+  return $lowered
+}
+
 set refusal [extract_routed_parasitics]
 if {$refusal ne ""} {
   error "eco: extraction refused the routed layout ($refusal)"
@@ -94,6 +132,8 @@ if {$refusal ne ""} {
 report_corner_slacks "before the swap"
 set raised [raise_thresholds $vt_swap_slack $vt_swap_floor]
 report_corner_slacks "after the swap"
+set lowered [lower_thresholds $vt_swap_floor]
+report_corner_slacks "after lowering"
 
 # Find the hold endpoints at the fast corner that the extracted wires leave
 # under the floor, and put one buffer in front of each. The floor covers the
@@ -102,10 +142,32 @@ report_corner_slacks "after the swap"
 set edits {}
 set eco_nets {}
 set eco_pins {}
-foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $eco_hold_floor \
-    -group_path_count 200 -endpoint_path_count 1] {
+set hold_paths [find_timing_paths -path_delay min -scenes fast -slack_max $eco_hold_floor \
+    -group_path_count 200 -endpoint_path_count 1]
+
+# Paths from the input ports get a wider floor. Sign-off times an input against
+# the one register nearest the mean clock arrival over its three corners, which
+# at FF can lie well ahead of the register that the flow takes at FF alone.
+# A delay cell goes in only where the setup slack has room for it.
+foreach path [find_timing_paths -path_delay min -scenes fast -from [all_inputs -no_clocks] \
+    -slack_max $eco_port_hold_floor -group_path_count 200 -endpoint_path_count 1] {
+  set pin_name [get_full_name [get_property $path endpoint]]
+  set setup_slack [get_property [get_pins $pin_name] slack_max]
+  if {$setup_slack < $vt_swap_floor} {
+    puts [format "eco: hold at %s is %.1f ps from an input, left for its setup slack of %.1f ps" \
+      $pin_name [get_property $path slack] $setup_slack]
+    continue
+  }
+  lappend hold_paths $path
+}
+set hold_ends [dict create]
+foreach path $hold_paths {
   set endpoint [get_property $path endpoint]
   set pin_name [get_full_name $endpoint]
+  if {[dict exists $hold_ends $pin_name]} {
+    continue
+  }
+  dict set hold_ends $pin_name 1
   if {[llength [get_ports -quiet $pin_name]] > 0} {
     error "eco: the output port $pin_name misses hold, which no buffer in front of a cell pin mends"
   }

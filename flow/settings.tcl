@@ -94,7 +94,11 @@ set clock_max_skew 30
 # macro clock, and the derates take 15 to 25 ps more from the advance of mean
 # arrivals.
 set macro_clock_lead 65
-set macro_clock_tap_buffer BUFx12_ASAP7_75t_L
+set macro_clock_tap_buffer BUFx16f_ASAP7_75t_L
+
+# The macro's clock pin takes 25 fF, on which the synthesized ICGx2 gave 80 ps
+# of slew and 70 to 80 ps of delay at FF, which the advance could not spare
+set macro_clock_gate_cell ICGx5_ASAP7_75t_L
 
 # Repair after the tree and after global routing pads hold to the
 # constraints' uncertainty and no further; the engineering change on the
@@ -110,11 +114,16 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 # ECO on the routed layout: a delay cell in front of each hold endpoint under the floor at the fast corner
 set eco_hold_floor 2.0
+
+# Sign-off's reference register for the input ports was 16 ps ahead of the
+# flow's at FF on the first layout of release 2.0 (scan_in[7] missed hold by 3.9 ps)
+set eco_port_hold_floor 20.0
 set eco_hold_buffer HB1xp67_ASAP7_75t_R
 
 # ECO: cells with setup slack to spare at the slow corner move to RVT. An LVT
 # cell is about a fifth slower in RVT, so 150 ps leaves room for several on
-# one path, and paths that end under the floor get their cells back.
+# one path, and paths that end under the floor get their cells back. Then the
+# RVT cells left on paths under the floor move to LVT.
 set vt_swap_slack 150
 set vt_swap_floor 60
 
