@@ -44,7 +44,7 @@ signoff: layout
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/flow/6_final.v
 	$(MAKE) equiv-final
 	$(MAKE) check-floorplan FLOW_CHECK_STAGE=6_final
-	$(MAKE) check-port-clocks port-clocks-refuses-skew
+	$(MAKE) check-port-clocks port-clocks-refuses-skew macro-clocks-refuses-late
 	$(MAKE) hold-cells hold-cells-refuses
 	$(MAKE) handoff register-id-refuses-missing timing-model-refuses-bad handoff-sdc-refuses-budget abstract-refuses-bad
 	$(MAKE) check-handoff

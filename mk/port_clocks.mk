@@ -2,10 +2,10 @@
 
 PORT_CLOCK_CASE := $(FLOW_BUILD)/cases/port_clock_skew
 
-.PHONY: check-port-clocks port-clocks-refuses-skew
+.PHONY: check-port-clocks port-clocks-refuses-skew macro-clocks-refuses-late
 
 # Take the final stage unless the stage is given on the command line or in the environment
-check-port-clocks port-clocks-refuses-skew: FLOW_CHECK_STAGE := $(if $(filter file,$(origin FLOW_CHECK_STAGE)),6_final,$(FLOW_CHECK_STAGE))
+check-port-clocks port-clocks-refuses-skew macro-clocks-refuses-late: FLOW_CHECK_STAGE := $(if $(filter file,$(origin FLOW_CHECK_STAGE)),6_final,$(FLOW_CHECK_STAGE))
 
 check-port-clocks:
 	FLOW_CHECK_STAGE=$(FLOW_CHECK_STAGE) $(PNR) scripts/check_port_clocks.tcl 2>&1 \
@@ -25,4 +25,20 @@ port-clocks-refuses-skew:
 		echo "port-clocks-refuses-skew: PASS, the check found the ingress spread at $$register"; \
 	else \
 		echo "port-clocks-refuses-skew: FAIL, exit $$status without the expected ingress spread fault"; exit 1; \
+	fi
+
+# Show the check failing on the stage with three delay cells put in front of
+# the clock pin of one macro, in memory only
+macro-clocks-refuses-late:
+	@echo "macro-clocks-refuses-late: delaying one macro's clock in $(FLOW_CHECK_STAGE), which must fail"
+	@mkdir -p $(PORT_CLOCK_CASE)
+	@log=$(PORT_CLOCK_CASE)/macro_clock_late_$(FLOW_CHECK_STAGE).log; status=0; \
+	FLOW_CHECK_STAGE=$(FLOW_CHECK_STAGE) $(PNR) tests/cases/macro_clock_late.tcl > $$log 2>&1 || status=$$?; \
+	grep '^macro_clock_late:\|^FAIL\|^check_port_clocks: \(PASS\|FAIL\)' $$log || true; \
+	macro=$$(sed -n 's/^macro_clock_late: .* cells before \(.*\)\/clk$$/\1/p' $$log); \
+	if [ $$status -eq 1 ] && [ -n "$$macro" ] && grep -F "FAIL $$macro fast: clock advance" $$log | grep -q "under the floor" \
+		&& grep -q '^check_port_clocks: FAIL' $$log; then \
+		echo "macro-clocks-refuses-late: PASS, the check found the late clock at $$macro"; \
+	else \
+		echo "macro-clocks-refuses-late: FAIL, exit $$status without the expected advance fault"; exit 1; \
 	fi

@@ -9,6 +9,10 @@ set port_clock_spread_limit 30.0
 set port_clock_insertion_limit(slow) 350.0
 set port_clock_insertion_limit(fast) 250.0
 
+# Floor of each macro's clock advance at FF: release 1.1's least, which the
+# tree may not give up to a shorter insertion
+set macro_clock_advance_floor 34.0
+
 # Port groups, each on one clock. The resets are asynchronous and scan is
 # off in the functional mode, so their ports belong to no group.
 set port_groups {ingress egress apb}
@@ -232,6 +236,9 @@ proc check_port_clocks {stage} {
     }
   }
 
+  # Hold each macro's clock advance at FF to its floor
+  check_macro_clock_advance
+
   # Sum up
   if {$::port_clock_faults > 0} {
     puts "check_port_clocks: FAIL ($::port_clock_faults faults)"
@@ -239,6 +246,28 @@ proc check_port_clocks {stage} {
     puts "check_port_clocks: PASS"
   }
   return $::port_clock_faults
+}
+
+# Check that each macro's clock edge comes at least the floor ahead of the mean
+# arrival at the registers that launch into it, at FF, where it carries the
+# macros' input hold
+proc check_macro_clock_advance {} {
+  foreach inst [macro_instances] {
+    set launch [macro_launch_clock_pins $inst]
+    if {[llength $launch] == 0} {
+      port_clock_fault "[$inst getName]: no register launches into the macro"
+      continue
+    }
+    set macro [clock_arrival [get_pins [$inst getName]/clk] fast]
+    set advance [expr {[mean [lmap pin $launch {clock_arrival $pin fast}]] - $macro}]
+    if {$advance < $::macro_clock_advance_floor} {
+      port_clock_fault [format "%s fast: clock advance %.1f ps under the floor of %.1f ps" [$inst getName] \
+        $advance $::macro_clock_advance_floor]
+    } else {
+      puts [format "PASS %s fast: clock advance %.1f ps, at least %.1f ps" [$inst getName] $advance \
+        $::macro_clock_advance_floor]
+    }
+  }
 }
 
 # Check the stage, unless a test case takes the procedures only
