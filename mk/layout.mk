@@ -4,7 +4,8 @@ LAYOUT_COMMON := flow/layout_common.tcl
 LAYOUT_VIEWS := $(BUILD)/handoff
 KLAYOUT ?= klayout
 
-.PHONY: cts cts-repair global-route detail-route eco finish gds views layout final-picture gds-refuses-missing-cell
+.PHONY: cts cts-repair global-route detail-route eco finish gds views layout final-picture gds-refuses-missing-cell \
+	setup-endpoints
 
 cts: $(FLOW_BUILD)/7_1_cts.odb
 cts-repair: $(FLOW_BUILD)/7_2_cts_repair.odb
@@ -128,3 +129,8 @@ views: $(VIEW_FILES)
 # Layout picture of the routed block
 final-picture: $(FLOW_BUILD)/6_final.def
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -gui flow/final_picture.tcl 2>&1 | tail -3
+
+# Setup endpoints of a routed stage by unit, and its worst paths, at SS
+SETUP_STAGE ?= 6_final
+setup-endpoints:
+	FLOW_CHECK_STAGE=$(SETUP_STAGE) $(PNR) scripts/setup_endpoints.tcl 2>&1 | tee $(FLOW_BUILD)/setup_endpoints_$(SETUP_STAGE).log

@@ -8,8 +8,14 @@ set thresholds {0 30 91 120}
 set stage [expr {[info exists ::env(FLOW_CHECK_STAGE)] ? $::env(FLOW_CHECK_STAGE) : "6_final"}]
 set path_count [expr {[info exists ::env(SETUP_PATH_COUNT)] ? $::env(SETUP_PATH_COUNT) : 10}]
 
-# Load the stage on its extracted wires
+# Load the stage on its extracted wires. A stage before routing has no wires to
+# extract and no tree to propagate, so it is refused.
 load_layout_stage $stage
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+if {[$clock_net getWire] eq "NULL"} {
+  puts "FAIL setup_endpoints: $stage is not routed (clk has no wire)"
+  exit 1
+}
 set refusal [extract_routed_parasitics]
 if {$refusal ne ""} {
   puts "FAIL setup_endpoints: extraction refused $stage ($refusal)"
