@@ -422,3 +422,208 @@ interface description and the change's plan alone, before its patches were commi
      - sign-off ``slack`` in ``func`` and ``shift`` at FF
      - passes: hold +6.3 ps at FF on the link into ``gather.g_replays[8]``, the block's worst (sign-off of release
        1.2); the spare buffer was not needed
+
+Speed grade of 1.1 GHz
+----------------------
+
+The plan of release 2.0 was reviewed twice before design work. The first review, of the grade's first draft,
+found G1 to G5, and each changed the plan before it was adopted. The second was worked from the requirements and
+the changed plan alone, and found R45 to R63. The status column gives the result on release 2.0's layout, whose
+figures are in the release 2.0 record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - G1
+     - A reorder buffer of 24 slots, as a draft of the grade had it, serves 24 / 7 = 3.43 rows a cycle, since a
+       slot serves one row every seven cycles. A tile at 25% then takes about 1,108 cycles against 1,034, and the
+       bench fails on the tile time and on ``s_axis_tready`` during row beats.
+     - serious
+     - ``ROB_DEPTH`` stays 28, as built. The gather rate is min(4, ``ROB_DEPTH`` / 7) rows a cycle.
+     - bench ``workload``, sign-off goal ``bench_tile_cycles``
+     - passes: 1,025 cycles a tile at both grades (sign-off of release 2.0)
+   * - G2
+     - A draft counted the egress registers' clock insertion inside the 429 ps output budget, although the
+       constraints count port budgets from the mean arrival at the port registers. With 305.6 ps of insertion the
+       sum missed by 6 to 16 ps, and the obvious cure, a shorter tree, takes the time from the macros' clock
+       advance (34 ps at FF in release 1.1), which carries their 50 ps input hold.
+     - serious
+     - Port budgets count from the mean arrival, and the chip balances the insertion. The block's bars at the port
+       registers stay (spread 30 ps, insertion 350 ps at SS and 250 ps at FF), and the advance is not spent.
+     - sign-off ``slack`` at 0.909 ns, ``make check-port-clocks``, the macro clock report at FF
+     - passes: port registers at most 29.6 ps apart, insertion 306.2 ps at SS and 185.3 ps at FF; least macro advance 43.8 ps at FF
+   * - G3
+     - A draft scaled all of 75 mW by 1.1, although 40 mW of it is the macros' fixed share. A goal of 82.5 mW could
+       never bind, and 22.0 mW of standard cells at 1.1 GHz equals release 1.1's 20.0 mW at 1.0 GHz, which left
+       0.63 mW for the whole speed-up.
+     - serious
+     - At 1.0 GHz at most 75.0 mW and 21.0 mW of standard cells (1.0 mW for the speed-up). At 1.1 GHz at most
+       78.5 mW (40 + 1.1 x 35) and 23.1 mW.
+     - sign-off ``power`` and ``goals`` in both configurations
+     - passes: 72.46 mW and 21.37 mW at 1.1 GHz, 69.74 mW and 19.53 mW at 1.0 GHz
+   * - G4
+     - The hand-off timing model leaves out the full adders' CON to SN arcs and reads up to 6.5 ps worse than the
+       layout on ``s_axis_tuser``. A layout closed with 0 ps on those paths shows about -6.5 ps in the chip's
+       timing, which an absolute budget cannot give back.
+     - serious
+     - The ingress paths keep at least 6.5 ps at SS, and the timing model at 0.909 ns must show no negative slack
+       at any port.
+     - ``make check-handoff`` at both grades, ``make timing-model-refuses-bad``
+     - passes: ingress inputs +49.2 ps at SS by the flow; models with no negative port slack at either grade
+   * - G5
+     - ``ID`` bits 7:0 were the metal revision. Release 2.0 has new masks but must read 0x5C470002 under the
+       locked bench, so the first metal fix on 2.0 would either hide from software or collide with a fix on
+       release 1.2.
+     - serious
+     - From release 2.0 on, ``ID`` names the register interface. The specification gives each release's ID and
+       layout revision, and the hand-off manifest gives the base and metal revision.
+     - bench ``identity``, hand-off manifest, ``make register-id-refuses-missing``
+     - passes: bench ``identity``; the manifest names base 3, metal 1 and ID 0x5C470002
+   * - R45
+     - The plan lets logic move across register boundaries. Moving the ingress popcount past stage I would move
+       the credit update, and with it ``s_axis_tready``, one cycle later, which equivalence of the new netlist
+       with the new RTL cannot see.
+     - serious
+     - A retiming is made in the RTL only, and it keeps the cycle in which every value is used. The locked bench,
+       which checks every port against the reference model cycle by cycle with fixed front and back stages, runs
+       on the RTL and on both netlists.
+     - sign-off ``bench`` and ``gatesim``, sign-off ``rtl`` and ``equiv``
+     - closed: ``rtl/`` is unchanged since release 1.2 was folded in (commit 0494c5c); bench and gate-level runs pass at both grades
+   * - R46
+     - The read cycle's estimate of 490 ps against 879 ps plus the advance predicts over 400 ps of slack, where the
+       trial measured +118 ps. The table still said "against 1,000 ps" and counted the setup uncertainty twice.
+     - moderate
+     - The plan gives the read cycle as measured on the routed layout, for each macro with its advance at SS, and
+       counts the uncertainty once.
+     - the read cycle report of each macro at SS in the release 2.0 record
+     - measured: +118.6 to +281.3 ps from the eight macros at SS, with 83.9 to 143.7 ps of advance
+   * - R47
+     - A port register 30 ps early against the mean at SS also loses 5% of its insertion (about 17 ps at 350 ps)
+       to the early derate, which no common path gives back. The ready rows left out the register's offset.
+     - moderate
+     - The port table names the offset and the derate for every row, and the spread is defined as the latest
+       less the earliest arrival over a port group's registers, as the port clock check measures it.
+     - sign-off ``slack`` and ``clocks``, ``make check-port-clocks``
+     - passes: 29.6 ps at SS in the ingress group, at the bar's edge (see the record)
+   * - R48
+     - An ingress endpoint with +95 ps at 1.0 GHz has +4 ps at 0.909 ns, which breaks the 6.5 ps rule, yet it is
+       not among the endpoints under 91 ps.
+     - minor
+     - The ingress paths are judged at 0.909 ns against 6.5 ps, not through the 1.0 GHz list.
+     - the endpoint report at SS in the release 2.0 record
+     - passes: the ingress paths' least setup slack at SS is +49.2 ps by the flow's timing
+   * - R49
+     - The clock table said hold is signed off at SS and FF, where the requirements ask for SS, TT and FF.
+     - moderate
+     - Hold is signed off at SS, TT and FF in both configurations.
+     - sign-off ``slack`` (hold at SS, TT and FF)
+     - passes: hold +4.2 ps at FF, +19.1 ps at TT, +28.5 ps at SS at both grades
+   * - R50
+     - The advance had an aim of 65 ps and no floor. A shorter tree could lower every macro's advance while delay
+       cells hide it, which is what the rule forbids.
+     - moderate
+     - Every macro keeps at least release 1.1's least advance, 34.0 ps at FF, on the routed layout. Where the
+       reach falls short of the aim, delay cells make up the hold, never a lower aim.
+     - the macro clock report at FF of the final stage, in the release 2.0 record
+     - passes: 43.8 ps at least, in ``make check-port-clocks``, whose case ``macro-clocks-refuses-late`` fails as it should
+   * - R51
+     - The power goals rest on "release 1.1's 20.0 mW", where the plan's own table gives 19.4 mW, and 35 mW was
+       not explained. Sign-off's power of release 1.1 put 50.2 mW in the macros, not 40 mW.
+     - moderate
+     - The goals are the specification's. The plan says that the standard cells' goal at 1.0 GHz binds, and the
+       record gives both grades' figures from sign-off's workload at each grade's period.
+     - sign-off ``power`` and ``goals`` in both configurations
+     - passes: the standard cells' 19.53 mW at 1.0 GHz and 21.37 mW at 1.1 GHz, each grade's workload at its period
+   * - R52
+     - The grade's section gave the static drop as 2% per rail, where the floorplan keeps 0.5% for the block's own
+       drop. At 1.1 GHz the standard cells draw about 10% more.
+     - moderate
+     - The grade keeps the block's 0.5% share. Sign-off's drop analysis takes the macros at their fixed 5 mW each.
+     - sign-off ``ir`` in both configurations
+     - passes: 0.46% (3.25 mV) at 1.1 GHz, 0.42% (2.96 mV) at 1.0 GHz, within the block's 0.5%
+   * - R53
+     - The outline is fixed, and at 48% the datapath area has room for only about 4% more cells, which
+       duplicated registers, larger cells and delay cells could use up.
+     - moderate
+     - Utilization at placement stays within 2 points of 48%, which the floorplan check holds.
+     - ``make check-floorplan`` at placement and on the final stage
+     - passes: 47.0% datapath utilization at placement
+   * - R54
+     - "The grade changes no shift path" overlooked the new tree, placement and stitch. A changed flop count would
+       also change the chain lengths.
+     - moderate
+     - The chains are stitched and reordered on the new layout as before, and their lengths are stated. Shift
+       hold is signed off at every corner.
+     - ``make scan-shift`` on the final netlist, sign-off ``slack`` in ``shift``
+     - passes: 9 chains (two of 1,597, six of 1,598, 77) shift on the routed netlist
+   * - R55
+     - The plan did not repeat that a new multicycle or false path within ``clk`` needs a proof or an assertion,
+       and "every path loses 91 ps" is not true of the APB, shift and bounded crossing paths.
+     - moderate
+     - No exception is added. The existing bounds follow ``clk``'s period, so they take 909 ps at 1.1 GHz.
+     - sign-off ``exceptions`` and ``sdc`` in both configurations
+     - passes: 22 exceptions as in release 1.2, the bounds at 909 ps at 1.1 GHz
+   * - R56
+     - The 6.5 ps belongs to the released popcount. A restructured popcount with more full adders on the
+       ``s_axis_tuser`` paths could read worse in the model.
+     - minor
+     - The popcount is not restructured. The model is compared with the layout at each grade.
+     - ``make check-handoff`` at both grades
+     - passes: the popcount is release 1.2's; models within 3.2 ps of flat timing at both grades
+   * - R57
+     - Each configuration sets its period, but nothing said that both read the same layout.
+     - minor
+     - Both configurations read the one layout that ``make signoff`` builds, and the bounds follow the period.
+     - sign-off ``rebuilt`` and the input hashes of both reports
+     - passes: both runs read the one layout of ``make signoff`` (same cell area, wire length and endpoints)
+   * - R58
+     - The channel registers' 780 ps to the macro used the least advance. At the largest advance at SS and with
+       the clock-to-output, about 670 ps remain, below the floorplan's "over 700 ps".
+     - minor
+     - The plan gives the figure with the largest advance and the clock-to-output.
+     - sign-off ``slack`` into the macro input pins
+     - passes: at least +396.2 ps into the macro inputs at SS
+   * - R59
+     - The offset carry's 500 ps is an estimate of the same kind that was far off for the read cycle.
+     - moderate
+     - The record gives the packer's endpoints at SS on the routed layout.
+     - the endpoint report at SS in the release 2.0 record
+     - measured: the packer's least setup slack at SS is +67.4 ps
+   * - R60
+     - ``s_axis_tvalid`` and ``m_axis_tready`` drive clock gate enables, which are clocked earlier than the port
+       registers and lie outside the spread bar.
+     - minor
+     - Sign-off times the gating checks from the ports at every corner, with the ports' budgets.
+     - sign-off ``slack`` (gating) at 0.909 ns
+     - passes: the worst setup path at 1.1 GHz is such a gating check, +66.3 ps from ``m_axis_tready``
+   * - R61
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are gated by a reset synchronizer whose path to the ports was not
+       budgeted.
+     - minor
+     - Each interface has its own copy of the reset synchronizer's last stage, and its path to the port is timed
+       with the port's budget.
+     - sign-off ``slack`` (output setup) at 0.909 ns
+     - passes: output setup +131.5 ps at SS at 1.1 GHz
+   * - R62
+     - Threshold swaps after routing could raise the SLVT share after it was counted, and faster cells could break
+       hold at FF.
+     - minor
+     - Swaps after routing move cells between RVT and LVT only, the SLVT share is counted on the final netlist,
+       and hold is timed after the swaps.
+     - ``make signoff`` (SLVT share of the final netlist), sign-off ``slack``
+     - passes: SLVT 0.92% of the routed netlist's cells; the ECO moves RVT cells to LVT only
+   * - R63
+     - The plan gave ``scan_in`` no budget at 1.1 GHz and did not say how ``scan_en`` is treated in the
+       functional mode.
+     - minor
+     - ``scan_in`` of the ``clk`` chains keeps half a ``clk`` cycle (454.5 ps at 1.1 GHz), and ``scan_en`` is held
+       at 0 by case analysis in the functional mode.
+     - sign-off ``sdc`` and ``constrained`` in both configurations
+     - passes: sign-off ``sdc`` and ``constrained`` in both configurations

@@ -4,7 +4,8 @@ Design plan of the scg block
 The scg block filters one tile of 8,192 rows at a time for a data-center analytics accelerator. It writes the
 tile's deferred 32-bit column into eight ``fakeram_256x128`` SRAM macros, packs the rows that the selection bitmap
 keeps, reads each kept row's column value back from the macros, and sends the joined 64-bit rows out in position
-order. It runs at 1.0 GHz on ASAP7 with about 50,000 standard cells, placed flat in an L-shaped outline. What you
+order. It runs at 1.1 GHz or 1.0 GHz on ASAP7 with about 50,000 standard cells, placed flat in an L-shaped
+outline. Both speed grades come from one layout (see "Speed grade of 1.1 GHz" below). What you
 see at the ports and in the registers is specified in "Interface of the scg block". This page states how the block
 is built and derives its sizes and margins.
 
@@ -142,8 +143,9 @@ Macro clock-to-output, 218 ps typical with the 10% macro derate   240
 Word select of eight words in the channel                         70
 Wire of up to 50 um with a repeater on M6 and M7                  50
 Bank select, 4 to 1                                               60
-Value register setup and setup uncertainty                        70
-Total, against 1,000 ps plus the macro clock advance              490
+Value register setup                                              40
+Total, against the period less 30 ps of uncertainty, plus the     460
+macro clock advance
 ================================================================= ======
 
 The offset carry is the other long path. The packed rows are 16 lanes of 45 bits, 720 bits, rotated by 0 to 7
@@ -160,12 +162,13 @@ Clocks, resets and modes
 ============== ============================ ================================ ===========================
 Clock          Mode                         Period                           Uncertainty (setup, hold)
 ============== ============================ ================================ ===========================
-``clk``        ``func``                     1.0 ns                           30 ps, 8 ps
+``clk``        ``func``                     0.909 ns (1.1 GHz grade) or      30 ps, 8 ps
+                                            1.0 ns (1.0 GHz grade)
 ``apb_pclk``   ``func``                     10 ns, asynchronous to ``clk``   30 ps, 8 ps
 both           ``shift`` (``scan_en`` = 1)  10 ns                            30 ps, 8 ps
 ============== ============================ ================================ ===========================
 
-Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF. Cells and nets are derated by 5% early and late,
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS, TT and FF. Cells and nets are derated by 5% early and late,
 and the macros by 10%, because their only timing view is typical. SLVT cells are at most 32% of the cell count.
 In ``func`` the specification budgets only the stream and APB ports. ``scan_out`` is gated to 0 while ``scan_en``
 is 0, and ``scan_in`` carries a functional input budget of the block's own, because the scan flip-flops keep their
@@ -175,7 +178,7 @@ Every multi-bit value that crosses between ``clk`` and ``apb_pclk`` uses a four-
 and acknowledge. Control values cross toward ``clk`` and counter snapshots toward ``apb_pclk``. A toggle
 handshake is not used, because a reset of one side alone would make the other side see a false request. Single
 bits cross through a two-flop synchronizer behind the ``scg_sync`` wrapper. Each crossing path is bounded with
-``set_max_delay -ignore_clock_latency`` of 1.0 ns and cut for hold with ``set_false_path -hold``. No clock group
+``set_max_delay -ignore_clock_latency`` of one ``clk`` period and cut for hold with ``set_false_path -hold``. No clock group
 is declared, so a crossing that is not bounded shows up as a failing path.
 
 Each reset acts on its own domain, with the outcomes in "Interface of the scg block", Resets. ``rst_n`` is asserted
@@ -204,8 +207,9 @@ macro's registered ``chip_enable`` as its enable and ``scan_en`` as its test ena
 *g* + 2 (or *c* + 2 for a column write) and the ICG's latch takes it while the clock is low, so the macro edge at
 *g* + 3 passes exactly when ``ce_in`` is high. The macro sees the same edges with ``ce_in`` high as before and
 none with it low, so the gather latency stays 7 cycles. In the layout the ICG stands at the macro's clock pin and
-drives only that pin, and the tap buffer on the register tree feeds its clock input. The advance is measured at
-the macro pin, so it includes the ICG's delay. The enable path runs from the bank's ``chip_enable`` register
+drives only that pin, and the tap buffer on the register tree feeds its clock input. The macro's clock pin takes
+25 fF, so the layout sizes this ICG up to an ICGx5 in LVT, where the synthesized ICGx2 gave 80 ps of slew. The
+advance is measured at the macro pin, so it includes the ICG's delay. The enable path runs from the bank's ``chip_enable`` register
 beside the macro to the ICG and has one cycle less the advance at SS, the ICG's delay and its setup.
 
 Each half's address register loads only when that half is read or written, through a clock gate of its own, so
@@ -250,7 +254,10 @@ nor the tree builder touches them.
 Hold repair takes the RVT delay cells, with buffers barred. After global routing the hold cells are held from the setup repair,
 and hold cells that repair puts in a bank's channel join the channel's region before legalization. After detailed
 routing, combinational cells that are not on the clock network and have more than 150 ps of setup slack at SS move
-from LVT or SLVT to RVT, and cells on any path that falls under 60 ps go back.
+from LVT or SLVT to RVT, and cells on any path that falls under 60 ps go back. Then the RVT cells that remain on
+paths under 60 ps move to LVT, never to SLVT. Every input path with less than 20 ps of hold at FF gets a delay cell
+where its setup has room, because sign-off takes the inputs' clock from a register that can lie 16 ps ahead of the
+flow's at FF.
 
 Floorplan
 ---------
@@ -324,15 +331,17 @@ is checked: the macros' 50 ps input hold and 28 ps of uncertainty (the constrain
 estimate of the macro clock's long link before routing), less a channel register's 30 ps clock to
 output, ask about 50 ps between the early launch and the late macro clock, and the derates take 15 to 25 ps more
 from the advance of mean arrivals. At SS the advance is longer and adds to the read cycle, and the channel
-registers still have over 700 ps to reach the macro inputs a few microns away. Each macro's clock comes from the
-ungated clock net above its channel registers that gives the advance nearest the aim, over two buffers, the second
-at the macro's clock pin. Every cell that stands in a channel after the tree is a member of the channel's region,
+registers still have about 670 ps at 1.1 GHz to reach the macro inputs a few microns away. Each macro's clock comes
+from the ungated clock net above its channel registers that gives the advance nearest the aim, over a BUFx16f tap
+beside that net and the macro's ICG at its clock pin. Every cell that stands in a channel after the tree is a member of the channel's region,
 so that legalization during repair cannot move those buffers away from the pins. Where the advance falls short,
 delay cells in the channel make up the hold. Without any advance an input needs about 40 ps at FF, about five delay
 cells, so the budget is 8 x 138 inputs x 5 = 5,520 cells, all in the channels. The clock advance and the hold
 figures rest on the typical-only macro model and are estimates.
 
-Hold repair behind the tree may use the RVT delay cells (HB1xp67 to HB4xp67), which other repairs keep off. At FF
+Hold repair behind the tree may use the RVT delay cells (HB1xp67 to HB4xp67), which other repairs keep off. Setup
+repair mends the hold misses of its own moves with buffers, so those buffers are taken out and their ends padded
+again with delay cells before the hold repair. At FF
 HB4xp67 gives about 40 ps for 0.10 um2, where a BUFx2 gives 17 ps for 0.073 um2 and leaks three times as much.
 The input ports cannot avoid some hold cells, because the budgets' zero minimum input delay is taken against a
 register at the mean clock arrival, with no common clock path to take back the derate.
@@ -368,33 +377,133 @@ Solving for 15,200 um2 gives a box of 209.1 um, so the trial box is 210 um. The 
 about 7,830 / 21,160 = 37% with the hold cells. The box is resized at RTL freeze so that the measured figure at
 placement is 48%, because placement buffering grows the cell area.
 
+Speed grade of 1.1 GHz
+----------------------
+
+Release 2.0 closes the block at 1.1 GHz on a new base layout, and parts of both speed grades come from it. The
+layout is judged at 1.1 GHz (``clk`` at 0.909 ns, configuration ``scg_1g1``) and at 1.0 GHz (``clk`` at 1.0 ns,
+configuration ``scg``), and both must pass. Function, cycle behaviour at every port, modes, ports, port budgets,
+uncertainty, derates, corners, the outline, the pin order, the eight macros, ``ROB_DEPTH`` = 28, the gather
+latency of seven cycles, the one-cycle offset update and the tile time of at most 1,034 cycles are those of
+release 1.2. No stage is added or removed between ``s_axis`` and ``m_axis``. What may change lies below the cycle
+behaviour: logic moved across existing register boundaries, duplicated registers, the structure of the popcount,
+offset carry, butterfly and read cycle, cell sizes and the threshold voltage mix (SLVT at most 32% of the cells on
+the routed netlist), placement inside the outline, the clock tree, hold repair and the spare cells.
+
+The two grades' functional constraints differ only in ``clk``'s period. Each configuration sets the period, and
+synthesis and the layout close at 0.909 ns. The bounds of the crossings and resets are one ``clk`` period, 909 ps
+at 1.1 GHz. Since the tile time is counted in cycles, the 1.1 GHz grade carries 10% more than the 1.0 GHz grade,
+524,288 bits in 1,034 cycles of 0.909 ns (557.8 Gb/s). The gather keeps its rate of min(4, ``ROB_DEPTH`` / 7) =
+4 rows a cycle.
+
+The port budgets stay at 400 ps in and 450 ps out in absolute time, because they stand for the neighbours'
+clock-to-output, logic and top-level wire, which do not shrink with this block's period. They count from the mean
+clock arrival at the port registers, and the chip's tree balances the insertion, so the insertion itself is not
+part of any port budget. The block's own bars at the port registers stay, since the chip budgets against them:
+a spread of at most 30 ps, the latest less the earliest arrival over a port group's registers, and an insertion
+of at most 350 ps at SS and 250 ps at FF. The figures below are at SS, from the mean arrival, with the setup
+uncertainty of 30 ps. A register that is clocked early against the mean loses its offset, and also 5% of its
+insertion to the early derate, about 17 ps at 350 ps, because no common clock path gives it back.
+
+============================================== ========== ========== ==============================================
+Path                                           1.0 GHz    1.1 GHz    Carries
+============================================== ========== ========== ==============================================
+Ingress input to its first register            570 ps     479 ps     port buffer, logic, register setup, the
+                                                                     register's offset and derate
+``s_axis_tready``, register to port            570 ps     479 ps     clock-to-output, logic, port buffer, the
+                                                                     register's offset and derate
+Egress register to output port                 520 ps     429 ps     spread of the port registers (30 ps),
+                                                                     clock-to-output (about 50 ps), port buffer
+                                                                     and wire, which leaves about 300 ps spare
+``m_axis_tready`` to its registers             520 ps     429 ps     port buffer, logic, register setup, the
+                                                                     register's offset and derate
+Macro read to the value register (G3 to G4)    970 ps     879 ps     plus the macro clock advance, against the
+                                                                     read cycle's estimate of 460 ps
+Channel register to macro input                about      about      50 ps of macro setup, 50 ps of clock to
+                                               760 ps     670 ps     output, the largest advance at SS (about
+                                                                     110 ps) and a few microns of wire
+============================================== ========== ========== ==============================================
+
+The hand-off timing model leaves out the full adders' CON to SN arcs, and reads up to 6.5 ps worse than the
+layout on ``s_axis_tuser``. The chip cannot give that back under an absolute budget. So every ingress path keeps
+at least 6.5 ps of setup slack at SS in the layout, and the timing model at 0.909 ns must show no negative slack at
+any port. An ingress endpoint is judged by that rule at 0.909 ns itself, since one with +95 ps at 1.0 GHz keeps
+only +4 ps. Release 1.2's worst path at SS ran from ``s_axis_tuser`` through the popcount to ``ingress.survivors``
+with +62.5 ps at 1.0 GHz, which is about -29 ps at 1.1 GHz. Every path at 1.0 GHz loses 91 ps at 0.909 ns, so the
+41 endpoints that had less than 91 ps in release 1.2 are the first to be closed, each at its cause, and the routed
+layout's own figures at 0.909 ns decide what follows. A layout closed at 0.909 ns passes at 1.0 GHz with 91 ps
+more on every path within ``clk``. No timing exception is added for the grade. The existing bounds on the resets
+and crossings are one ``clk`` period, and the APB and shift paths keep their 10 ns.
+
+The macros' input setup and hold are 50 ps each. Their clock edge comes ahead of the channel registers that
+launch into them (see Floorplan), which carries the hold at FF and adds to the read cycle. This advance must not
+be spent to shorten the tree. Release 1.1 had 34.0 ps to 83.7 ps of it at FF. It is aimed at 65 ps at FF as
+before, and every macro keeps at least release 1.1's least advance, 34.0 ps at FF, on the routed layout. A gap
+between the aim and the reach is made up by delay cells in the channels, never by a lower aim. The read cycle's
+estimate of 460 ps stands against 879 ps plus the advance, but the trial layout of the grade had only +118 ps on
+it after detailed placement, so the read cycle is judged on the routed layout's figures for each macro.
+
+The offset carry updates the packer's 3-bit offset in one cycle, and each copy of the offset drives about 260 mux
+inputs through three buffer levels. Its estimate of 500 ps at SS fits in 909 - 30 - 40 = 839 ps with the register
+setup, and it is judged, like the read cycle, on the packer's endpoints in the routed layout.
+
+Scan shift stays at 100 MHz on both clocks, and its hold is signed off at every corner on the new layout, whose
+tree, placement and chain order are new. The chains keep their lengths as long as the flip-flop count stays,
+and the shift mode's bounds on the resets and crossings take one functional ``clk`` period, as in the functional
+mode. In the functional mode ``scan_en`` is held at 0 by case analysis, and ``scan_in`` of the ``clk`` chains
+keeps half a ``clk`` cycle as its input budget, 454.5 ps at 1.1 GHz.
+
+Power rises with the clock, except for the macros' fixed 5 mW each (40 mW) in sign-off's power analysis, and
+standard-cell leakage is negligible. The speed-up may cost 1.0 mW of standard-cell power at 1.0 GHz, 5% of
+release 1.1's 20.0 mW. On the shared layout the goals of workload power at TT are therefore:
+
+=========== ================ ====================================================================
+Grade       All, at most     Standard cells, at most
+=========== ================ ====================================================================
+1.0 GHz     75.0 mW          21.0 mW (20.0 mW and 1.0 mW for the speed-up)
+1.1 GHz     78.5 mW          23.1 mW (1.1 x 21.0 mW)
+=========== ================ ====================================================================
+
+The total at 1.1 GHz is 40 mW + 1.1 x 35 mW = 78.5 mW. The standard cells' goal at 1.0 GHz binds, since their
+power at 1.1 GHz is 1.1 times it and its goal is exactly 1.1 times as high. Sign-off measures each grade's power
+on its own workload at that grade's period. The static drop stays within the specification's 2% per rail at both
+grades, and within the block's own share of 0.5%, with the macros at their fixed 5 mW each.
+
+The outline is fixed, so the speed-up must fit the cell area that the datapath area has: utilization at placement
+stays within 2 points of 48%.
+
 Figures from later runs
 -----------------------
 
 The RTL was frozen at commit 6478967 for release 1.0, and the box was then resized to the frozen netlist. Release
-1.1 changed the RTL for power only (gated macro clocks, held addresses, more gated groups, codes out at G2). Each
-figure names its run record in ``runs/``.
+1.1 changed the RTL for power only (gated macro clocks, held addresses, more gated groups, codes out at G2).
+Release 2.0 keeps release 1.2's RTL and closes a new layout at 0.909 ns. Each figure names its run record in
+``runs/``, and where a figure of release 2.0 is given it comes first.
 
 ========================================== ============================================ ==========================
 Figure                                     Value                                        Record
 ========================================== ============================================ ==========================
-Cell count                                 50,711 synthesized (50,663 in sign-off)      ``first_synthesis.rst``
+Cell count                                 49,025 synthesized at 0.909 ns for 2.0;      ``release_2_0.rst``
+                                           50,711 synthesized (50,663 in sign-off)      ``first_synthesis.rst``
                                            for release 1.0, 49,012 in sign-off for 1.1  ``release_1_1.rst``
 ``ROB_DEPTH``                              28                                           ``first_synthesis.rst``
 Frozen outline                             220 x 220 um box, L of 36,300 um2            ``outline.rst``
-Utilization at placement                   46.3% datapath                               ``release_1_1.rst``
-Scan chain lengths                         three of 1,597 and five of 1,598 on          ``release_1_1.rst``
-                                           ``clk``, 77 on ``apb_pclk``
-Macro clock advance on the routed layout   48.9 to 112.0 ps at SS, 34.0 to 83.7 ps at   ``release_1_1.rst``
-                                           FF
-Hold cells                                 2,149 (2,871 in release 1.0), 357 on macro   ``release_1_1.rst``
-                                           inputs, all in their channels
-Registers behind a clock gate              12,411 of 12,874 (96.4%)                     ``release_1_1.rst``
-Spare cells                                59 groups, 649 cells, 1.19%                  ``release_1_1.rst``
-Worst setup slack at SS, hold at FF        +62.1 ps, +11.7 ps                           ``release_1_1.rst``
-Tile cycles at 25%                         1,025                                        ``release_1_1.rst``
-Gather latency                             7 on RTL and both netlists                   ``release_1_1.rst``
-Static drop                                0.41% (2.84 mV)                              ``release_1_1.rst``
-Workload power                             69.6 mW, 50.2 mW of it in the SRAMs, 19.4 mW ``release_1_1.rst``
-                                           in the standard cells (85.2 mW in 1.0)
+Utilization at placement                   47.0% datapath (46.3% in release 1.1)        ``release_2_0.rst``
+Scan chain lengths                         two of 1,597 and six of 1,598 on ``clk``,    ``release_2_0.rst``
+                                           77 on ``apb_pclk``
+Macro clock advance on the routed layout   43.8 to 82.2 ps at FF (34.0 to 83.7 ps in    ``release_2_0.rst``
+                                           release 1.1)
+Hold cells                                 2,928, all delay cells, 1,976 on input       ``release_2_0.rst``
+                                           paths and 329 on macro inputs (2,149 in
+                                           release 1.1)
+Registers behind a clock gate              12,411 of 12,875 (96.4%)                     ``release_2_0.rst``
+Spare cells                                59 groups, 649 cells, 1.18% of 54,844        ``release_2_0.rst``
+Worst setup slack at SS, hold at FF        +66.3 ps at 0.909 ns, +157.3 ps at 1.0 ns,   ``release_2_0.rst``
+                                           +4.2 ps
+Tile cycles at 25%                         1,025                                        ``release_2_0.rst``
+Gather latency                             7 on RTL and both netlists                   ``release_2_0.rst``
+Static drop                                0.46% (3.25 mV) at 1.1 GHz                   ``release_2_0.rst``
+Workload power                             72.5 mW at 1.1 GHz, 21.4 mW of it in the     ``release_2_0.rst``
+                                           standard cells; 69.7 mW and 19.5 mW at
+                                           1.0 GHz (69.6 mW in 1.1, 85.2 mW in 1.0)
 ========================================== ============================================ ==========================
