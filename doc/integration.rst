@@ -45,11 +45,12 @@ Power
 lands. The specification's limit is a static drop of 2% per rail (14 mV at 0.7 V). Because the drops of the two
 levels add, the block takes at most 0.5% (3.5 mV) from its M9 pins to any cell, and the chip's grid gets 1.5%
 (10.5 mV) down to those pins. With 64 slices on the chip each slice draws its own current through its own pins,
-so the share does not change with the slice count. Release 1.1 measured 0.41% (2.84 mV) with every M9 pin taken
-as a source (``runs/release_1_1.rst``).
+so the share does not change with the slice count. Release 2.0 measured 0.46% (3.25 mV) at 1.1 GHz and 0.42%
+(2.96 mV) at 1.0 GHz with every M9 pin taken as a source (``runs/release_2_0.rst``).
 
-The block draws 69.6 mW in the workload of the bench at TT: 50.2 mW in the eight SRAMs, of which sign-off's power
-check and its drop analysis take 5 mW each by their own rule, and 19.4 mW in the standard cells. Each SRAM is
+The block draws 72.5 mW at 1.1 GHz and 69.7 mW at 1.0 GHz in the workload of the bench at TT: 51.1 mW and 50.2 mW
+in the eight SRAMs, of which sign-off's power check and its drop analysis take 5 mW each by their own rule, and
+21.4 mW and 19.5 mW in the standard cells. Each SRAM is
 clocked only in the cycles in which it is read or written, about 40% of the workload's cycles, so its clock pin
 takes 1.09 mW rather than 2.69 mW. The SRAMs' current therefore follows the gather's load and peaks when the
 gather runs at its full rate.
@@ -57,18 +58,20 @@ gather runs at its full rate.
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz in the functional mode and ``apb_pclk`` at 100 MHz, asynchronous to it. The block
+The block comes in two speed grades cut from one layout: ``clk`` runs at 1.1 GHz (0.909 ns) in the 1.1 GHz grade
+and at 1.0 GHz in the 1.0 GHz grade. Their constraints differ only in ``clk``'s period, and the hand-off carries
+each grade's constraints. ``apb_pclk`` runs at 100 MHz, asynchronous to ``clk``, in both. The block
 generates no clock of its own, and every crossing between the two clocks is inside it, so you may treat the two
 clocks as asynchronous at the chip level. In the shift mode both clocks run at 10 ns.
 
 The block's clock tree reaches the port registers within a budget that your clock plan can rely on: an insertion
 delay of at most 350 ps at SS and 250 ps at FF from the clock pin, spread over at most 30 ps within the ingress,
-the egress and the APB registers. ``make check-port-clocks`` holds the routed block to it. Release 1.1 measured
-305.6 ps at SS and 188.9 ps at FF, with a spread of at most 15.3 ps. The timing models carry the insertion in
-their arcs.
+the egress and the APB registers. ``make check-port-clocks`` holds the routed block to it. Release 2.0 measured
+306.2 ps at SS and 185.3 ps at FF, with a spread of at most 29.6 ps, in the ingress group at SS
+(``runs/release_2_0.rst``). The timing models carry the insertion in their arcs.
 
-Each SRAM's clock passes its own clock gate, which stands at the macro's clock pin and is fed from the net behind
-the root buffer, so that the macro's edge comes 34 to 84 ps ahead of its input registers at FF. 137 clock gates
+Each SRAM's clock passes its own clock gate, which stands at the macro's clock pin and is fed from a net near the
+root of the tree, so that the macro's edge comes 43.8 to 82.2 ps ahead of its input registers at FF. 137 clock gates
 in all carry 96.4% of the registers, so the clock tree's load, and the current it draws, follow the traffic.
 
 Resets
@@ -85,7 +88,8 @@ low completes with ``apb_pslverr`` = 1.
 Port timing
 -----------
 
-The budgets are the part of the cycle that the chip may use outside the block. Setup uncertainty is 30 ps and hold
+The budgets are the part of the cycle that the chip may use outside the block. They are the same absolute times
+at both grades, so the block's own share is 91 ps shorter at 1.1 GHz. Setup uncertainty is 30 ps and hold
 uncertainty 8 ps on every clock. The hand-off constraints give each budget as a number against the clock, taken
 at the register clock pin nearest the mean arrival at the block's registers, so read them with the block's
 netlist and SPEF or with its timing model.
@@ -101,23 +105,23 @@ netlist and SPEF or with its timing model.
    * - ``s_axis_*`` inputs
      - ``func``
      - 400 ps input delay
-     - 570 ps from pin to register
+     - 479 ps (1.1 GHz) or 570 ps (1.0 GHz) from pin to register
    * - ``s_axis_tready`` output
      - ``func``
      - 400 ps output delay
-     - 570 ps from clock pin to output pin
+     - 479 ps or 570 ps from clock pin to output pin
    * - ``m_axis_*`` outputs
      - ``func``
      - 450 ps output delay
-     - 520 ps from clock pin to output pin
+     - 429 ps or 520 ps from clock pin to output pin
    * - ``m_axis_tready`` input
      - ``func``
      - 450 ps input delay
-     - 520 ps from pin to register
+     - 429 ps or 520 ps from pin to register
    * - ``scan_in`` inputs
      - ``func``
-     - 500 ps input delay
-     - 470 ps from pin to register
+     - half a ``clk`` cycle, 454.5 ps or 500 ps
+     - 424.5 ps or 470 ps from pin to register
    * - ``apb_*`` inputs and outputs
      - ``func``
      - 4.5 ns each way
@@ -188,7 +192,8 @@ SHA-256, and the commit that built it. The views are built, not committed.
      - L outline as above, pins and obstructions
    * - Timing models
      - ``scg_func_slow.lib`` and the other five
-     - Each mode (``func``, ``shift``) at SS (0.63 V, 100 C), TT and FF
+     - Each mode (``func``, ``shift``) at SS (0.63 V, 100 C), TT and FF. A model holds no period, so one set
+       serves both grades.
    * - Netlist
      - ``scg.v``
      - Routed netlist with the scan chains stitched
@@ -196,8 +201,8 @@ SHA-256, and the commit that built it. The views are built, not committed.
      - ``scg_slow.spef``, ``scg_typical.spef``, ``scg_fast.spef``
      - One per corner. The kit has one set of extraction rules, so the three hold the same extraction.
    * - Constraints
-     - ``scg_func.sdc``, ``scg_shift.sdc``
-     - Each mode's constraints with every budget as a number and no file sourced
+     - ``scg_1g1_func.sdc``, ``scg_1g1_shift.sdc`` (1.1 GHz), ``scg_func.sdc``, ``scg_shift.sdc`` (1.0 GHz)
+     - Each grade's and mode's constraints with every budget as a number and no file sourced
    * - Pin order, scan order
      - ``pin_order.txt``, ``scan_chains.txt``
      - The flow's pin order, and the chains along the clock tree
@@ -210,17 +215,18 @@ driving cells, so its arcs leave out the driver and you add your real one. The m
 inside their check and clock-to-output arcs, with the block's 5% on-chip variation already applied, so do not
 derate them again. A derate on the instance does not reach those arcs.
 
-``make check-handoff`` compares each view with the layout it comes from. On the release 1.1 layout the models
-agree with flat timing of the routed block within 1 ps on every interface at SS and FF, apart from one known
-limit:
+``make check-handoff`` compares each view with the layout it comes from, with each grade's constraints, by
+interface and by port bus. On the release 2.0 layout the models agree with flat timing of the routed block within
+6.3 ps at SS and FF, and show no negative slack at any port at either grade. One limit is known:
 
 - The model writer leaves out the full adders' arcs from CON to SN, which the block's flat timing follows. On the
-  ``s_axis_tuser`` inputs the model therefore reads input setup up to 6.5 ps too high at SS and 1.8 ps at FF.
-  Keep that much more setup margin on those inputs.
+  ``s_axis_tuser`` inputs the model therefore reads input setup too high, by 1.3 ps at SS on the release 2.0
+  layout and by up to 6.5 ps on release 1.1's. Keep 6.5 ps more setup margin on those inputs.
 
 The model's ``clk`` pin is a lumped load, so your clock reaches it a few ps later than it reaches the flat
 netlist. On the release 1.0 layout that moved input setup and output hold 3 to 4 ps and input hold and output setup
-4 to 6 ps. On the release 1.1 layout every figure but the one above agrees within 1 ps.
+4 to 6 ps. On the release 1.1 layout every figure but the one above agreed within 1 ps, and on the release 2.0
+layout the largest difference is 6.2 ps at SS and 5.5 ps at FF.
 
 The SRAM has only a typical timing view, which every corner uses with a 10% derate. Every path through a macro,
 in the block's timing and in its models, and the macros' share of the power and the drop, are therefore estimates.
