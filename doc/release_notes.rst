@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of the scg block is a new base layout, closed at 1.1 GHz, built at commit 64a5eee with release 1.2's
+function and cycle behaviour at every port (``runs/release_2_0.rst``). Parts of it serve two speed grades: at
+1.1 GHz (``clk`` at 0.909 ns, configuration ``scg_1g1``) and at 1.0 GHz (``scg``). ``make signoff`` built it in a
+clean clone and passed, with the whole sign-off runs ending in ``SIGNOFF PASS scg_1g1: 28 passed`` and ``SIGNOFF PASS scg: 28 passed``, and
+the release runs on that build, at commit e69613c, ended in ``SIGNOFF PASS scg_1g1: 29 passed`` and
+``SIGNOFF PASS scg: 29 passed``. The ports, the pins, the pin order, the outline and the abstract's pins are release 1.2's.
+The changes:
+
+- The hand-off carries each grade's constraints: ``scg_1g1_func.sdc`` and ``scg_1g1_shift.sdc`` for 1.1 GHz, and
+  ``scg_func.sdc`` and ``scg_shift.sdc`` for 1.0 GHz. They differ only in ``clk``'s period and the bounds that
+  follow it. One set of timing models serves both.
+- ``ID`` reads 0x5C470002, as in release 1.2, and names the register interface from this release on. The hand-off
+  manifest gives the layout's base and metal revision: base 3, metal 1.
+- The RTL, the bench and the scan chain lengths are release 1.2's. The layout, the clock tree, the hold cells, the
+  spare cells and the scan order are new, so scan patterns must be generated again from the hand-off's scan order.
+- Each macro's clock gate is an ICGx5 in LVT, fed by a BUFx16f tap, and the macros' clock advance at FF is
+  43.8 to 82.2 ps (release 1.1: 34.0 to 83.7 ps).
+- No hold cell is a buffer (42 of 2,149 were in release 1.1).
+- Each grade's workload power at TT: 72.46 mW (21.37 mW of standard cells) at 1.1 GHz, 69.74 mW (19.53 mW) at
+  1.0 GHz.
+
+Known limits of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAM has a typical timing view only. Every path through a macro, the macros' power and the drop that it
+  causes are estimates, and the read cycle's margin at 1.1 GHz rests on that view.
+- The power check takes its activity from a simulation without cell delays, so glitch power is left out.
+- Scan does not reach the SRAMs or their clock gates, and a scan test loses the SRAMs' contents.
+- Global routing ends with 109 edges over the capacity held back for detailed routing (87 in release 1.1), all
+  with free tracks, across the power grid's strap columns beside the macros' pin edges. Detailed routing is clean.
+- Mutants 22 and 33 count as survivors in sign-off's check, and each has a finished proof of the project's own
+  (``make proofs``). Mutant 110 is set aside by sign-off's own rule. Mutant 109 needs 131,072 tiles, and the
+  bench of its own that catches it does not count at a release.
+- The timing models leave out the full adders' CON to SN arcs. On this layout the ingress inputs keep
+  +49.2 ps of setup slack at SS at 1.1 GHz, above the 6.5 ps that the models may read too high.
+- The flow and sign-off take the inputs' clock reference from different registers, up to 16 ps apart at FF, so the
+  flow pads input paths for hold to 20 ps at FF. The least hold slack is +4.2 ps at FF, on ``s_axis_tdata[366]``.
+- The ingress port registers spread over 29.6 ps at SS, against the 30 ps that the integration notes promise. The
+  clock tree does not know the port groups, and the flow does not hold the spread by itself.
+
 Release 1.2
 -----------
 

@@ -28,3 +28,6 @@ estimates. The other files of this folder are the records of the runs.
    17, 14c6da6, "ECO on release 1.1's database, GDS, make signoff, both whole sign-offs (PASS)", 220, +62.5, 0, +6.3, "87 edges, release 1.1's global route", "0 router, 0 DRC", "9,566", release_1_2.rst
    18, 8c51360, "release run of release 1.2 on the build of row 17 (PASS)", 220, +62.5, 0, +6.3, "87 edges, release 1.1's global route", "0 router, 0 DRC", "9,566", release_1_2.rst
    19, 0494c5c, "release 1.2 folded into the sources: function checks and CI through scan stitching", none, "+2 (synthesis estimate)", 0, not run, not run, not run, "49,578 cells synthesized", release_2_0.rst
+   20, "ccac981 to 64a5eee, before commit", "routed, ECO, sign-off of slack, electrical and more (nine trial layouts at 0.909 ns)", 220, "+15.1 to +56.1 (flow)", 0, "+2.8 to +13.4 (flow)", "56 to 115 edges, all with free tracks", "0 router", not recorded, release_2_0.rst
+   21, 64a5eee, "routed, ECO, GDS, make signoff, both whole sign-offs at 0.909 and 1.0 ns (PASS)", 220, "+66.3 (0.909 ns), +157.3 (1.0 ns)", 0, +4.2, "110 edges, all with free tracks", "0 router, 0 DRC", "9,634", release_2_0.rst
+   22, e69613c, "release runs of both grades on the build of row 21 (PASS)", 220, "+66.3 (0.909 ns), +157.3 (1.0 ns)", 0, +4.2, "110 edges, all with free tracks", "0 router, 0 DRC", "9,634", release_2_0.rst

@@ -4,40 +4,31 @@ scg is one slice of a data-center analytics accelerator. It takes a tile of 8,19
 keeps the rows that a 16-bit selection bitmap per beat selects, joins each kept row's two 16-bit codes to its value
 from a deferred 32-bit column held in eight `fakeram_256x128` SRAMs, and sends the joined 64-bit rows out in
 position order on a second 512-bit stream. An APB register file on its own 100 MHz clock gives control, status,
-counters and a gather latency monitor. It is built on ASAP7 at 1.0 GHz, about 50,000 standard cells placed flat in
-an L-shaped outline whose northeast quarter belongs to the neighbouring block.
+counters and a gather latency monitor. It is built on ASAP7 at 1.1 GHz, about 50,000 standard cells placed flat in
+an L-shaped outline whose northeast quarter belongs to the neighbouring block, and parts of one layout serve a
+1.1 GHz and a 1.0 GHz speed grade.
 
 ![Routed layout of scg](doc/scg_layout.png)
 
-The picture is the routed layout of release 1.1 (commit 05fedb8) in the 220 um box: banks 0 and 1 on the north
+The picture is the routed layout of release 2.0 (commit 64a5eee) in the 220 um box: banks 0 and 1 on the north
 edge, banks 2 and 3 below them on the south edge, all four pairs standing upright with their channels between the
 halves, and the neighbour's quarter shaded. It is written by `flow/final_picture.tcl` and scaled down for this page.
-Release 1.2 differs only in 289 um of wiring on M2 to M5 around two spare-cell groups, which this scale does not
-show; `doc/eco.rst` has a picture of the change.
 
-**Release 1.2 is signed off; release 2.0 is in progress on main.** Release 2.0 is the same block closed at 1.1 GHz
-as well as 1.0 GHz on a new base-layer revision. Its first step is done: release 1.2's RTL and bench changes
-(`STATUS` bit 2 `done`, `ID` 0x5C470002) are folded into `rtl/`, `tb/` and `tests/bench/`, and release 1.2's
-metal-only change stage, its patches, its base hash check and its sign-off configuration have left main, since
-they apply to release 1.1's database only. `make layout` on main therefore builds a new layout of release 1.2's
-function at 1.0 GHz, which is not yet signed off; `runs/release_2_0.rst` records what has been run on it. From
-release 2.0 on `ID` names the register interface, and the hand-off manifest gives each layout's base and metal
-revision (`doc/interface.rst`, Releases). The figures below are release 1.2's.
-
-Release 1.2 is release 1.1's routed layout changed in its metal and via layers alone, from its spare cells
-(`doc/eco.rst`). `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit 14c6da6 with an empty
-`build/` rebuilt release 1.1 byte for byte, checked its hash, applied the patches and the change, passed every check
-of the project's own on both layouts, and ended in `SIGNOFF PASS scg_eco: 29 passed` for release 1.2 and `SIGNOFF
-PASS scg: 29 passed` for release 1.1 (`runs/release_1_2.rst`, figures in `runs/signoff.csv`). The frozen
-comparison with release 1.1 found no cell added, removed, resized or moved, and 25 nets rerouted, the ones that the
-change touches. Eight masks change: M2 to M5 and V1 to V4. The release run `signoff run signoff/scg_eco.toml
---release` on that build, at commit 8c51360, ended in `SIGNOFF PASS scg_eco: 30 passed`, the record among them.
-`signoff/pending` lists no sign-off item, and one open target of the project's own: global routing of release 1.1
-ended with 87 edges over its held-back capacity, where the target is none. The release notes
-(`doc/release_notes.rst`) list the hand-off views of each release with the known limits.
+**Release 2.0** is the block closed at 1.1 GHz on a new base layout, with release 1.2's function and cycle
+behaviour at every port. The one layout is judged at 1.1 GHz (`clk` at 0.909 ns, `signoff/scg_1g1.toml`) and at
+1.0 GHz (`signoff/scg.toml`), and their constraints differ only in `clk`'s period. `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` in a clean clone of commit 64a5eee with an empty `build/` built the layout once, passed
+every check of the project's own, and ended in `SIGNOFF PASS scg_1g1: 28 passed` and `SIGNOFF PASS scg: 28 passed` side by side
+(`runs/release_2_0.rst`, figures in `runs/signoff.csv`). The release runs of both configurations on that build, at
+commit e69613c, ended in `SIGNOFF PASS scg_1g1: 29 passed` and `SIGNOFF PASS scg: 29 passed`. The RTL is release 1.2's (`STATUS` bit 2
+`done`, `ID` 0x5C470002), which from release 2.0 on names the register interface, and the hand-off manifest gives
+the layout's base and metal revision (base 3, metal 1). `signoff/pending` lists no sign-off item, and one open
+target of the project's own: global routing ends with 109 edges over its held-back capacity (87 in release 1.1),
+where the target is none. The release notes (`doc/release_notes.rst`) list the hand-off views of each release with the known limits.
 
 | Release | Commit it was built from | Record |
 |---|---|---|
+| 2.0 | 64a5eee (release runs at e69613c) | `runs/release_2_0.rst` |
 | 1.2 | 14c6da6 (record and release run at 8c51360; the change's scripts last mended at 8a8eda8) | `runs/release_1_2.rst` |
 | 1.1 | 05fedb8 (record at f1d8a79 and e62c100) | `runs/release_1_1.rst` |
 | 1.0 | 7f8662d (record at 1a9a597 and 89ace38) | `runs/closure_signoff.rst`, `runs/release.rst` |
@@ -56,70 +47,69 @@ its own), by `make signoff THREADS=8`; that commit's flow, RTL and configuration
 
 ## Targets and results
 
-These are release 1.2's figures. They come from its whole sign-off run in `make signoff` on commit 14c6da6
-(`runs/release_1_2.rst`) unless the row names another run; release 1.1's are in `runs/release_1_1.rst`. Setup is at SS and hold at SS, TT and FF, with 5% OCV (10% on the macros) and the
-specification's uncertainty.
+These are release 2.0's figures, from the whole sign-off runs of `make signoff` on commit 64a5eee
+(`runs/release_2_0.rst`) unless the row names another run. Setup is at SS and hold at SS, TT and FF, with 5% OCV
+(10% on the macros) and the specification's uncertainty. Where the grades differ, the 1.1 GHz figure comes first.
 
 | Target | Limit | Measured | Status | Run |
 |---|---|---|---|---|
-| Main clock, setup at SS, func | 1.0 GHz, slack at least 0 | +62.5 ps | met | sign-off `slack` |
-| Hold, func, worst of SS/TT/FF | at least 0 | +6.3 ps (FF, the new scan link) | met | sign-off `slack` |
-| Scan shift at 100 MHz, setup and hold | at least 0 | +381.1 ps, +6.3 ps | met | sign-off `slack` |
-| APB clock | 100 MHz, asynchronous | crossings listed and bounded | met | sign-off `crossings`, `constrained` |
+| Main clock, setup at SS, func | 1.1 GHz and 1.0 GHz, slack at least 0 | +66.3 ps at 0.909 ns, +157.3 ps at 1.0 ns (`m_axis_tready` to an egress clock gate) | met | sign-off `slack`, both grades |
+| Hold, func, worst of SS/TT/FF | at least 0 | +4.2 ps (FF, `s_axis_tdata[366]` to its register) | met | sign-off `slack` |
+| Scan shift at 100 MHz, setup and hold | at least 0 | +274.1 ps, +4.2 ps | met | sign-off `slack` |
+| Ingress inputs, setup at SS at 1.1 GHz | at least the timing models' 6.5 ps | +49.2 ps (`ingress.survivors[3]`, flow timing) | met | `make setup-endpoints` |
+| APB clock | 100 MHz, asynchronous | crossings listed and bounded by one `clk` period | met | sign-off `crossings`, `constrained` |
 | Tile time at 25% selectivity | at most 1,034 cycles | 1,025 | met | bench `workload` |
 | Gather latency without conflicts | at most 7 cycles | 7 on RTL and both netlists | met | bench `latency`, sign-off `gatesim` |
-| Workload power at TT | at most 75.0 mW | 69.58 mW | met | sign-off `power`, `goals` |
-| Standard-cell power (all less the macros) | at most 20.0 mW | 19.37 mW | met | sign-off `power`, `goals` |
-| Static IR drop per rail | at most 2% (0.5% for the block's own share) | 0.41% (2.84 mV) | met | sign-off `ir` |
-| SLVT share of cells | at most 32% | 0.13% | met | `scripts/vt_share.tcl` on the routed netlist |
-| Datapath utilization at placement | 48% | 46.3% | met | `scripts/check_floorplan.tcl` |
+| Workload power at TT | at most 78.5 mW at 1.1 GHz, 75.0 mW at 1.0 GHz | 72.46 mW, 69.74 mW | met | sign-off `power`, `goals` |
+| Standard-cell power (all less the macros) | at most 23.1 mW at 1.1 GHz, 21.0 mW at 1.0 GHz | 21.37 mW, 19.53 mW | met | sign-off `power`, `goals` |
+| Static IR drop per rail | at most 2% (0.5% for the block's own share) | 0.46% (3.25 mV) at 1.1 GHz, 0.42% (2.96 mV) at 1.0 GHz | met | sign-off `ir` |
+| SLVT share of cells | at most 32% | 0.92% | met | `scripts/vt_share.tcl` on the routed netlist |
+| Datapath utilization at placement | 48% | 47.0% | met | `scripts/check_floorplan.tcl` |
 | Outline | the 220 x 220 um box | 48,400 um2 | met | sign-off `goals` |
-| Cells | about 50,000 | 49,570 synthesized (patched RTL), 58,503 placed | met | sign-off `size`, `placement` |
-| Spare cells | 1% to 2% of the cells | 649 in 59 groups, 1.19%; 8 used by release 1.2, 641 left | met | `flow/spares.tcl`, `eco/spare_eco.tcl` at 8a8eda8 |
+| Cells | about 50,000 | 49,017 synthesized, 59,573 in the routed netlist | met | sign-off `size`, `scripts/vt_share.tcl` |
+| Spare cells | 1% to 2% of the cells | 649 in 59 groups, 1.18% | met | `flow/spares.tcl` |
 | Signal layers | M1 to M7, M8 and M9 power only | as limited | met | sign-off `routing` (`top_layer`) |
-| Clock skew and port skew | sign-off's bars | 27.1 ps, 9.7 ps | met | sign-off `clocks` |
-| Clock spread and insertion at port registers | 30 ps; 350 ps SS, 250 ps FF | 13.9 ps; 305.6 ps SS, 188.9 ps FF | met | `make check-port-clocks` |
+| Port skew | sign-off's bars | 16.5 ps (against 45.5 ps at 1.1 GHz) | met | sign-off `clocks` |
+| Clock spread and insertion at port registers | 30 ps; 350 ps SS, 250 ps FF | 29.6 ps; 306.2 ps SS, 185.3 ps FF | met | `make check-port-clocks` |
+| Macro clock advance at FF | at least 34.0 ps (release 1.1's least) | 43.8 to 82.2 ps | met | `make check-port-clocks` |
 | Full scan | every flip-flop but synchronizers | 9 chains (2 x 1,597, 6 x 1,598, 77) | met | `make scan-shift` on the routed netlist |
 | No control output unknown after reset | four-state simulation | none unknown | met | `make xcheck` on RTL and the routed netlist |
-| Equivalence of the routed netlist | equal to the RTL | equivalent to the patched RTL (`scan_en` = 0) | met | `make eco-checks` at 8a8eda8, sign-off `equiv` |
+| Equivalence of the stitched and routed netlists | equal to the RTL | equivalent (`scan_en` = 0) | met | `make equiv-stitch`, `make equiv-final`, sign-off `equiv`, `rtl` |
 | Line and branch coverage | at least 90% | 99.3%, 99.0% | met | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 100% (95.0% by the main bench alone, which binds at a release) | met | sign-off `mutants` |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 100% | met | sign-off `mutants` |
 | Routing, DRC, LVS | no marker, no open | none | met | sign-off `routing`, `drc`, `lvs` |
-| Global routing | no edge over the held-back capacity | 87 edges, all with free tracks | open | layout flow, `runs/release_1_1.rst` |
+| Global routing | no edge over the held-back capacity | 109 edges, all with free tracks | open | layout flow, `signoff/pending` |
 | Slew, capacitance | Liberty's limits | within | met | sign-off `electrical` |
-| Frozen layout of release 1.2 | no cell added, removed, resized or moved; at most the 25 changed nets rerouted | 0, 0, 0, 0; 25 | met | sign-off `frozen`, `goals` |
-| Masks of release 1.2 | no base layer changed | M2 to M5, V1 to V4 changed; no base layer | met | `make mask-diff` |
-| Hand-off views against the layout | models within 10 ps, constraints within 0.5 ps | models within 0.8 ps beyond the allowance for left-out arcs, constraints within 0.01 ps | met | `make check-handoff` |
+| Hold cells | delay cells only | 2,928, no buffer | met | `make hold-cells` |
+| Abstract | outline and pins of release 1.2 | 220 x 220 um, all 1,221 pins equal | met | `make check-abstract`, comparison in the record |
+| Hand-off views against the layout | models within 10 ps, constraints within 0.5 ps, no negative port slack at 0.909 ns | models within 6.3 ps beyond the allowance, constraints equal (0.00 ps), least port slack +0.6 ps (model, ingress hold at FF) | met | `make check-handoff` at both grades |
 
-Workload power by group at TT, from `make power-groups` on the whole sign-off run of each release:
+Workload power by group at TT, from `make power-groups` on each grade's whole sign-off run:
 
-| Group | 1.0 (mW) | 1.1 (mW) |
+| Group | 1.1 GHz (mW) | 1.0 GHz (mW) |
 |---|---|---|
-| Macros, clock pin | 21.52 | 8.71 |
-| Macros, access and leakage | 1.49 | 1.50 |
+| Macros, clock pin | 9.53 | 8.71 |
+| Macros, access and leakage | 1.56 | 1.51 |
 | Macros, sign-off's 5 mW each | 40.00 | 40.00 |
-| Clock tree and clock gates | 4.16 | 3.30 |
-| Registers | 10.16 | 8.78 |
-| Logic by unit | 4.71 | 4.40 |
-| Port buffers, timing repair, spare cells | 2.43 | 2.41 |
-| Hold cells | 0.70 | 0.48 |
-| All | 85.18 | 69.58 |
+| Clock tree and clock gates | 3.70 | 3.37 |
+| Registers | 9.60 | 8.77 |
+| Logic by unit | 4.98 | 4.55 |
+| Port buffers, timing repair, spare cells | 2.62 | 2.39 |
+| Hold cells | 0.48 | 0.44 |
+| All | 72.46 | 69.74 |
 
-Of 12,874 registers, 12,411 (96.4%) are behind one of 137 clock gates, where release 1.0 had 12,407 of 13,382
-(92.7%) behind 83. The routed block holds 2,149 hold cells (2,871 in release 1.0), 2,107 of them delay cells, and
-every one on a macro input stands in its channel (review R24). The core M5 straps now stand on the track grid (R22).
+Of 12,875 registers, 12,411 (96.4%) are behind one of 137 clock gates. The routed block holds 2,928 hold cells,
+all of them delay cells, 1,976 on input paths and 329 on macro inputs in their channels. The ingress port
+registers' spread of 29.6 ps at SS lies at the bar's edge: the tree builder does not know the port groups, and
+the flow does not yet hold the spread itself (`runs/release_2_0.rst`).
 
 Timing, power and drop figures rest on extracted parasitics and on the macros' typical-only timing view, so those
 that touch the macros are estimates. The power check takes the activity from a simulation without cell delays, so
 glitch power is left out. Sign-off's DRC samples some of the die's windows, and its equivalence rests on random
-cycles for one compare point. Mutants 22 and 33 survive in sign-off's count, and 110 in control logic survives in
-some runs and is set aside by sign-off's own rule in others. No input sequence exposes them, and each has a
-finished proof of the project's own (`make proofs`). Mutant 109 is caught by
-a bench of its own, which does not count at a release. The timing models leave out the full adders' arcs from CON
-to SN, and the integration notes give what that and their lumped clock pin cost.
-
-Global routing still ends with 87 gcell edges over the capacity that it holds back for detailed routing, all
-with free tracks, at the mouths of the north channels (`runs/release_1_1.rst`). Detailed routing ends clean.
+cycles for one compare point. Mutants 22 and 33 survive in sign-off's count, and each has a finished proof of the
+project's own (`make proofs`). Mutant 109 is caught by a bench of its own, which does not count at a release. The
+timing models leave out the full adders' arcs from CON to SN, and the integration notes give what that and their
+lumped clock pin cost.
 
 ## Building
 
@@ -133,23 +123,24 @@ Yices for the proofs, with the ASAP7 platform under `$FLOW_HOME`. `build/` recei
 | `make flow-ci` | floorplan, scan swap, global placement and scan stitch, then the floorplan check |
 | `make place` | placement with repair, then the floorplan check |
 | `make layout` | clock tree, routing, ECO, fill, GDS, hand-off views and the layout picture |
-| `make check-port-clocks` | clock spread and insertion at the port registers of the routed block |
+| `make check-port-clocks` | clock spread and insertion at the port registers, and each macro's clock advance at FF, on the routed block |
 | `make equiv-stitch` | equivalence of the stitched netlist with the RTL |
 | `make scan-shift` | shift simulation through all nine scan chains |
 | `make xcheck` | four-state check that no control output is unknown after reset, on RTL and netlist |
 | `make model` | the two Murphi models of the gather protocol (installs `rumur`; outside CI) |
+| `make setup-endpoints` | setup endpoints of the routed block by unit under 0, 30, 91 and 120 ps at SS, and its worst paths |
 | `make hold-cells` | hold cells of a stage by class, with area and leakage |
 | `make gating-share` | the share of the synthesized registers behind a clock gate |
 | `make power-groups` | the workload power of the whole sign-off run by group, unit and flavour |
 | `make proofs` | the proofs behind the surviving mutants, and `make proofs-refusals` their failing cases |
 | `make handoff` | the hand-off folder `build/handoff/` with its manifest, which names the layout's base and metal revision and the register interface ID |
-| `make check-handoff` | the abstract, the hand-off constraints and the timing models against the layout |
-| `make signoff` | everything from a clean checkout to GDS, the project's checks on the layout, then `signoff run` on `signoff/scg.toml` (`SIGNOFF_FLAGS=--record` records its figures) and the power split |
+| `make check-handoff` | the abstract, and the hand-off constraints and timing models of both grades, against the layout |
+| `make signoff` | everything from a clean checkout to GDS, the project's checks on the layout, then `signoff run` on `signoff/scg_1g1.toml` and `signoff/scg.toml` side by side (`SIGNOFF_FLAGS=--record` records their figures) and the power split of each |
 
 The test command is `bash .ci/run`. It runs `signoff run signoff/scg.toml --only lock,design,bench,coverage,mutants`
 beside synthesis and the flow through scan stitching with the floorplan check and its refusal cases, then the
 equivalence of the stitched netlist, the scan shift and four-state simulations, the proofs, their refusal cases,
-and `signoff run --early` on the stitched DEF, side by side.
+and `signoff run --early` on the stitched DEF at both grades, side by side.
 
 ## Documents
 
