@@ -61,6 +61,10 @@ $(FLOW_BUILD)/6_detail_place.odb: $(FLOW_BUILD)/6_detail_place.stamp $(FLOW_BUIL
 
 # Floorplan and scan targets held against the placed design
 FLOW_CHECK_STAGE ?= 6_detail_place
+
+# Checks of the routed block take the final stage unless the stage is given on
+# the command line or in the environment
+ROUTED_CHECK_STAGE = $(if $(filter file,$(origin FLOW_CHECK_STAGE)),6_final,$(FLOW_CHECK_STAGE))
 check-floorplan:
 	FLOW_CHECK_STAGE=$(FLOW_CHECK_STAGE) $(PNR) scripts/check_floorplan.tcl 2>&1 \
 		| tee $(FLOW_BUILD)/check_floorplan_$(FLOW_CHECK_STAGE).log

@@ -131,6 +131,7 @@ final-picture: $(FLOW_BUILD)/6_final.def
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -gui flow/final_picture.tcl 2>&1 | tail -3
 
 # Setup endpoints of a routed stage by unit, and its worst paths, at SS
-SETUP_STAGE ?= 6_final
+setup-endpoints: FLOW_CHECK_STAGE := $(ROUTED_CHECK_STAGE)
 setup-endpoints:
-	FLOW_CHECK_STAGE=$(SETUP_STAGE) $(PNR) scripts/setup_endpoints.tcl 2>&1 | tee $(FLOW_BUILD)/setup_endpoints_$(SETUP_STAGE).log
+	FLOW_CHECK_STAGE=$(FLOW_CHECK_STAGE) $(PNR) scripts/setup_endpoints.tcl 2>&1 \
+		| tee $(FLOW_BUILD)/setup_endpoints_$(FLOW_CHECK_STAGE).log

@@ -4,8 +4,7 @@ PORT_CLOCK_CASE := $(FLOW_BUILD)/cases/port_clock_skew
 
 .PHONY: check-port-clocks port-clocks-refuses-skew macro-clocks-refuses-late
 
-# Take the final stage unless the stage is given on the command line or in the environment
-check-port-clocks port-clocks-refuses-skew macro-clocks-refuses-late: FLOW_CHECK_STAGE := $(if $(filter file,$(origin FLOW_CHECK_STAGE)),6_final,$(FLOW_CHECK_STAGE))
+check-port-clocks port-clocks-refuses-skew macro-clocks-refuses-late: FLOW_CHECK_STAGE := $(ROUTED_CHECK_STAGE)
 
 check-port-clocks:
 	FLOW_CHECK_STAGE=$(FLOW_CHECK_STAGE) $(PNR) scripts/check_port_clocks.tcl 2>&1 \
