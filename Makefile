@@ -45,6 +45,7 @@ signoff: layout
 	$(MAKE) equiv-final
 	$(MAKE) check-floorplan FLOW_CHECK_STAGE=6_final
 	$(MAKE) check-port-clocks port-clocks-refuses-skew macro-clocks-refuses-late
+	$(MAKE) check-read-cycle read-cycle-refuses-slow-read
 	$(MAKE) hold-cells hold-cells-refuses
 	$(MAKE) handoff register-id-refuses-missing timing-model-refuses-bad handoff-sdc-refuses-budget abstract-refuses-bad
 	$(MAKE) check-handoff

@@ -124,6 +124,7 @@ Yices for the proofs, with the ASAP7 platform under `$FLOW_HOME`. `build/` recei
 | `make place` | placement with repair, then the floorplan check |
 | `make layout` | clock tree, routing, ECO, fill, GDS, hand-off views and the layout picture |
 | `make check-port-clocks` | clock spread and insertion at the port registers, and each macro's clock advance at FF, on the routed block |
+| `make check-read-cycle` | setup slack at SS of each macro's read paths to the value register and of the paths into its inputs, and its clock advance at SS and FF, on the routed block at both grades |
 | `make equiv-stitch` | equivalence of the stitched netlist with the RTL |
 | `make scan-shift` | shift simulation through all nine scan chains |
 | `make xcheck` | four-state check that no control output is unknown after reset, on RTL and netlist |
