@@ -288,8 +288,11 @@ proc repair_hold_with_delay_cells {margin} {
 proc hold_cell_instances {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match hold* [$inst getName]] || [string match eco_hold* [$inst getName]]} {
-      lappend cells $inst
+    foreach pattern $::hold_cell_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend cells $inst
+        break
+      }
     }
   }
   return $cells

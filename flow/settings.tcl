@@ -112,6 +112,13 @@ set macro_hold_uncertainty 28
 # where BUFx2 gives 17 ps for 0.073 um2 and 87 pW.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# Hold cells by instance name: hold repair names its cells holdN and the
+# engineering change eco_holdN. A digit must follow hold, so that a register
+# whose RTL name begins with hold is never taken for one. The hold cell count
+# and the power split use these patterns too. The power split reads this line
+# as it stands and fails without it, so keep it one line in this form.
+set hold_cell_patterns {hold[0-9]* eco_hold*}
+
 # ECO on the routed layout: a delay cell in front of each hold endpoint under the floor at the fast corner
 set eco_hold_floor 2.0
 

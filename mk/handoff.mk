@@ -86,6 +86,23 @@ handoff_grade_loop = for entry in $(foreach grade,$(1),$(grade):$(VIEW_GRADE_PER
 # Grades of the refusal cases, each run taking seconds: the layout's grade first, then the other
 HANDOFF_REFUSAL_GRADES = $(VIEW_LAYOUT_GRADE) $(filter-out $(VIEW_LAYOUT_GRADE),$(VIEW_GRADES))
 
+# Run a refusal case's check, which must fail, into its log, show the log's
+# first FAIL lines, and pass only on exit status 1 with the expected message
+# found. The steps go inside a shell loop. $(1): target name, $(2): grade of the
+# case, empty for none, $(3): check command, $(4): log, $(5): FAIL lines shown,
+# $(6): shell test of the log for the expected message, $(7): line printed on a
+# refusal, $(8): what the log lacks, printed on a failure
+handoff_refusal = status=0; $(3) > $(4) 2>&1 || status=$$?; \
+	grep '^FAIL\|FAIL,' $(4) | head -$(5) || true; \
+	if [ $$status -eq 1 ] && $(6); then \
+		echo "$(1): $(strip $(7))"; \
+	else \
+		echo "$(1): FAIL$(if $(2), at $(2)), exit $$status without $(strip $(8))"; exit 1; \
+	fi
+
+# Comma for a function's argument, where a bare one would split it
+comma := ,
+
 # Timing models at SS and FF of each mode against the flat netlist, its SPEF and the mode's constraints of each
 # grade. Both grades share the models, and each grade's flat timing judges them with its own port constraints.
 # The flat timing comes first, for all eight runs, and the models are then compared with it.
@@ -134,15 +151,11 @@ timing-model-refuses-bad: timing-model-flat
 			name=$${case%%:*}; figure=$${case#*:}; figure=$${figure%%:*}; model=$${case##*:}; \
 			log=$(HANDOFF_CASES)/timing_model/$${grade}_$$name.log; \
 			echo "timing-model-refuses-bad: $$name, $$grade ($$period ps) func at SS with $$(basename $$model), which must fail"; \
-			status=0; SCG_CLK_PERIOD=$$period HANDOFF_ROLE=model HANDOFF_GRADE=$$grade HANDOFF_MODE=func HANDOFF_CORNER=slow \
-				HANDOFF_MODEL=$$model HANDOFF_CASE_WORK=$(HANDOFF_CASES)/timing_model \
-				$(TIMING_MODEL_RUN) > $$log 2>&1 || status=$$?; \
-			grep '^FAIL\|FAIL,' $$log | head -4 || true; \
-			if [ $$status -eq 1 ] && grep -q "^FAIL $$figure: .*off the flat timing's" $$log; then \
-				echo "timing-model-refuses-bad: $$name refused at $$grade"; \
-			else \
-				echo "timing-model-refuses-bad: FAIL at $$grade, exit $$status without $$figure off the flat timing"; exit 1; \
-			fi; \
+			$(call handoff_refusal,timing-model-refuses-bad,$$grade,\
+				SCG_CLK_PERIOD=$$period HANDOFF_ROLE=model HANDOFF_GRADE=$$grade HANDOFF_MODE=func HANDOFF_CORNER=slow \
+				HANDOFF_MODEL=$$model HANDOFF_CASE_WORK=$(HANDOFF_CASES)/timing_model $(TIMING_MODEL_RUN),$$log,4,\
+				grep -q "^FAIL $$figure: .*off the flat timing's" $$log,\
+				$$name refused at $$grade,$$figure off the flat timing); \
 		done; \
 		work=$(HANDOFF_CASES)/timing_model/$${grade}_budget_overrun; mkdir -p $$work; \
 		sed -f tests/cases/timing_model_budget_overrun.sed $(HANDOFF_DIR)/scg_$${prefix}func.sdc > $$work/scg_func.sdc; \
@@ -153,15 +166,12 @@ timing-model-refuses-bad: timing-model-flat
 		SCG_CLK_PERIOD=$$period HANDOFF_ROLE=flat HANDOFF_GRADE=$$grade HANDOFF_MODE=func HANDOFF_CORNER=slow \
 			HANDOFF_SDC=$$work/scg_func.sdc $(call timing_model_run,$$work) > $$work/flat.log 2>&1 \
 			|| { grep 'FAIL\|Error' $$work/flat.log; echo "timing-model-refuses-bad: FAIL, the flat timing of budget_overrun failed"; exit 1; }; \
-		status=0; SCG_CLK_PERIOD=$$period HANDOFF_ROLE=model HANDOFF_GRADE=$$grade HANDOFF_MODE=func HANDOFF_CORNER=slow \
-			$(call timing_model_run,$$work) > $$work/model.log 2>&1 || status=$$?; \
-		grep '^FAIL\|FAIL,' $$work/model.log | head -4 || true; \
-		if [ $$status -eq 1 ] && grep -q '^FAIL ingress/inputs/setup: negative port slack' $$work/model.log \
-				&& ! grep -q "off the flat timing's" $$work/model.log; then \
-			echo "timing-model-refuses-bad: budget_overrun refused at $$grade"; \
-		else \
-			echo "timing-model-refuses-bad: FAIL at $$grade, exit $$status without negative slack alone on ingress/inputs/setup"; exit 1; \
-		fi; \
+		$(call handoff_refusal,timing-model-refuses-bad,$$grade,\
+			SCG_CLK_PERIOD=$$period HANDOFF_ROLE=model HANDOFF_GRADE=$$grade HANDOFF_MODE=func HANDOFF_CORNER=slow \
+			$(call timing_model_run,$$work),$$work/model.log,4,\
+			grep -q '^FAIL ingress/inputs/setup: negative port slack' $$work/model.log \
+				&& ! grep -q "off the flat timing's" $$work/model.log,\
+			budget_overrun refused at $$grade,negative slack alone on ingress/inputs/setup); \
 	done
 	@echo "timing-model-refuses-bad: PASS at $(HANDOFF_REFUSAL_GRADES), all three bad models and the overrun budget were refused"
 
@@ -202,14 +212,11 @@ handoff-sdc-refuses-budget: handoff-sdc-layout
 		if cmp -s $(HANDOFF_DIR)/scg_$${prefix}func.sdc $$work/scg_func.sdc; then \
 			echo "handoff-sdc-refuses-budget: FAIL at $$grade, no budget was changed"; exit 1; fi; \
 		echo "handoff-sdc-refuses-budget: $$grade ($$period ps) func constraints with the ingress inputs' budget at 450 ps, which must fail"; \
-		status=0; SCG_CLK_PERIOD=$$period HANDOFF_ROLE=handoff HANDOFF_GRADE=$$grade HANDOFF_MODE=func \
-			HANDOFF_SDC=$$work/scg_func.sdc $(HANDOFF_SDC_RUN) > $$work/check.log 2>&1 || status=$$?; \
-		grep '^FAIL\|FAIL,' $$work/check.log | head -4 || true; \
-		if [ $$status -eq 1 ] && grep -q '^FAIL .*setup.*off the layout' $$work/check.log; then \
-			echo "handoff-sdc-refuses-budget: PASS at $$grade, the changed budget was found"; \
-		else \
-			echo "handoff-sdc-refuses-budget: FAIL at $$grade, exit $$status without a slack off the layout's"; exit 1; \
-		fi; \
+		$(call handoff_refusal,handoff-sdc-refuses-budget,$$grade,\
+			SCG_CLK_PERIOD=$$period HANDOFF_ROLE=handoff HANDOFF_GRADE=$$grade HANDOFF_MODE=func \
+			HANDOFF_SDC=$$work/scg_func.sdc $(HANDOFF_SDC_RUN),$$work/check.log,4,\
+			grep -q '^FAIL .*setup.*off the layout' $$work/check.log,\
+			PASS at $$grade$(comma) the changed budget was found,a slack off the layout's); \
 	done
 
 # Abstract against the pin order and the routed layout
@@ -226,12 +233,9 @@ abstract-refuses-bad: $(HANDOFF_DIR)/scg.lef $(FLOW_BUILD)/6_final.def
 		sed -f tests/cases/abstract_$$name.sed $(HANDOFF_DIR)/scg.lef > $$work.lef; \
 		if cmp -s $(HANDOFF_DIR)/scg.lef $$work.lef; then echo "abstract-refuses-bad: FAIL, $$name changed nothing"; exit 1; fi; \
 		echo "abstract-refuses-bad: $$name, which must fail"; \
-		status=0; tclsh scripts/check_abstract.tcl $$work.lef $(FLOW_PIN_ORDER) $(FLOW_BUILD)/6_final.def > $$work.log 2>&1 || status=$$?; \
-		grep '^FAIL\|FAIL,' $$work.log | head -3 || true; \
-		if [ $$status -eq 1 ] && grep -q "^FAIL .*$$message" $$work.log; then \
-			echo "abstract-refuses-bad: $$name refused"; \
-		else \
-			echo "abstract-refuses-bad: FAIL, exit $$status without '$$message'"; exit 1; \
-		fi; \
+		$(call handoff_refusal,abstract-refuses-bad,,\
+			tclsh scripts/check_abstract.tcl $$work.lef $(FLOW_PIN_ORDER) $(FLOW_BUILD)/6_final.def,$$work.log,3,\
+			grep -q "^FAIL .*$$message" $$work.log,\
+			$$name refused,'$$message'); \
 	done
 	@echo "abstract-refuses-bad: PASS, both bad abstracts were refused"

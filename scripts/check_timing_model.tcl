@@ -147,6 +147,36 @@ proc difference_limit {name difference allowance} {
   return $limit
 }
 
+# Judge a figure of the model against the flat timing's. Returns the
+# difference, the allowance for the left-out output arcs, the limit and the
+# faults found, the first three empty where either side has no path, and keeps
+# the worst difference and the worst excess over the allowance.
+proc judge_figure {name flat_slack model_slack without_arcs_slack expected_none} {
+  set faults {}
+  if {$flat_slack eq "" || $model_slack eq ""} {
+    if {!($flat_slack eq "" && $model_slack eq "" && $expected_none)} {
+      lappend faults "a path on one side only, or none where one is expected"
+    }
+    return [list {} {} {} $faults]
+  }
+  if {$expected_none} {
+    lappend faults "timed, though no path is expected in $::mode"
+  }
+  set difference [expr {$model_slack - $flat_slack}]
+  set ::worst_difference [expr {max($::worst_difference, abs($difference))}]
+
+  # Allow an optimistic model what the left-out output arcs take off this figure
+  set allowance [arcs_allowance $without_arcs_slack $flat_slack]
+  set limit [difference_limit $name $difference $allowance]
+  set beyond_allowance [expr {$difference > 0 ? max(0.0, $difference - $allowance) : -$difference}]
+  set ::worst_beyond_allowance [expr {max($::worst_beyond_allowance, $beyond_allowance)}]
+  if {abs($difference) > $limit} {
+    lappend faults [format "the model's worst slack is %+.2f ps off the flat timing's, over %.2f ps%s" $difference $limit \
+      [expr {$difference > 0 && $allowance >= 0.005 ? [format " (%.2f ps of it for the left-out output arcs)" $allowance] : ""}]]
+  }
+  return [list $difference $allowance $limit $faults]
+}
+
 # Time the hand-off netlist with its SPEF and the grade's hand-off constraints,
 # and write the worst slack of each group and port bus and the port
 # constraints for the model's run
@@ -355,37 +385,24 @@ foreach name [lsort [dict keys $flat]] {
   set without_arcs_slack [dict get $without_arcs $name]
   set model_slack [expr {[dict exists $figures $name] ? [dict get $figures $name] : ""}]
   set expected_none [expr {$name in $no_path($mode)}]
-  if {$flat_slack eq "" || $model_slack eq ""} {
+  lassign [judge_figure $name $flat_slack $model_slack $without_arcs_slack $expected_none] difference allowance limit figure_faults
+  if {$difference eq ""} {
     puts [format "%s: %-22s %10s %10s" $label $name \
       [expr {$flat_slack eq "" ? "no path" : [format %.2f $flat_slack]}] \
       [expr {$model_slack eq "" ? "no path" : [format %.2f $model_slack]}]]
-    if {!($flat_slack eq "" && $model_slack eq "" && $expected_none)} {
-      puts "FAIL $name: a path on one side only, or none where one is expected"
-      incr faults
-    }
+  } else {
+    puts [format "%s: %-22s %10.2f %10.2f %+10.2f %10.2f" $label $name $flat_slack $model_slack $difference $allowance]
+  }
+  foreach fault $figure_faults {
+    puts "FAIL $name: $fault"
+    incr faults
+  }
+  if {$difference eq ""} {
     continue
   }
-  if {$expected_none} {
-    puts "FAIL $name: timed, though no path is expected in $mode"
-    incr faults
-  }
-  set difference [expr {$model_slack - $flat_slack}]
-  set worst_difference [expr {max($worst_difference, abs($difference))}]
   incr compared
-
-  # Allow an optimistic model what the left-out output arcs take off this figure
-  set allowance [arcs_allowance $without_arcs_slack $flat_slack]
-  puts [format "%s: %-22s %10.2f %10.2f %+10.2f %10.2f" $label $name $flat_slack $model_slack $difference $allowance]
-  set limit [difference_limit $name $difference $allowance]
-  set beyond_allowance [expr {$difference > 0 ? max(0.0, $difference - $allowance) : -$difference}]
-  set worst_beyond_allowance [expr {max($worst_beyond_allowance, $beyond_allowance)}]
   if {$allowance >= 0.005} {
     lappend allowed_figures [format "%s %.2f ps" $name $allowance]
-  }
-  if {abs($difference) > $limit} {
-    puts [format "FAIL %s: the model's worst slack is %+.2f ps off the flat timing's, over %.2f ps%s" $name $difference $limit \
-      [expr {$difference > 0 && $allowance >= 0.005 ? [format " (%.2f ps of it for the left-out output arcs)" $allowance] : ""}]]
-    incr faults
   }
 
   # Judge the slack itself: at the grade's period the block meets every port
@@ -431,41 +448,28 @@ foreach name [lsort [dict keys $flat_buses]] {
     fail "the model has no port of $bus_kind"
   }
   set expected_none [expr {"$bus_group($bus_kind)/[file tail $bus_kind]/$check" in $no_path($mode) || $name in $no_path_buses}]
-  if {$flat_slack eq "" || $model_slack eq ""} {
+  lassign [judge_figure $name $flat_slack $model_slack $without_arcs_slack $expected_none] difference allowance limit figure_faults
+  if {$difference eq ""} {
     dict set rows $bus_kind $check [format "%s %s %s" $check \
       [expr {$flat_slack eq "" ? "no path" : [format %.2f $flat_slack]}] \
       [expr {$model_slack eq "" ? "no path" : [format %.2f $model_slack]}]]
-    if {!($flat_slack eq "" && $model_slack eq "" && $expected_none)} {
-      puts "FAIL port $name: a path on one side only, or none where one is expected"
-      incr bus_faults
-    }
-    continue
+  } else {
+    dict set rows $bus_kind $check [format "%s %.2f %.2f %+.2f %.2f" $check $flat_slack $model_slack $difference $allowance]
   }
-  if {$expected_none} {
-    puts "FAIL port $name: timed, though no path is expected in $mode"
+  foreach fault $figure_faults {
+    puts "FAIL port $name: $fault"
     incr bus_faults
   }
-  set difference [expr {$model_slack - $flat_slack}]
-  set worst_difference [expr {max($worst_difference, abs($difference))}]
+  if {$difference eq ""} {
+    continue
+  }
   incr bus_compared
-
-  # Allow an optimistic model what the left-out output arcs take off this bus
-  set allowance [arcs_allowance $without_arcs_slack $flat_slack]
-  dict set rows $bus_kind $check [format "%s %.2f %.2f %+.2f %.2f" $check $flat_slack $model_slack $difference $allowance]
-  set limit [difference_limit $name $difference $allowance]
-  set beyond_allowance [expr {$difference > 0 ? max(0.0, $difference - $allowance) : -$difference}]
-  set worst_beyond_allowance [expr {max($worst_beyond_allowance, $beyond_allowance)}]
   if {$allowance >= 0.005} {
     lappend bus_allowed [format "%s %.2f ps" $name $allowance]
   }
   set margin [expr {$limit - abs($difference)}]
   if {$least_margin eq "" || $margin < [lindex $least_margin 1]} {
     set least_margin [list $name $margin $difference $limit]
-  }
-  if {abs($difference) > $limit} {
-    puts [format "FAIL port %s: the model's worst slack is %+.2f ps off the flat timing's, over %.2f ps%s" $name $difference $limit \
-      [expr {$difference > 0 && $allowance >= 0.005 ? [format " (%.2f ps of it for the left-out output arcs)" $allowance] : ""}]]
-    incr bus_faults
   }
 }
 dict for {bus_kind row} $rows {

@@ -2,18 +2,6 @@
 
 source [file join [file dirname [info script]] .. flow layout_common.tcl]
 
-# Hold cells carry the names that hold repair and the engineering change give them
-set hold_cell_patterns {hold[0-9]* eco_hold*}
-
-proc is_hold_cell {inst} {
-  foreach pattern $::hold_cell_patterns {
-    if {[string match $pattern [$inst getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # A hold cell must pass its one input to its one output unchanged
 proc check_hold_master {inst} {
   set master [$inst getMaster]
@@ -80,10 +68,7 @@ proc report_hold_cells {label} {
   set failures {}
   set block [ord::get_db_block]
   set rows {}
-  foreach inst [$block getInsts] {
-    if {![is_hold_cell $inst]} {
-      continue
-    }
+  foreach inst [hold_cell_instances] {
     if {[catch {hold_class $inst [check_hold_master $inst]} class]} {
       lappend failures $class
       continue

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import fnmatch
 import json
 import math
 import os
@@ -13,7 +14,6 @@ import textwrap
 UNITS = ["ingress", "popcount", "butterfly", "packer", "word_queue", "gather", "rob", "egress", "regs", "apb",
          "main_reset", "apb_reset", "ingress_port_reset", "egress_port_reset", "top"]
 HOLD_CLASSES = ["scan", "port", "channel", "functional"]
-HOLD_NAME = re.compile(r"^(hold[0-9]|eco_hold)")
 FLAVOURS = [("L", "LVT"), ("R", "RVT"), ("SL", "SLVT")]
 STANDARD_CELL = re.compile(r"^(\w+?)_ASAP7_75t_(L|R|SL)$")
 PHYSICAL_CELLS = ("FILLER", "TAPCELL", "DECAP")
@@ -32,6 +32,10 @@ FLAT_ROWS = [
     ("spare", re.compile(r"^spare_")),
 ]
 SYNTHESIS_FLAT_NAME = re.compile(r"^_[0-9]+_$")
+
+# The flow settings, which hold the hold cells' name patterns
+FLOW_SETTINGS = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "flow",
+                                             "settings.tcl"))
 
 
 class Refusal(Exception):
@@ -181,6 +185,19 @@ def read_macro_view(path):
     return views
 
 
+# Hold cells' name patterns as the layout scripts match them with Tcl's string
+# match, which fnmatch reads alike for words, *, ? and ranges in brackets
+def read_hold_name(path):
+    match = re.search(r"^set hold_cell_patterns \{([^{}]*)\}$", open(need_file(path, "flow settings")).read(), re.M)
+    patterns = match.group(1).split() if match else []
+    if not patterns:
+        raise Refusal(f"{path} sets no hold_cell_patterns")
+    for pattern in patterns:
+        if not re.fullmatch(r"[\w*?\[\]-]+", pattern):
+            raise Refusal(f"the hold cell pattern {pattern} of {path} holds more than words, *, ? and ranges")
+    return re.compile("|".join(fnmatch.translate(pattern) for pattern in patterns))
+
+
 def read_figures(path):
     try:
         figures = json.load(open(need_file(path, "sign-off report")))["figures"]
@@ -292,7 +309,7 @@ def unit_of(name):
 
 
 # The row of one instance, other than a macro
-def row_of(name, cell, clock, sequential, hold_classes):
+def row_of(name, cell, clock, sequential, hold_classes, hold_name):
     match = STANDARD_CELL.match(cell)
     if not match:
         raise Refusal(f"{name} is a {cell}, which is neither a standard cell nor a macro with a view")
@@ -319,7 +336,7 @@ def row_of(name, cell, clock, sequential, hold_classes):
     if register:
         return "register:" + unit_of(name)
 
-    if HOLD_NAME.match(name):
+    if hold_name.match(name):
         if name not in hold_classes:
             raise Refusal(f"{name} ({cell}) is a hold cell missing from the hold cell table")
         return "hold:" + hold_classes[name][1]
@@ -368,12 +385,13 @@ def breakdown(signoff_dir, hold_table):
     clock, sequential = read_clock_groups(os.path.join(power_dir, "clocks.log"))
     hold_classes = read_hold_table(hold_table)
     progress(f"read {len(hold_classes)} hold cells of the hold cell table")
+    hold_name = read_hold_name(FLOW_SETTINGS)
 
     # Check each hold cell of the table against the layout
     for name, (cell, _) in hold_classes.items():
         if name not in instances:
             raise Refusal(f"the hold cell table holds {name}, which the instance power table lacks")
-        if not HOLD_NAME.match(name):
+        if not hold_name.match(name):
             raise Refusal(f"the hold cell table holds {name}, which is not named as a hold cell")
         if instances[name][0] != cell:
             raise Refusal(f"{name} is a {instances[name][0]}, but the hold cell table has it as a {cell}")
@@ -413,7 +431,7 @@ def breakdown(signoff_dir, hold_table):
     for name, (cell, internal, switching, leakage, total) in instances.items():
         if name in macros:
             continue
-        key = row_of(name, cell, clock, sequential, hold_classes)
+        key = row_of(name, cell, clock, sequential, hold_classes, hold_name)
         if key == "physical" and total != 0.0:
             raise Refusal(f"{name} ({cell}) is a physical cell that draws {total * 1e3:.6f} mW")
         row = rows[key]
