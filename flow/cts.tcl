@@ -96,10 +96,132 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Build the trees of clk and apb_pclk
+# The pin on clk that clocks a register: its own, or that of the clock gate
+# or buffer in front of it
+proc clock_entry_pin {iterm clock_net} {
+  while {[$iterm getNet] ne $clock_net} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      error "clocks: [[$iterm getInst] getName] is clocked by [[$iterm getNet] getName], not clk"
+    }
+    set master [[$driver getMaster] getName]
+    set iterm [$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+    if {$iterm eq "NULL"} {
+      error "clocks: cannot walk the clock up through [$driver getName] ($master)"
+    }
+  }
+  return $iterm
+}
+
+# The nets of a branch from its root down to the registers, and the buffers
+# and clock gates on them
+proc branch_nets {root} {
+  set nets {}
+  set queue [list [[$root findITerm Y] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Hang the stream groups' registers, and the clock gates in front of them,
+# on a branch of clk with a root buffer at their centre
+set clock_net [[$block findBTerm clk] getNet]
+set entries [dict create]
+set registers 0
+foreach group $port_clock_groups {
+  foreach pin [dict get [port_group_registers $group] registers] {
+    set entry [clock_entry_pin [sta::sta_to_db_pin $pin] $clock_net]
+    dict set entries [[$entry getInst] getName] $entry
+    incr registers
+  }
+}
+set branch_root [odb::dbInst_create $block [$db findMaster $port_clock_root_buffer] port_clock_root]
+set branch_net [odb::dbNet_create $block port_clock]
+$branch_net setSigType CLOCK
+[$branch_root findITerm A] connect $clock_net
+[$branch_root findITerm Y] connect $branch_net
+set xs {}
+set ys {}
+foreach entry [dict values $entries] {
+  $entry disconnect
+  $entry connect $branch_net
+  lassign [[$entry getInst] getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+$branch_root setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+$branch_root setPlacementStatus PLACED
+detailed_placement
+puts "clocks: $registers port group registers hang on port_clock through [dict size $entries] pins"
+
+# Build the branch alone to its aim, with every other pin of clk taken off
+set others {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm getInst] ne $branch_root} {
+    lappend others $iterm
+    $iterm disconnect
+  }
+}
+# The builder may copy the branch's root like any gate in the clock network,
+# which would leave part of the branch on the buffers above it
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $port_clock_skew_aim -no_gate_clones
+estimate_parasitics -placement
+report_port_group_spread "branch alone"
+
+# Keep the branch through the main tree, and take out the buffers that its
+# own build put above the root
+set kept {}
+foreach net [branch_nets $branch_root] {
+  $net setDoNotTouch 1
+  lappend kept $net
+  set driver [net_driver $net]
+  if {$driver ne $branch_root && ![string match ICG* [[$driver getMaster] getName]]} {
+    $driver setDoNotTouch 1
+    lappend kept $driver
+  }
+}
+set input [$branch_root findITerm A]
+set above {}
+while {[$input getNet] ne $clock_net} {
+  set driver [net_driver [$input getNet]]
+  lappend above $driver [$input getNet]
+  set input [$driver findITerm A]
+}
+[$branch_root findITerm A] disconnect
+[$branch_root findITerm A] connect $clock_net
+foreach {driver net} $above {
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+$branch_root setDoNotTouch 1
+lappend kept $branch_root
+puts "clocks: the branch keeps [llength $kept] cells and nets, [expr {[llength $above] / 2}] buffers above its root removed"
+
+# Build the main trees of clk and apb_pclk, which balance the branch's root with the rest
+foreach iterm $others {
+  $iterm connect $clock_net
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+foreach object $kept {
+  $object setDoNotTouch 0
+}
 estimate_parasitics -placement
 report_clock_figures
+report_port_group_spread "clock tree"
 
 # Hang each macro's clock gate on a buffer fed from the ungated net above its
 # channel registers that gives the clock advance nearest the aim at the fast
@@ -172,4 +294,5 @@ estimate_parasitics -placement
 report_clock_figures
 report_macro_clock_lead
 report_port_register_clocks
+report_port_group_spread "clock tree, macros hung" $build_dir/7_1_cts_port_clocks.tsv
 save_stage 7_1_cts

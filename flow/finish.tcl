@@ -28,6 +28,7 @@ report_routed_timing "final"
 report_clock_figures
 report_macro_clock_lead
 report_port_register_clocks
+report_port_group_spread "final" "" $build_dir/7_1_cts_port_clocks.tsv
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout capacitance slew} -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -111,6 +111,125 @@ proc macro_launch_clock_pins {inst} {
   return $pins
 }
 
+# Sort sequential pins into registers, clock gates and macros. Returns the
+# number of register clock pins.
+proc sort_sequential_pins {pins registers_name gates_name macros_name} {
+  upvar $registers_name registers $gates_name gates $macros_name macros
+  set found 0
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      dict set macros [get_full_name $cell] 1
+    } elseif {[get_property $cell is_clock_gate]} {
+      foreach clock_pin [get_pins -of_objects $cell -filter "is_clock && direction == input"] {
+        dict set gates [get_full_name $clock_pin] $clock_pin
+      }
+    } else {
+      foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+        dict set registers [get_full_name $clock_pin] $clock_pin
+        incr found
+      }
+    }
+  }
+  return $found
+}
+
+# Trace a group's ports to the first sequential pins, forward from inputs
+# and back from outputs
+proc port_group_registers {group} {
+  set registers [dict create]
+  set gates [dict create]
+  set macros [dict create]
+  set exempt [lmap port [get_ports -quiet $::ports_without_registers] {get_full_name $port}]
+  set ports 0
+  set unmatched {}
+  set unreached {}
+  foreach pattern $::group_ports($group) {
+    set matched [get_ports -quiet $pattern]
+    if {[llength $matched] == 0} {
+      lappend unmatched $pattern
+      continue
+    }
+    foreach port $matched {
+      incr ports
+      if {[get_property $port direction] eq "input"} {
+        set pins [get_fanout -from $port -endpoints_only -flat]
+      } else {
+        set pins [get_fanin -to $port -startpoints_only -flat]
+      }
+      set found [sort_sequential_pins $pins registers gates macros]
+      if {$found == 0 && [get_full_name $port] ni $exempt} {
+        lappend unreached [get_full_name $port]
+      }
+    }
+  }
+  return [dict create ports $ports registers [dict values $registers] gates [dict values $gates] \
+    macros [dict keys $macros] unmatched $unmatched unreached $unreached]
+}
+
+# Clock arrival figures at a corner
+proc arrival_figures {pins corner} {
+  set times {}
+  foreach pin $pins {
+    lappend times [list [clock_arrival $pin $corner] [get_full_name $pin]]
+  }
+  set times [lsort -real -index 0 $times]
+  set values [lmap entry $times {lindex $entry 0}]
+  return [dict create count [llength $values] min [lindex $values 0] mean [mean $values] max [lindex $values end] \
+    first [lindex $times 0 1] last [lindex $times end 1]]
+}
+
+# Print each stream group's clock spread at both corners. With a file name,
+# also write each register's arrivals to it; with a second, read the
+# arrivals of an earlier stage from it and print the range of the change.
+proc report_port_group_spread {label {write_file ""} {read_file ""}} {
+  set earlier [dict create]
+  if {$read_file ne ""} {
+    set channel [open $read_file]
+    foreach line [split [string trim [read $channel]] "\n"] {
+      lassign $line group corner pin time
+      dict set earlier $group $corner $pin $time
+    }
+    close $channel
+  }
+  if {$write_file ne ""} {
+    set output [open $write_file w]
+  }
+  puts [format "%-22s %-8s %-6s %6s %8s %8s %10s %14s" "port group clocks" group corner count "min ps" "max ps" \
+    "spread ps" "change range"]
+  foreach group $::port_clock_groups {
+    set pins [dict get [port_group_registers $group] registers]
+    foreach corner $::timing_corners {
+      set times {}
+      set changes {}
+      foreach pin $pins {
+        set time [clock_arrival $pin $corner]
+        lappend times $time
+        if {$write_file ne ""} {
+          puts $output [list $group $corner [get_full_name $pin] $time]
+        }
+        if {[dict exists $earlier $group $corner [get_full_name $pin]]} {
+          lappend changes [expr {$time - [dict get $earlier $group $corner [get_full_name $pin]]}]
+        }
+      }
+      set range -
+      if {[llength $changes] > 0} {
+        set range [format "%.1f (%d)" [expr {[tcl::mathfunc::max {*}$changes] - [tcl::mathfunc::min {*}$changes]}] \
+          [llength $changes]]
+      }
+      puts [format "%-22s %-8s %-6s %6d %8.1f %8.1f %10.1f %14s" $label $group $corner [llength $times] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $range]
+    }
+  }
+  if {$write_file ne ""} {
+    close $output
+  }
+}
+
 # Print each macro's clock lead over the registers that launch into it. A
 # positive lead means that the macro's clock edge comes first.
 proc report_macro_clock_lead {} {

@@ -86,6 +86,31 @@ set clock_wire_layer M5
 set min_clock_layer M4
 set clock_max_skew 30
 
+# Clock tree: port groups, each on one clock. The resets are asynchronous and
+# scan is off in the functional mode, so their ports belong to no group. The
+# register file ignores apb_pstrb (every write writes all 32 bits), so its
+# ports alone may reach no register.
+set port_groups {ingress egress apb}
+set group_clock(ingress) clk
+set group_ports(ingress) {s_axis_tvalid s_axis_tready s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast}
+set group_clock(egress) clk
+set group_ports(egress) {m_axis_tvalid m_axis_tready m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast}
+set group_clock(apb) apb_pclk
+set group_ports(apb) {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*]
+  apb_prdata[*] apb_pready apb_pslverr}
+set ports_without_registers {apb_pstrb[*]}
+
+# Clock tree: the stream groups' registers and the clock gates in front of
+# them hang on a branch of clk, which is built alone to its own skew aim
+# before the main tree balances its root with the rest. The aim is the 30 ps
+# bar on a group's spread, less the range of the change from the tree's
+# estimate to the final arrival over a group's registers, less 5 ps. That
+# range was 10.1 ps in release 2.0 and 16.2 ps on the first layout with the
+# branch (ingress at SS), so the aim is 30 - 16.2 - 5 = 8.8 ps, taken as 8 ps.
+set port_clock_groups {ingress egress}
+set port_clock_root_buffer BUFx12_ASAP7_75t_L
+set port_clock_skew_aim 8
+
 # Clock tree: the macros' clock edge comes ahead of the channel registers that
 # launch into them, which covers the macros' input hold and gives the read cycle
 # time. This advance is aimed at the fast corner, where hold is checked. There

@@ -13,21 +13,6 @@ set port_clock_insertion_limit(fast) 250.0
 # tree may not give up to a shorter insertion
 set macro_clock_advance_floor 34.0
 
-# Port groups, each on one clock. The resets are asynchronous and scan is
-# off in the functional mode, so their ports belong to no group.
-set port_groups {ingress egress apb}
-set group_clock(ingress) clk
-set group_ports(ingress) {s_axis_tvalid s_axis_tready s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast}
-set group_clock(egress) clk
-set group_ports(egress) {m_axis_tvalid m_axis_tready m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast}
-set group_clock(apb) apb_pclk
-set group_ports(apb) {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*]
-  apb_prdata[*] apb_pready apb_pslverr}
-
-# The register file ignores apb_pstrb (every write writes all 32 bits), so
-# its ports alone may reach no register
-set ports_without_registers {apb_pstrb[*]}
-
 # Count and print a fault
 proc port_clock_fault {message} {
   incr ::port_clock_faults
@@ -77,76 +62,6 @@ proc check_clock_tree {clock} {
   return 1
 }
 
-# Sort sequential pins into registers, clock gates and macros. Returns the
-# number of register clock pins.
-proc sort_sequential_pins {pins registers_name gates_name macros_name} {
-  upvar $registers_name registers $gates_name gates $macros_name macros
-  set found 0
-  foreach pin $pins {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq ""} {
-      continue
-    }
-    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-      dict set macros [get_full_name $cell] 1
-    } elseif {[get_property $cell is_clock_gate]} {
-      foreach clock_pin [get_pins -of_objects $cell -filter "is_clock && direction == input"] {
-        dict set gates [get_full_name $clock_pin] $clock_pin
-      }
-    } else {
-      foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock"] {
-        dict set registers [get_full_name $clock_pin] $clock_pin
-        incr found
-      }
-    }
-  }
-  return $found
-}
-
-# Trace a group's ports to the first sequential pins, forward from inputs
-# and back from outputs
-proc port_group_registers {group} {
-  set registers [dict create]
-  set gates [dict create]
-  set macros [dict create]
-  set exempt [lmap port [get_ports -quiet $::ports_without_registers] {get_full_name $port}]
-  set ports 0
-  set unreached {}
-  foreach pattern $::group_ports($group) {
-    set matched [get_ports -quiet $pattern]
-    if {[llength $matched] == 0} {
-      port_clock_fault "$group: no port matches $pattern"
-      continue
-    }
-    foreach port $matched {
-      incr ports
-      if {[get_property $port direction] eq "input"} {
-        set pins [get_fanout -from $port -endpoints_only -flat]
-      } else {
-        set pins [get_fanin -to $port -startpoints_only -flat]
-      }
-      set found [sort_sequential_pins $pins registers gates macros]
-      if {$found == 0 && [get_full_name $port] ni $exempt} {
-        lappend unreached [get_full_name $port]
-      }
-    }
-  }
-  return [dict create ports $ports registers [dict values $registers] gates [dict values $gates] \
-    macros [dict keys $macros] unreached $unreached]
-}
-
-# Clock arrival figures at a corner
-proc arrival_figures {pins corner} {
-  set times {}
-  foreach pin $pins {
-    lappend times [list [clock_arrival $pin $corner] [get_full_name $pin]]
-  }
-  set times [lsort -real -index 0 $times]
-  set values [lmap entry $times {lindex $entry 0}]
-  return [dict create count [llength $values] min [lindex $values 0] mean [mean $values] max [lindex $values end] \
-    first [lindex $times 0 1] last [lindex $times end 1]]
-}
-
 # Check every port group at both corners. Returns the number of faults.
 proc check_port_clocks {stage} {
   set ::port_clock_faults 0
@@ -165,6 +80,9 @@ proc check_port_clocks {stage} {
   # Find each group's registers and check their clock
   foreach group $::port_groups {
     set found [port_group_registers $group]
+    foreach pattern [dict get $found unmatched] {
+      port_clock_fault "$group: no port matches $pattern"
+    }
     set clock $::group_clock($group)
     set pins [dict get $found registers]
     set clocked [dict create]
