@@ -144,12 +144,16 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # as it stands and fails without it, so keep it one line in this form.
 set hold_cell_patterns {hold[0-9]* eco_hold*}
 
-# ECO on the routed layout: a delay cell in front of each hold endpoint under the floor at the fast corner
-set eco_hold_floor 2.0
-
-# Sign-off's reference register for the input ports was 16 ps ahead of the
-# flow's at FF on the first layout of release 2.0 (scan_in[7] missed hold by 3.9 ps)
-set eco_port_hold_floor 20.0
+# ECO on the routed layout: a delay cell in front of each hold endpoint under
+# its floor at FF, timed at sign-off's three corners. The least hold at FF must
+# stay at release 2.0's +4.2 ps by sign-off and +0.6 ps at the ports in the
+# hand-off timing model. Sign-off read 1.8 ps worse than the flow on scan_in[7]
+# beyond the reference gap, and the model 5.1 ps worse than flat timing, so an
+# internal endpoint needs 4.2 + 1.8 = 6.0 ps and an input 0.6 + 5.1 + 1.8 = 7.5 ps,
+# rounded up to 8.0 ps.
+set eco_hold_corners {slow typical fast}
+set eco_hold_floor 6.0
+set eco_port_hold_floor 8.0
 set eco_hold_buffer HB1xp67_ASAP7_75t_R
 
 # ECO: cells with setup slack to spare at the slow corner move to RVT. An LVT

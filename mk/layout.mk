@@ -34,9 +34,12 @@ $(FLOW_BUILD)/8_2_detail_route.stamp: FLOW_STAGE_INPUTS = $(LAYOUT_COMMON) flow/
 $(FLOW_BUILD)/8_2_detail_route.odb: $(FLOW_BUILD)/8_2_detail_route.stamp $(FLOW_BUILD)/8_1_global_route.odb
 	$(PNR) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/8_2_detail_route.log || { rm -f $@; exit 1; }
 
-$(FLOW_BUILD)/8_3_eco.stamp: FLOW_STAGE_INPUTS = $(LAYOUT_COMMON) flow/eco.tcl
+# The engineering change takes two sessions: the threshold swap at the flow's
+# two corners, then the hold repair timed at sign-off's three
+$(FLOW_BUILD)/8_3_eco.stamp: FLOW_STAGE_INPUTS = $(LAYOUT_COMMON) flow/eco.tcl flow/eco_hold.tcl
 $(FLOW_BUILD)/8_3_eco.odb: $(FLOW_BUILD)/8_3_eco.stamp $(FLOW_BUILD)/8_2_detail_route.odb
-	$(PNR) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/8_3_eco.log || { rm -f $@; exit 1; }
+	$(PNR) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/8_3_eco_swap.log || { rm -f $@; exit 1; }
+	$(PNR) flow/eco_hold.tcl 2>&1 | tee $(FLOW_BUILD)/8_3_eco.log || { rm -f $@; exit 1; }
 
 $(FLOW_BUILD)/6_final.stamp: FLOW_STAGE_INPUTS = $(LAYOUT_COMMON) flow/finish.tcl
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v &: $(FLOW_BUILD)/6_final.stamp $(FLOW_BUILD)/8_3_eco.odb
