@@ -33,8 +33,13 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 
-# Top-level units, kept as modules so that each cell carries its unit's name
-SYNTH_UNITS := scg_ingress scg_popcount scg_butterfly scg_packer scg_word_queue scg_gather scg_rob scg_egress scg_apb scg_regs
+# Top-level units, kept as modules so that each cell carries its unit's name.
+# The bank pairs are kept as modules too. Flattened into the gather, their word
+# select merged with the OR of the four banks into some 250 gates that read
+# the macros of two banks, whose read data crossed the band between channel
+# mouths and held most of global routing's edges over the held-back capacity.
+SYNTH_UNITS := scg_ingress scg_popcount scg_butterfly scg_packer scg_word_queue scg_gather scg_bank scg_rob scg_egress \
+	scg_apb scg_regs
 
 # Trial override of the reorder depth; empty takes the RTL's default
 ROB_DEPTH ?=
