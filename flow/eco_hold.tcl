@@ -132,3 +132,24 @@ puts [format "eco: after the edits the clk ports would be timed from %s, %.1f ps
 foreach pin_name $eco_pins {
   report_checks -path_delay min -scenes fast -through [get_pins $pin_name] -digits 1
 }
+
+# Print the least hold slack at FF from each input bus, for comparison with
+# sign-off's and the hand-off timing model's
+set buses [dict create]
+foreach port [all_inputs -no_clocks] {
+  regsub {\[[0-9]+\]$} [get_full_name $port] {} bus
+  dict lappend buses $bus $port
+}
+puts [format "%-24s %6s %12s  %s" "input hold at FF" ports "least ps" "port"]
+foreach bus [lsort [dict keys $buses]] {
+  set least {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -from [dict get $buses $bus] -group_path_count 1 \
+      -endpoint_path_count 1] {
+    set least [list [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+  }
+  if {$least eq ""} {
+    puts [format "%-24s %6d %12s  %s" $bus [llength [dict get $buses $bus]] - "no hold path"]
+  } else {
+    puts [format "%-24s %6d %12.1f  %s" $bus [llength [dict get $buses $bus]] {*}$least]
+  }
+}
