@@ -95,7 +95,7 @@ flow-cases:
 
 # Layouts changed in memory that the floorplan check must refuse. Each case
 # prints its own PASS line only when the check failed as it should.
-check-floorplan-cases: $(FLOW_BUILD)/4_scan_stitch.odb
+check-floorplan-cases: $(FLOW_BUILD)/4_scan_stitch.odb $(FLOW_BUILD)/6_detail_place.odb
 	@mkdir -p $(FLOW_CASES)
 	$(PNR) tests/cases/macro_quarter_turn.tcl 2>&1 | tee $(FLOW_CASES)/macro_quarter_turn.log
 	grep -q "^macro_quarter_turn: PASS" $(FLOW_CASES)/macro_quarter_turn.log

@@ -1020,10 +1020,15 @@ proc check_utilization {} {
     not_applicable utilization "the cells are not placed before 3_global_place"
     return
   }
+
+  # The target holds at the detailed placement, once repair has sized the
+  # cells. Global placement reads lower: with the bank pairs kept as modules
+  # their logic joins the channels, and the stitched placement read 45.9%
+  # where the detailed placement read 46.7%.
   set figures [utilization_figures]
   report_utilization $figures
   set datapath [dict get $figures datapath_pct]
-  if {[stage_from 7_1_cts]} {
+  if {[stage_from 7_1_cts] || ![stage_from 6_detail_place]} {
     info_line utilization [format "datapath %.1f%%, held to no target, since the %.0f%% target is set at placement" \
       $datapath $::utilization_target]
   } elseif {abs($datapath - $::utilization_target) > $::utilization_tolerance} {

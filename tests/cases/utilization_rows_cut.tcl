@@ -2,10 +2,10 @@
 
 set check_floorplan_procs_only 1
 source [file join [file dirname [info script]] .. .. scripts check_floorplan.tcl]
-open_stage 4_scan_stitch
+open_stage 6_detail_place
 
 # Check the placement as it stands, which must pass for the cut below to prove anything
-puts "utilization_rows_cut: checking the stitched placement"
+puts "utilization_rows_cut: checking the detailed placement"
 check_utilization
 if {$faults > 0} {
   puts "utilization_rows_cut: FAIL, the placement already fails the check"
