@@ -68,8 +68,11 @@ set scan_out_gate AND2x2_ASAP7_75t_R
 set scan_order_file $build_dir/scan_chains.txt
 set scan_tree_order_file $build_dir/scan_chains_tree.txt
 
-# Placement
-set place_density 0.62
+# Placement. A density of 0.62 packed the band's lowest rows, whose east to
+# west nets then filled the gcells at the macro corners beside the channel
+# mouths. At 0.56 the placed setup slack fell from +78 to +57 ps, within the
+# 12 to 78 ps that placement seeds give at either density.
+set place_density 0.56
 set setup_margin 0
 set port_buffer BUFx2_ASAP7_75t_R
 
