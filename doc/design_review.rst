@@ -627,3 +627,135 @@ figures are in the release 2.0 record in ``runs/``.
        at 0 by case analysis in the functional mode.
      - sign-off ``sdc`` and ``constrained`` in both configurations
      - passes: sign-off ``sdc`` and ``constrained`` in both configurations
+
+Port clocks and grid landings
+-----------------------------
+
+The plan of release 2.1 was reviewed before design work. A first review of its draft found H1 to H7, and each
+changed the plan before it was adopted. A second was worked from the requirements and the changed plan alone,
+and found R64 to R69. The status column gives the result on release 2.1's layout, whose figures are in the
+release 2.1 record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - H1
+     - A draft put the port registers on leaves of their own. Every register already sits on a leaf, and the
+       builder balances leaves only to its 30 ps target, so with up to 20 ps of routed error the ingress group
+       (ungated ``regs.tiles_open``, ``regs.errors`` and ``regs.done`` near the clock entry, 533 gated registers
+       at the west face) can spread to 50 ps, as release 2.0's trial f (39.9 ps) showed. The registers of both
+       streams must sit in both windows (trial h, egress 33.0 ps).
+     - serious
+     - All registers of both stream groups and the clock gates in front of them hang under one branch, built
+       alone to its own aim; leaf assignment alone is dropped.
+     - ``make check-port-clocks`` on the final stage at both corners; the spread printed after the tree
+     - passes: one branch of 90 pins; spread at most 8.2 ps at SS and 7.1 ps at FF on the final stage
+   * - H2
+     - An aim of 30 less 20 ps has no margin, and the 20 ps is per register, so one register 20 ps late beside
+       one 5 ps early gives 35 ps. The draft reported the spread after routing, before the ECO and finishing
+       stages that the check reads.
+     - serious
+     - Aim = bar less the range of the estimate-to-final difference over each group, less at least 5 ps; the
+       spread is reported on the final stage.
+     - the spread and the range of its change on the final stage, in the record
+     - passes: aim 8 ps from a measured range of 16.2 ps; on release 2.1 the range was 4.4 and 8.6 ps at SS
+   * - H3
+     - With sign-off's reference in the flow, a floor taken from what is left is about 4 ps. Sign-off read
+       1.8 ps worse than the flow beyond the reference gap (``scan_in[7]``) and the model 5.1 ps worse than
+       flat timing, so an input left at +4 ps reads about +2.2 ps at sign-off and -1.4 ps in the model, and
+       ``make check-handoff`` fails.
+     - serious
+     - The least hold at FF stays at least +4.2 ps at sign-off and +0.6 ps in the model; the floors come from
+       those figures and the measured differences.
+     - sign-off ``slack`` (hold at FF); ``make check-handoff``
+     - passes: least hold at FF +11.9 ps by sign-off, least port slack +12.1 ps in the model at both grades
+   * - H4
+     - Balancing the groups makes early port registers (``regs.tiles_open`` at 277.9 ps against 317.8 ps)
+       later, which takes hold from the paths that feed them; trials g and h of release 2.0 ended at +2.8 ps at
+       FF, and the ECO mended internal paths only under 2 ps.
+     - serious
+     - The internal hold floor follows the same figure as the inputs' (6.0 ps).
+     - sign-off ``slack`` (hold at FF)
+     - passes: least internal hold at FF +12.4 ps by sign-off
+   * - H5
+     - The flow reads the constraints before any parasitics, so the port budgets' reference register is chosen
+       on arrivals without wires, and the ECO keeps it after extraction. The gap is the missing wires, not the
+       corner: a flow that only adds corners keeps it, and an input cut to a 4 ps floor reads about -13.6 ps at
+       sign-off.
+     - serious
+     - The ECO's hold repair runs in a session of its own with SS, TT and FF libraries and the extracted wires
+       read before the constraints, and prints its reference register and arrival.
+     - ECO log and record; sign-off ``slack`` (hold)
+     - passes: sign-off's reference and the ECO's arrive 0.1 ps apart at FF in the flow's timing (177.3 and 177.2 ps)
+   * - H6
+     - The draft's three spreads mixed layouts and corners.
+     - minor
+     - Both corners of the two layouts are quoted (29.6 and 26.8 ps as released, 39.9 and 36.8 ps with on-grid
+       landings).
+     - none needed
+     - done
+   * - H7
+     - "110 to 71" compared a first route with a count after repair.
+     - minor
+     - After repair, 109 to 71 (first route 110 to 76).
+     - none needed
+     - done
+   * - R64
+     - The rule that a delay cell goes in only where setup has room can leave an endpoint under its floor with
+       nothing to mend it: an internal endpoint at +3 ps with 40 ps of setup reads 1.2 ps at sign-off, and an
+       input at +5 ps reads -1.9 ps in the model. The room was not stated against the cell's own delay or the
+       grade, and 60 ps at 1.0 ns is -31 ps at 0.909 ns.
+     - serious
+     - The room is 60 ps of setup slack at SS at 0.909 ns, against about 30 ps for HB1xp67 at SS, which leaves
+       more than the ingress paths' 6.5 ps. The ECO prints and counts every endpoint that it leaves, and the
+       record lists them. The 5% gate for detailed routing is 45 ps at 0.909 ns.
+     - ECO log; sign-off ``slack`` (hold at every corner); ``make check-handoff``
+     - passes: no endpoint left for want of room on release 2.1, none on layout c
+   * - R65
+     - Landings at least width touch the via stacks that carry most of the block's own drop, with 0.25 mV left
+       of its 3.5 mV share. A stack level that goes from several cuts to one doubles or triples its share.
+     - serious
+     - The static drop is measured on the routed layout of the changed grid at 1.1 GHz before the release
+       runs, and the grid is kept only within the block's 0.5%.
+     - sign-off ``ir`` at both grades
+     - passes: 0.37% (2.56 mV) at 1.1 GHz, against 0.46% in release 2.0
+   * - R66
+     - The plan said the scan chains stay while the tree changes. Their order follows the tree, and without a
+       new order release 2.0's first stitch failed shift hold on 1,903 links at FF.
+     - minor
+     - The chains keep count, lengths and clocks; their order is rebuilt along the new tree, as in every layout
+       since release 1.1.
+     - sign-off ``slack`` (shift mode at every corner); ``make scan-shift`` on the routed netlist
+     - passes: shift mode in sign-off slack at every corner, shift simulation of all nine chains on the routed netlist
+   * - R67
+     - The floors rest on thin inputs: +4.2 ps is release 2.0's figure, not sign-off's bar (0 ps), the 1.8 ps
+       comes from one input, and the input floor is only 0.5 ps above its derivation.
+     - minor
+     - The plan names +4.2 ps and +0.6 ps as release 2.0's figures kept as floors, and the record compares
+       the ECO's hold at FF with sign-off's and the model's at every port of the new layout.
+     - the record's per-port comparison; ``make check-handoff``
+     - passes: ECO and sign-off within 0.5 ps at the least input (APB); model 0.3 ps under flat timing at the least port
+   * - R68
+     - The read-cycle check times paths that sign-off also times, and its 0 ps bar rests on the macro's
+       typical-only view.
+     - minor
+     - The check gives the figures by macro, which sign-off's summary does not, and does not stand in for
+       sign-off. The plan marks its figures as estimates on the typical view.
+     - ``make check-read-cycle``; sign-off ``slack``
+     - passes: least read slack +257.2 ps at 0.909 ns (bank 1 half 0), inputs at least +404.4 ps
+   * - R69
+     - The corner of the branch's aim was not stated, and the main tree balances the branch's root only to its
+       own 30 ps target, so paths between the stream groups and their neighbours can see about 30 ps of skew at
+       SS and 21 ps at FF, more than the 6.0 ps hold floor.
+     - minor
+     - The builder holds its estimate of the branch at the slow corner and the flow reports both corners. The
+       neighbours' hold is mended by the ECO's floors and counted in the hold cells by class.
+     - the final stage's spread at both corners; ``make hold-cells``; sign-off ``slack``
+     - passes: 1,091 functional hold cells; least internal hold at FF +12.4 ps by sign-off

@@ -472,38 +472,125 @@ grades, and within the block's own share of 0.5%, with the macros at their fixed
 The outline is fixed, so the speed-up must fit the cell area that the datapath area has: utilization at placement
 stays within 2 points of 48%.
 
+Port clocks and grid landings (release 2.1)
+-------------------------------------------
+
+Release 2.1 is a new base revision (base 4, metal 1) of release 2.0. The RTL, function, cycle behaviour at every
+port, both grades with their limits, the constraints, the outline, the pin order, the macros and their clock
+advance floor of 34.0 ps at FF, the scan chains, the spare cells' share, the power goals and ``ID`` 0x5C470002
+stay. The clock tree, the power grid's via landings and the hold repair change, and with them placement and
+routing.
+
+The stream groups are the registers that a stream port reaches through logic, as the port clock check finds
+them: 582 for the ingress and 549 for the egress in release 2.0, ``regs.tiles_open`` and ``regs.done`` in both.
+Most of them sit behind the beat's clock gates (one at the ingress, ten at the egress), and the rest hang on
+``clk`` itself, some near the clock entry. In release 2.0 the tree builder balanced them with the other 11,700
+registers to its own 30 ps target, and the ingress spread was 29.6 ps at SS, 0.4 ps inside the bar, by the
+draw of that tree. In release 2.1 the 90 pins of ``clk`` in front of the stream groups (their clock gates and
+their ungated registers) are found by query and moved to a branch net, ``port_clock``, driven by one BUFx12
+root buffer at their centre. The tree stage takes every other pin off ``clk``, builds the branch alone to its
+own skew aim, keeps the branch's cells and nets, and then builds the main tree with the rest back on ``clk``.
+The main tree takes the branch's root as a sink with the branch's latency behind it, so it balances the root
+with the rest of ``clk``.
+
+The aim is the 30 ps bar less the range of the difference between the tree's estimate and the final stage's
+arrival over a group's registers, less a margin of at least 5 ps. In release 2.0 that range was 8.0 ps at SS
+and 4.1 ps at FF over the ingress group and 10.1 ps and 6.8 ps over the egress group, which gives 14 ps. The
+first layout with the branch measured 16.2 ps over the ingress group at SS, so the aim is 30 - 16.2 - 5 =
+8.8 ps, taken as 8 ps. The builder holds its own estimate of the branch to the aim at the slow corner, and the
+flow reports both corners, so a spread that the fast corner widens is seen too. The tree stage writes every
+group register's arrival at both corners, and the final stage prints each group's spread with the range of
+its change since the tree, so each layout shows whether the aim held. The port clock check still refuses a
+final layout with a spread over 30 ps or an insertion over 350 ps at SS or 250 ps at FF, and a macro advance
+under 34.0 ps at FF.
+
+The main tree balances the branch's root with the rest of ``clk`` only to its own 30 ps target, so paths
+between the stream groups and their neighbours (the popcount, the register file and the egress queue) can see
+that skew at SS and about 20 ps at FF. The branch also makes the groups' early registers later, which costs
+hold on the paths into them. The ECO's hold floors below cover both, and the hold cells are counted by class
+on the final layout. The scan chains keep their count, lengths and clocks, and their order is rebuilt along
+the new tree, as in every layout since release 1.1, so that shift hold follows the branch. Setup at both
+grades, the macros' advance, clock power and hold on the paths into the port registers are compared with
+release 2.0.
+
+The power grid's via stacks from the M2 rails to the M5 straps land on M3 and M4 on the routing tracks at least
+width. Off the track grid at full width, each landing took three to five of the twelve M4 tracks in a gcell
+at every strap column, where most of global routing's edges over the held-back capacity lay. The remaining
+edges are read on the congestion map and fixed by cause, without reducing the 25% of capacity that global
+routing holds back for detailed routing. The target is no edge over that capacity. Detailed routing starts
+only with no edge over and placed timing within 5% of the 0.909 ns period (45 ps). At least width a landing
+carries fewer cuts than at full width (one V2 and one V3 cut in place of three and two), and the stacks carry
+most of the block's own drop, which had 3.25 mV of its 3.5 mV share in release 2.0. The static drop is
+therefore measured on the routed layout of the changed grid at 1.1 GHz before the release runs, and a grid
+that passes the block's 0.5% is kept only then.
+
+The congestion map of the changed grid showed two more causes. Flattened into the gather, the bank pairs' word
+select merged with the OR of the four banks' read words, so that about 250 gates read the macros of two banks and
+their read data crossed the band between the channel mouths. Synthesis therefore keeps each bank pair as a module,
+whose logic then stands in its channel. At a placement density of 0.62 the band's lowest rows were packed, and
+their east to west nets filled the gcells at the macro corners beside the channel mouths, which lose M2 and M4 to
+the macro, so placement runs at a density of 0.56 with soft blockages at those corners.
+
+Sign-off times an input's hold against the register nearest the mean clock arrival at the corner that it
+times. The ECO's hold repair therefore runs in a session of its own with the SS, TT and FF libraries and the
+extracted wires read before the constraints, and prints its reference register and that register's arrival at
+FF. Its floors follow from release 2.0's least hold slack at FF, +4.2 ps by sign-off and +0.6 ps at any port in
+the hand-off timing model at both grades, which release 2.1 keeps as floors although sign-off's own bar is 0 ps,
+and from the measured differences. Sign-off read 1.8 ps worse than the flow on ``scan_in[7]`` beyond the
+reference gap, and the model 5.1 ps worse than flat timing. An internal endpoint therefore needs 4.2 + 1.8 =
+6.0 ps in the ECO, and an input 0.6 + 5.1 + 1.8 = 7.5 ps, taken as 8.0 ps. These floors replace release 2.0's
+2 ps inside and 20 ps from the inputs. The 1.8 ps come from one input, so the record compares the ECO's hold
+at FF with sign-off's and the model's at every port of the new layout. The ECO's delay cell, HB1xp67, adds
+about 30 ps at SS, and it goes in only where the endpoint's setup slack at SS at 0.909 ns is at least 60 ps,
+which leaves at least 30 ps, more than the 6.5 ps that every ingress path keeps. The ECO prints and counts
+every endpoint under its floor that it leaves for want of that room, and the record lists them.
+
+The read cycle of each macro to the value register and the channel registers' paths into the macro inputs are
+judged by a committed check of the routed block at both grades, by bank and half, with the clock advance at SS
+and FF. Sign-off times the same paths in its summary of all paths, and the check gives them by macro. Its bar
+is 0 ps of setup slack at SS, since the timer's slack already holds the uncertainty, the advance and the
+macros' doubled derate. The macro's timing view is typical only, so these figures are estimates.
+
 Figures from later runs
 -----------------------
 
 The RTL was frozen at commit 6478967 for release 1.0, and the box was then resized to the frozen netlist. Release
 1.1 changed the RTL for power only (gated macro clocks, held addresses, more gated groups, codes out at G2).
-Release 2.0 keeps release 1.2's RTL and closes a new layout at 0.909 ns. Each figure names its run record in
-``runs/``, and where a figure of release 2.0 is given it comes first.
+Release 2.0 keeps release 1.2's RTL and closes a new layout at 0.909 ns, and release 2.1 builds a new base layout
+of it. Each figure names its run record in ``runs/``, and the newest release's figure comes first.
 
 ========================================== ============================================ ==========================
 Figure                                     Value                                        Record
 ========================================== ============================================ ==========================
-Cell count                                 49,025 synthesized at 0.909 ns for 2.0;      ``release_2_0.rst``
+Cell count                                 49,930 synthesized for 2.1, with the bank    ``release_2_1.rst``
+                                           pairs kept as modules; 49,025 for 2.0;       ``release_2_0.rst``
                                            50,711 synthesized (50,663 in sign-off)      ``first_synthesis.rst``
                                            for release 1.0, 49,012 in sign-off for 1.1  ``release_1_1.rst``
 ``ROB_DEPTH``                              28                                           ``first_synthesis.rst``
 Frozen outline                             220 x 220 um box, L of 36,300 um2            ``outline.rst``
-Utilization at placement                   47.0% datapath (46.3% in release 1.1)        ``release_2_0.rst``
-Scan chain lengths                         two of 1,597 and six of 1,598 on ``clk``,    ``release_2_0.rst``
+Utilization at placement                   47.0% datapath in 2.1 and 2.0 (46.3% in      ``release_2_1.rst``
+                                           release 1.1)
+Scan chain lengths                         two of 1,597 and six of 1,598 on ``clk``,    ``release_2_1.rst``
                                            77 on ``apb_pclk``
-Macro clock advance on the routed layout   43.8 to 82.2 ps at FF (34.0 to 83.7 ps in    ``release_2_0.rst``
-                                           release 1.1)
-Hold cells                                 2,928, all delay cells, 1,976 on input       ``release_2_0.rst``
-                                           paths and 329 on macro inputs (2,149 in
-                                           release 1.1)
-Registers behind a clock gate              12,411 of 12,875 (96.4%)                     ``release_2_0.rst``
-Spare cells                                59 groups, 649 cells, 1.18% of 54,844        ``release_2_0.rst``
-Worst setup slack at SS, hold at FF        +66.3 ps at 0.909 ns, +157.3 ps at 1.0 ns,   ``release_2_0.rst``
-                                           +4.2 ps
-Tile cycles at 25%                         1,025                                        ``release_2_0.rst``
-Gather latency                             7 on RTL and both netlists                   ``release_2_0.rst``
-Static drop                                0.46% (3.25 mV) at 1.1 GHz                   ``release_2_0.rst``
-Workload power                             72.5 mW at 1.1 GHz, 21.4 mW of it in the     ``release_2_0.rst``
-                                           standard cells; 69.7 mW and 19.5 mW at
-                                           1.0 GHz (69.6 mW in 1.1, 85.2 mW in 1.0)
+Macro clock advance on the routed layout   53.1 to 76.0 ps at FF (43.8 to 82.2 ps in    ``release_2_1.rst``
+                                           2.0, 34.0 to 83.7 ps in 1.1)
+Hold cells                                 3,180, all delay cells, 2,053 on input       ``release_2_1.rst``
+                                           paths (2,928 in 2.0, 2,149 in 1.1)
+Registers behind a clock gate              12,411 of 12,875 (96.4%)                     ``release_2_1.rst``
+Spare cells                                63 groups, 693 cells, 1.23% of 56,149        ``release_2_1.rst``
+                                           (59 groups, 649 cells, 1.18% in 2.0)
+Worst setup slack at SS, hold at FF        +42.1 ps at 0.909 ns, +133.1 ps at 1.0 ns,   ``release_2_1.rst``
+                                           +11.9 ps in 2.1; +66.3 ps, +157.3 ps,        ``release_2_0.rst``
+                                           +4.2 ps in 2.0
+Port group clock spread                    at most 8.2 ps in 2.1 (29.6 ps in 2.0)       ``release_2_1.rst``
+Tile cycles at 25%                         1,025                                        ``release_2_1.rst``
+Gather latency                             7 on RTL and both netlists                   ``release_2_1.rst``
+Edges over the held-back capacity          2 after repair, 10 at the first route, in    ``release_2_1.rst``
+                                           2.1 (109 and 110 in 2.0)
+Static drop                                0.37% (2.56 mV) at 1.1 GHz in 2.1, 0.46%     ``release_2_1.rst``
+                                           (3.25 mV) in 2.0
+Workload power                             73.3 mW at 1.1 GHz, 22.3 mW of it in the     ``release_2_1.rst``
+                                           standard cells; 70.5 mW and 20.4 mW at
+                                           1.0 GHz (72.5 mW and 69.7 mW in 2.0, 69.6 mW
+                                           in 1.1, 85.2 mW in 1.0)
 ========================================== ============================================ ==========================
