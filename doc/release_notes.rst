@@ -1,6 +1,58 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 of the scg block is a new base layout (base revision 4, metal revision 1) of release 2.0, built at
+commit 74c2787 with release 2.0's RTL, function and cycle behaviour at every port (``runs/release_2_1.rst``).
+It serves the same two speed grades on one layout: 1.1 GHz (``scg_1g1``) and 1.0 GHz (``scg``). ``make signoff``
+built it in a clean clone and passed, with the whole sign-off runs ending in ``SIGNOFF PASS scg_1g1: 28 passed`` and ``SIGNOFF PASS scg: 28 passed``. The ports, the
+pins, the pin order, the outline and the abstract are release 2.0's: the abstract is the same file, byte for byte,
+with all 1,221 pins. The constraints, the scan chains' count and lengths, ``ID`` 0x5C470002 and the power goals
+are release 2.0's. The changes:
+
+- The registers of both stream groups (1,131) and the eleven clock gates in front of them hang on one branch of
+  ``clk``, which the clock tree stage builds and balances on its own before the rest of the tree. Their spread on
+  the routed block is at most 8.2 ps (29.6 ps in release 2.0), against the 30 ps that the integration
+  notes promise, and the insertion at the port registers is at most 322.8 ps at SS and 192.1 ps
+  at FF.
+- The power grid's via stacks land on M3 and M4 on the routing tracks at least width. Global routing ends with
+  two edges over the capacity held back for detailed routing (109 in release 2.0). The static drop is
+  0.37% (2.56 mV) at 1.1 GHz.
+- The hold repair times the routed block at SS, TT and FF with its extracted wires, so that it takes the inputs'
+  clock reference from the same register as sign-off, and pads to 6.0 ps inside and 8.0 ps from the inputs in
+  place of 2 ps and 20 ps. The least hold slack at FF is +11.9 ps (release 2.0: +4.2 ps), and the block holds
+  3,180 hold cells, all delay cells (2,928 in release 2.0).
+- The macros' clock advance at FF is 53.1 to 76.0 ps (release 2.0: 43.8 to 82.2 ps).
+- Synthesis keeps each bank pair as a module, so the routed netlist's hierarchy names differ from release 2.0's.
+  The placement, the clock tree, the hold cells, the spare cells (63 groups, 693 cells) and the scan order are new,
+  so scan patterns must be generated again from the hand-off's scan order.
+- Each grade's workload power at TT: 73.33 mW (22.28 mW of standard cells) at 1.1 GHz, 70.53 mW (20.36 mW) at 1.0 GHz.
+
+Known limits of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAM has a typical timing view only. Every path through a macro, the macros' power and the drop that it
+  causes are estimates, and the read cycle's margin at 1.1 GHz (at least +257.2 ps) rests on that view.
+- The power check takes its activity from a simulation without cell delays, so glitch power is left out.
+- Scan does not reach the SRAMs or their clock gates, and a scan test loses the SRAMs' contents.
+- The clock tree and its gates draw 4.35 mW at 1.1 GHz, 0.65 mW more than in release 2.0, and the static drop's
+  worst point is the branch's root buffer.
+- Global routing ends with two edges over the capacity held back for detailed routing, both with free tracks:
+  one on M6 over bank 3's east half at its east edge and one in bank 1's channel. Detailed routing is clean.
+- Setup at 1.1 GHz is +42.1 ps at SS (release 2.0: +66.3 ps). The hold repair before routing pads the input
+  paths against a reference register chosen without wires, and on the worst setup path two of those delay cells,
+  135.5 ps together at SS, stand on ``s_axis_tuser[0]``'s way to ``ingress.row_bitmap[12]``.
+- Mutants 22 and 33 count as survivors in sign-off's check. Mutant 110 is set aside by sign-off's own rule where
+  its analysis of it finishes, as in this release's runs (control mutants 100%, 20 of 20), and counted as a
+  survivor where the analysis ends without a result within its CPU limit, as on a clean rebuild of release 2.0's layout at
+  commit 4562889 (95%, 19 of 20), so its verdict depends on the machine. Each of the three has a finished proof of the
+  project's own (``make proofs``) that it changes no output. Mutant 109 needs 131,072 tiles, and the bench of its
+  own that catches it does not count at a release.
+- The timing models leave out the full adders' CON to SN arcs. On this layout the ingress inputs keep
+  +42.1 ps of setup slack at SS at 1.1 GHz, above the 6.5 ps that the models may read too high.
+
 Release 2.0
 -----------
 
@@ -35,8 +87,10 @@ Known limits of release 2.0
 - Global routing ends with 109 edges over the capacity held back for detailed routing (87 in release 1.1), all
   with free tracks, across the power grid's strap columns beside the macros' pin edges. Detailed routing is clean.
 - Mutants 22 and 33 count as survivors in sign-off's check, and each has a finished proof of the project's own
-  (``make proofs``). Mutant 110 is set aside by sign-off's own rule. Mutant 109 needs 131,072 tiles, and the
-  bench of its own that catches it does not count at a release.
+  (``make proofs``). Mutant 110 was set aside by sign-off's own rule in release 2.0's runs; a later rebuild of
+  the same layout on another machine counted it as a survivor, with control mutants at 95% (19 of 20), since its
+  verdict depends on whether sign-off's analysis of it ends within its CPU limit (see release 2.1). Mutant 109
+  needs 131,072 tiles, and the bench of its own that catches it does not count at a release.
 - The timing models leave out the full adders' CON to SN arcs. On this layout the ingress inputs keep
   +49.2 ps of setup slack at SS at 1.1 GHz, above the 6.5 ps that the models may read too high.
 - The flow and sign-off take the inputs' clock reference from different registers, up to 16 ps apart at FF, so the

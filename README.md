@@ -10,24 +10,25 @@ an L-shaped outline whose northeast quarter belongs to the neighbouring block, a
 
 ![Routed layout of scg](doc/scg_layout.png)
 
-The picture is the routed layout of release 2.0 (commit 64a5eee) in the 220 um box: banks 0 and 1 on the north
+The picture is the routed layout of release 2.1 (commit 74c2787) in the 220 um box: banks 0 and 1 on the north
 edge, banks 2 and 3 below them on the south edge, all four pairs standing upright with their channels between the
 halves, and the neighbour's quarter shaded. It is written by `flow/final_picture.tcl` and scaled down for this page.
 
-**Release 2.0** is the block closed at 1.1 GHz on a new base layout, with release 1.2's function and cycle
-behaviour at every port. The one layout is judged at 1.1 GHz (`clk` at 0.909 ns, `signoff/scg_1g1.toml`) and at
-1.0 GHz (`signoff/scg.toml`), and their constraints differ only in `clk`'s period. `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` in a clean clone of commit 64a5eee with an empty `build/` built the layout once, passed
-every check of the project's own, and ended in `SIGNOFF PASS scg_1g1: 28 passed` and `SIGNOFF PASS scg: 28 passed` side by side
-(`runs/release_2_0.rst`, figures in `runs/signoff.csv`). The release runs of both configurations on that build, at
-commit e69613c, ended in `SIGNOFF PASS scg_1g1: 29 passed` and `SIGNOFF PASS scg: 29 passed`. The RTL is release 1.2's (`STATUS` bit 2
-`done`, `ID` 0x5C470002), which from release 2.0 on names the register interface, and the hand-off manifest gives
-the layout's base and metal revision (base 3, metal 1). `signoff/pending` lists no sign-off item, and one open
-target of the project's own: global routing ends with 109 edges over its held-back capacity (87 in release 1.1),
-where the target is none. The release notes (`doc/release_notes.rst`) list the hand-off views of each release with the known limits.
+**Release 2.1** is a new base layout (base revision 4, metal revision 1) of release 2.0, with release 2.0's RTL,
+function, cycle behaviour at every port, constraints, outline, pins and grades. Its clock tree holds the port
+groups' clock on a branch of its own, its power grid lands on the track grid, and its hold repair times the
+inputs against sign-off's reference register. The one layout is judged at 1.1 GHz (`clk` at 0.909 ns,
+`signoff/scg_1g1.toml`) and at 1.0 GHz (`signoff/scg.toml`). `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a
+clean clone of commit 74c2787 with an empty `build/` built the layout once, passed every check of the project's
+own, and ended in `SIGNOFF PASS scg_1g1: 28 passed` and `SIGNOFF PASS scg: 28 passed` side by side (`runs/release_2_1.rst`, figures in
+`runs/signoff.csv`). `ID` reads 0x5C470002, and the hand-off manifest gives base 4, metal 1.
+`signoff/pending` lists no sign-off item, and one open target of the project's own: global routing ends with 2
+edges over its held-back capacity (109 in release 2.0), where the target is none. The release notes
+(`doc/release_notes.rst`) list the hand-off views of each release with the known limits.
 
 | Release | Commit it was built from | Record |
 |---|---|---|
+| 2.1 | 74c2787 | `runs/release_2_1.rst` |
 | 2.0 | 64a5eee (release runs at e69613c) | `runs/release_2_0.rst` |
 | 1.2 | 14c6da6 (record and release run at 8c51360; the change's scripts last mended at 8a8eda8) | `runs/release_1_2.rst` |
 | 1.1 | 05fedb8 (record at f1d8a79 and e62c100) | `runs/release_1_1.rst` |
@@ -36,6 +37,8 @@ where the target is none. The release notes (`doc/release_notes.rst`) list the h
 Each earlier release is rebuilt from its own commit, in a clone of its own with an empty `build/` (or a folder of
 its own), by `make signoff THREADS=8`; that commit's flow, RTL and configuration are the release's:
 
+- Release 2.0: check out commit 64a5eee (or e69613c, which adds its record only). `make signoff` builds its layout,
+  trial e of its record, and its release runs compare with the record of commit e69613c.
 - Release 1.2: check out commit 8a8eda8 (or 14c6da6, from which it was signed off; the later commits up to 8a8eda8
   change records and the change's scripts only, and rebuild the same DEF and netlist). `make signoff` rebuilds
   release 1.1's database with `THREADS=8`, holds it to the recorded hash, applies the change, and runs
@@ -47,69 +50,78 @@ its own), by `make signoff THREADS=8`; that commit's flow, RTL and configuration
 
 ## Targets and results
 
-These are release 2.0's figures, from the whole sign-off runs of `make signoff` on commit 64a5eee
-(`runs/release_2_0.rst`) unless the row names another run. Setup is at SS and hold at SS, TT and FF, with 5% OCV
-(10% on the macros) and the specification's uncertainty. Where the grades differ, the 1.1 GHz figure comes first.
+These are release 2.1's figures, from the whole sign-off runs of `make signoff` on commit 74c2787
+(`runs/release_2_1.rst`) unless the row names another run, with release 2.0's from commit 64a5eee
+(`runs/release_2_0.rst`) beside them. Setup is at SS and hold at SS, TT and FF, with 5% OCV (10% on the macros)
+and the specification's uncertainty. Where the grades differ, the 1.1 GHz figure comes first.
 
-| Target | Limit | Measured | Status | Run |
-|---|---|---|---|---|
-| Main clock, setup at SS, func | 1.1 GHz and 1.0 GHz, slack at least 0 | +66.3 ps at 0.909 ns, +157.3 ps at 1.0 ns (`m_axis_tready` to an egress clock gate) | met | sign-off `slack`, both grades |
-| Hold, func, worst of SS/TT/FF | at least 0 | +4.2 ps (FF, `s_axis_tdata[366]` to its register) | met | sign-off `slack` |
-| Scan shift at 100 MHz, setup and hold | at least 0 | +274.1 ps, +4.2 ps | met | sign-off `slack` |
-| Ingress inputs, setup at SS at 1.1 GHz | at least the timing models' 6.5 ps | +49.2 ps (`ingress.survivors[3]`, flow timing) | met | `make setup-endpoints` |
-| APB clock | 100 MHz, asynchronous | crossings listed and bounded by one `clk` period | met | sign-off `crossings`, `constrained` |
-| Tile time at 25% selectivity | at most 1,034 cycles | 1,025 | met | bench `workload` |
-| Gather latency without conflicts | at most 7 cycles | 7 on RTL and both netlists | met | bench `latency`, sign-off `gatesim` |
-| Workload power at TT | at most 78.5 mW at 1.1 GHz, 75.0 mW at 1.0 GHz | 72.46 mW, 69.74 mW | met | sign-off `power`, `goals` |
-| Standard-cell power (all less the macros) | at most 23.1 mW at 1.1 GHz, 21.0 mW at 1.0 GHz | 21.37 mW, 19.53 mW | met | sign-off `power`, `goals` |
-| Static IR drop per rail | at most 2% (0.5% for the block's own share) | 0.46% (3.25 mV) at 1.1 GHz, 0.42% (2.96 mV) at 1.0 GHz | met | sign-off `ir` |
-| SLVT share of cells | at most 32% | 0.92% | met | `scripts/vt_share.tcl` on the routed netlist |
-| Datapath utilization at placement | 48% | 47.0% | met | `scripts/check_floorplan.tcl` |
-| Outline | the 220 x 220 um box | 48,400 um2 | met | sign-off `goals` |
-| Cells | about 50,000 | 49,017 synthesized, 59,573 in the routed netlist | met | sign-off `size`, `scripts/vt_share.tcl` |
-| Spare cells | 1% to 2% of the cells | 649 in 59 groups, 1.18% | met | `flow/spares.tcl` |
-| Signal layers | M1 to M7, M8 and M9 power only | as limited | met | sign-off `routing` (`top_layer`) |
-| Port skew | sign-off's bars | 16.5 ps (against 45.5 ps at 1.1 GHz) | met | sign-off `clocks` |
-| Clock spread and insertion at port registers | 30 ps; 350 ps SS, 250 ps FF | 29.6 ps; 306.2 ps SS, 185.3 ps FF | met | `make check-port-clocks` |
-| Macro clock advance at FF | at least 34.0 ps (release 1.1's least) | 43.8 to 82.2 ps | met | `make check-port-clocks` |
-| Full scan | every flip-flop but synchronizers | 9 chains (2 x 1,597, 6 x 1,598, 77) | met | `make scan-shift` on the routed netlist |
-| No control output unknown after reset | four-state simulation | none unknown | met | `make xcheck` on RTL and the routed netlist |
-| Equivalence of the stitched and routed netlists | equal to the RTL | equivalent (`scan_en` = 0) | met | `make equiv-stitch`, `make equiv-final`, sign-off `equiv`, `rtl` |
-| Line and branch coverage | at least 90% | 99.3%, 99.0% | met | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 100% | met | sign-off `mutants` |
-| Routing, DRC, LVS | no marker, no open | none | met | sign-off `routing`, `drc`, `lvs` |
-| Global routing | no edge over the held-back capacity | 109 edges, all with free tracks | open | layout flow, `signoff/pending` |
-| Slew, capacitance | Liberty's limits | within | met | sign-off `electrical` |
-| Hold cells | delay cells only | 2,928, no buffer | met | `make hold-cells` |
-| Abstract | outline and pins of release 1.2 | 220 x 220 um, all 1,221 pins equal | met | `make check-abstract`, comparison in the record |
-| Hand-off views against the layout | models within 10 ps, constraints within 0.5 ps, no negative port slack at 0.909 ns | models within 6.3 ps beyond the allowance, constraints equal (0.00 ps), least port slack +0.6 ps (model, ingress hold at FF) | met | `make check-handoff` at both grades |
+| Target | Limit | Release 2.1 | Release 2.0 | Status | Run |
+|---|---|---|---|---|---|
+| Main clock, setup at SS, func | 1.1 GHz and 1.0 GHz, slack at least 0 | +42.1 ps at 0.909 ns, +133.1 ps at 1.0 ns (`s_axis_tuser[0]` to `ingress.row_bitmap[12]`) | +66.3 ps, +157.3 ps | met | sign-off `slack`, both grades |
+| Hold, func, worst of SS/TT/FF | at least 0 | +11.9 ps (FF, `apb_paddr[3]` to its register) | +4.2 ps | met | sign-off `slack` |
+| Scan shift at 100 MHz, setup and hold | at least 0 | +284.8 ps, +11.9 ps | +274.1 ps, +4.2 ps | met | sign-off `slack` |
+| Ingress inputs, setup at SS at 1.1 GHz | at least the timing models' 6.5 ps | +42.3 ps (`ingress.row_bitmap[11]`, flow timing) | +49.2 ps | met | `make setup-endpoints` |
+| APB clock | 100 MHz, asynchronous | crossings listed and bounded by one `clk` period | the same | met | sign-off `crossings`, `constrained` |
+| Tile time at 25% selectivity | at most 1,034 cycles | 1,025 | 1,025 | met | bench `workload` |
+| Gather latency without conflicts | at most 7 cycles | 7 on RTL and both netlists | 7 | met | bench `latency`, sign-off `gatesim` |
+| Workload power at TT | at most 78.5 mW at 1.1 GHz, 75.0 mW at 1.0 GHz | 73.33 mW, 70.53 mW | 72.46 mW, 69.74 mW | met | sign-off `power`, `goals` |
+| Standard-cell power (all less the macros) | at most 23.1 mW at 1.1 GHz, 21.0 mW at 1.0 GHz | 22.28 mW, 20.36 mW | 21.37 mW, 19.53 mW | met | sign-off `power`, `goals` |
+| Static IR drop per rail | at most 2% (0.5% for the block's own share) | 0.37% (2.56 mV) at 1.1 GHz, 0.33% (2.33 mV) at 1.0 GHz | 0.46%, 0.42% | met | sign-off `ir` |
+| SLVT share of cells | at most 32% | 0.62% | 0.92% | met | `scripts/vt_share.tcl` on the routed netlist |
+| Datapath utilization at placement | 48% | 47.0% | 47.0% | met | `scripts/check_floorplan.tcl` |
+| Outline | the 220 x 220 um box | 48,400 um2 | the same | met | sign-off `goals` |
+| Cells | about 50,000 | 49,922 synthesized, 61,027 in the routed netlist | 49,017, 59,573 | met | sign-off `size`, `scripts/vt_share.tcl` |
+| Spare cells | 1% to 2% of the cells | 693 in 63 groups, 1.23% | 649 in 59 groups, 1.18% | met | `flow/spares.tcl` |
+| Signal layers | M1 to M7, M8 and M9 power only | as limited | the same | met | sign-off `routing` (`top_layer`) |
+| Port skew | sign-off's bars | 18.0 ps at FF (against 45.5 ps at 1.1 GHz) | 16.5 ps | met | sign-off `clocks` |
+| Clock spread and insertion at port registers | 30 ps; 350 ps SS, 250 ps FF | 8.2 ps; 322.8 ps SS, 192.1 ps FF | 29.6 ps; 306.2 ps, 185.3 ps | met | `make check-port-clocks` |
+| Macro clock advance at FF | at least 34.0 ps (release 1.1's least) | 53.1 to 76.0 ps | 43.8 to 82.2 ps | met | `make check-port-clocks` |
+| Read cycle of each macro at SS | slack at least 0 | +257.2 ps at 0.909 ns (bank 1 half 0), inputs at least +404.4 ps | +118.6 ps (a one-off report) | met | `make check-read-cycle` at both grades |
+| Full scan | every flip-flop but synchronizers | 9 chains (2 x 1,597, 6 x 1,598, 77) | the same | met | `make scan-shift` on the routed netlist |
+| No control output unknown after reset | four-state simulation | none unknown | the same | met | `make xcheck` on RTL and the routed netlist |
+| Equivalence of the stitched and routed netlists | equal to the RTL | equivalent (`scan_en` = 0) | the same | met | `make equiv-stitch`, `make equiv-final`, sign-off `equiv`, `rtl` |
+| Line and branch coverage | at least 90% | 99.3%, 99.0% | the same | met | sign-off `coverage` |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 100% (95% where mutant 110 is counted, see below) | 93.3%, 100% | met | sign-off `mutants` |
+| Routing, DRC, LVS | no marker, no open | none | none | met | sign-off `routing`, `drc`, `lvs` |
+| Global routing | no edge over the held-back capacity | 2 edges after repair (10 at the first route), all with free tracks | 109 (110) | open | layout flow, `signoff/pending` |
+| Slew, capacitance | Liberty's limits | within | within | met | sign-off `electrical` |
+| Hold cells | delay cells only | 3,180, no buffer | 2,928 | met | `make hold-cells` |
+| Abstract | outline and pins of release 2.0 | 220 x 220 um, all 1,221 pins equal, the same file | release 1.2's | met | `make check-abstract`, comparison in the record |
+| Hand-off views against the layout | models within 10 ps, constraints within 0.5 ps, no negative port slack at 0.909 ns | models within 5.9 ps beyond the allowance, constraints equal (0.00 ps), least port slack +12.1 ps (model, APB input hold at FF) | within 6.3 ps, +0.6 ps | met | `make check-handoff` at both grades |
 
 Workload power by group at TT, from `make power-groups` on each grade's whole sign-off run:
 
-| Group | 1.1 GHz (mW) | 1.0 GHz (mW) |
-|---|---|---|
-| Macros, clock pin | 9.53 | 8.71 |
-| Macros, access and leakage | 1.56 | 1.51 |
-| Macros, sign-off's 5 mW each | 40.00 | 40.00 |
-| Clock tree and clock gates | 3.70 | 3.37 |
-| Registers | 9.60 | 8.77 |
-| Logic by unit | 4.98 | 4.55 |
-| Port buffers, timing repair, spare cells | 2.62 | 2.39 |
-| Hold cells | 0.48 | 0.44 |
-| All | 72.46 | 69.74 |
+| Group | 2.1 at 1.1 GHz (mW) | 2.1 at 1.0 GHz (mW) | 2.0 at 1.1 GHz (mW) | 2.0 at 1.0 GHz (mW) |
+|---|---|---|---|---|
+| Macros, clock pin | 9.53 | 8.71 | 9.53 | 8.71 |
+| Macros, access and leakage | 1.51 | 1.47 | 1.56 | 1.51 |
+| Macros, sign-off's 5 mW each | 40.00 | 40.00 | 40.00 | 40.00 |
+| Clock tree and clock gates | 4.35 | 3.97 | 3.70 | 3.37 |
+| Registers | 9.58 | 8.75 | 9.60 | 8.77 |
+| Logic by unit | 4.69 | 4.29 | 4.98 | 4.55 |
+| Port buffers, timing repair, spare cells | 3.14 | 2.87 | 2.62 | 2.39 |
+| Hold cells | 0.52 | 0.48 | 0.48 | 0.44 |
+| All | 73.33 | 70.53 | 72.46 | 69.74 |
 
-Of 12,875 registers, 12,411 (96.4%) are behind one of 137 clock gates. The routed block holds 2,928 hold cells,
-all of them delay cells, 1,976 on input paths and 329 on macro inputs in their channels. The ingress port
-registers' spread of 29.6 ps at SS lies at the bar's edge: the tree builder does not know the port groups, and
-the flow does not yet hold the spread itself (`runs/release_2_0.rst`).
+Of 12,875 registers, 12,411 (96.4%) are behind one of 137 clock gates. The registers of both stream groups and
+the eleven clock gates in front of them hang on a branch of `clk` that the tree stage builds alone to an aim of
+8 ps, and their spread is at most 8.2 ps. The routed block holds 3,180 hold cells, all of them delay cells: 2,053
+on input paths, 15 on macro inputs in their channels, 1,091 functional and 21 on scan links. The ECO times hold
+against sign-off's reference register at SS, TT and FF with the extracted wires, and on this layout found nothing
+under its floors of 6.0 ps inside and 8.0 ps from the inputs. The branch and the sparser placement that cleared
+global routing cost setup (+42.1 ps against +66.3 ps at 1.1 GHz) and 0.87 mW of workload power, within the goals.
 
 Timing, power and drop figures rest on extracted parasitics and on the macros' typical-only timing view, so those
 that touch the macros are estimates. The power check takes the activity from a simulation without cell delays, so
 glitch power is left out. Sign-off's DRC samples some of the die's windows, and its equivalence rests on random
 cycles for one compare point. Mutants 22 and 33 survive in sign-off's count, and each has a finished proof of the
-project's own (`make proofs`). Mutant 109 is caught by a bench of its own, which does not count at a release. The
-timing models leave out the full adders' arcs from CON to SN, and the integration notes give what that and their
-lumped clock pin cost.
+project's own (`make proofs`). Mutant 110 (the popcount's control reset lost) is set aside by sign-off's own rule
+where its analysis of it finishes, as in this release's run, and counted as a survivor where that analysis ends
+without a result within its CPU limit, as in a clean rebuild of release 2.0's layout (commit 4562889), where
+control mutants read 95% (19 of 20). Its verdict therefore depends on the machine; `make proofs` holds a finished proof that it
+changes no output (`proof-popcount-reset`). Mutant 109 is caught by a bench of its own, which does not count at a
+release. The timing models leave out the full adders' arcs from CON to SN, and the integration notes give what
+that and their lumped clock pin cost.
 
 ## Building
 
@@ -139,9 +151,10 @@ Yices for the proofs, with the ASAP7 platform under `$FLOW_HOME`. `build/` recei
 | `make signoff` | everything from a clean checkout to GDS, the project's checks on the layout, then `signoff run` on `signoff/scg_1g1.toml` and `signoff/scg.toml` side by side (`SIGNOFF_FLAGS=--record` records their figures) and the power split of each |
 
 The test command is `bash .ci/run`. It runs `signoff run signoff/scg.toml --only lock,design,bench,coverage,mutants`
-beside synthesis and the flow through scan stitching with the floorplan check and its refusal cases, then the
-equivalence of the stitched netlist, the scan shift and four-state simulations, the proofs, their refusal cases,
-and `signoff run --early` on the stitched DEF at both grades, side by side.
+beside synthesis and the flow through scan stitching with the floorplan check, then the floorplan check's refusal
+cases (whose utilization case needs the detailed placement, which it builds), the equivalence of the stitched
+netlist, the scan shift and four-state simulations, the proofs, their refusal cases, and `signoff run --early` on
+the stitched DEF at both grades, side by side.
 
 ## Documents
 
