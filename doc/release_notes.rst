@@ -7,7 +7,9 @@ Release 2.1
 Release 2.1 of the scg block is a new base layout (base revision 4, metal revision 1) of release 2.0, built at
 commit 74c2787 with release 2.0's RTL, function and cycle behaviour at every port (``runs/release_2_1.rst``).
 It serves the same two speed grades on one layout: 1.1 GHz (``scg_1g1``) and 1.0 GHz (``scg``). ``make signoff``
-built it in a clean clone and passed, with the whole sign-off runs ending in ``SIGNOFF PASS scg_1g1: 28 passed`` and ``SIGNOFF PASS scg: 28 passed``. The ports, the
+built it in a clean clone and passed, with the whole sign-off runs ending in ``SIGNOFF PASS scg_1g1: 28 passed`` and ``SIGNOFF PASS scg: 28 passed``, and the
+release runs on that build, at commit 209b9dc, ended in ``SIGNOFF PASS scg_1g1: 29 passed`` and
+``SIGNOFF PASS scg: 29 passed``. The ports, the
 pins, the pin order, the outline and the abstract are release 2.0's: the abstract is the same file, byte for byte,
 with all 1,221 pins. The constraints, the scan chains' count and lengths, ``ID`` 0x5C470002 and the power goals
 are release 2.0's. The changes:

@@ -214,6 +214,14 @@ for outright (``-congestion_iterations 50``, which turns off the early end, on t
 the tree) stopped after the same six rounds with the same 10 edges, since every edge left has free tracks, and
 after repair ended with the same 2.
 
+A fourth change was judged at global route only, after the release's sign-off: soft blockages 10 um wide on the
+east sides of the east halves, over the 15 um below the corner that faces the band, so that the cells that the
+band's nets reach beside bank 3's east half stand beyond the gcells that the macro's edge takes (commit 209b9dc
+with ``flow/global_place.tcl`` changed, ``make global-route THREADS=4``). The edges at bank 3's east edge went,
+but the count fell only to 4 at the first route and stayed at 2 after repair, both now vertical edges in bank 1's
+channel at y = 150 um (24 routes against 23), with setup at SS on the global routes at +25.8 ps after repair,
+against +18.4 ps on layout e. The channel's edges are the group left; no change was made for them.
+
 At least width the landings carry fewer cuts, and the stacks carry most of the block's own drop, so the drop was
 read on the routed layout of the changed grid at 1.1 GHz before the release runs: 0.37% (2.56 mV) on VDD and 0.36%
 (2.49 mV) on VSS at 1.1 GHz, and 0.33% (2.33 mV) and 0.32% at 1.0 GHz, with the worst point at the branch's root
@@ -584,13 +592,28 @@ commit 64a5eee (``make build/handoff/scg.lef THREADS=8`` in a clone of its own, 
 the same file, byte for byte (MD5 ``08d9c9b65327439e34748bf5d52afe0c``), with ``SIZE 220 BY 220`` and 1,221
 pins. The hand-off manifest names release 2.1, base revision 4 and metal revision 1.
 
+The release runs ``signoff run signoff/scg_1g1.toml --release -j 4`` and ``signoff run signoff/scg.toml
+--release -j 4`` on that build, side by side at commit 209b9dc, which adds the recorded figures, took 85 min 11 s
+and ended in::
+
+  SIGNOFF PASS scg_1g1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS scg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every figure within the record (``record``: 20 of 20 items passed). At a release the design's own bench alone
+binds: lines 98.96%, branches 98.69%, all mutants 93.3% and control mutants 95% (19 of 20), where mutant 109
+survives, since the bench of its own that catches it does not count, and mutant 110 was set aside by rule.
+
+``.ci/run`` with an empty ``HOME`` and a bare environment in a clean clone of commit 209b9dc, beside the two
+release runs, passed 19 of 19 steps in 16 min 47 s (the two early sign-off runs took 13 min 19 s of it).
+
 
 Left open or unchecked
 ----------------------
 
 - Global routing ends with two edges over the held-back capacity, where the target is none (``signoff/pending``).
-  Three changes took the count from 109 to 2, and asking the router for more rounds changed nothing; a fix of the
-  two single-track edges by placement alone was not tried.
+  Three changes took the count from 109 to 2, and asking the router for more rounds changed nothing. A fourth,
+  blockages beside bank 3's east half, moved the edges into bank 1's channel at global route and was not routed
+  further; the channel's vertical edges have no fix yet.
 - The hold repair before routing still pads input paths against the reference register that the flow picks
   without wires. On the worst setup path at 0.909 ns two of those delay cells, 135.5 ps at SS, stand on
   ``s_axis_tuser[0]``'s way; the ECO, with the reference fixed, made no edit on the released layout. Moving the

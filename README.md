@@ -21,14 +21,15 @@ inputs against sign-off's reference register. The one layout is judged at 1.1 GH
 `signoff/scg_1g1.toml`) and at 1.0 GHz (`signoff/scg.toml`). `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a
 clean clone of commit 74c2787 with an empty `build/` built the layout once, passed every check of the project's
 own, and ended in `SIGNOFF PASS scg_1g1: 28 passed` and `SIGNOFF PASS scg: 28 passed` side by side (`runs/release_2_1.rst`, figures in
-`runs/signoff.csv`). `ID` reads 0x5C470002, and the hand-off manifest gives base 4, metal 1.
+`runs/signoff.csv`). The release runs of both configurations on that build, at commit 209b9dc, ended in
+`SIGNOFF PASS scg_1g1: 29 passed` and `SIGNOFF PASS scg: 29 passed`. `ID` reads 0x5C470002, and the hand-off manifest gives base 4, metal 1.
 `signoff/pending` lists no sign-off item, and one open target of the project's own: global routing ends with 2
 edges over its held-back capacity (109 in release 2.0), where the target is none. The release notes
 (`doc/release_notes.rst`) list the hand-off views of each release with the known limits.
 
 | Release | Commit it was built from | Record |
 |---|---|---|
-| 2.1 | 74c2787 | `runs/release_2_1.rst` |
+| 2.1 | 74c2787 (release runs at 209b9dc) | `runs/release_2_1.rst` |
 | 2.0 | 64a5eee (release runs at e69613c) | `runs/release_2_0.rst` |
 | 1.2 | 14c6da6 (record and release run at 8c51360; the change's scripts last mended at 8a8eda8) | `runs/release_1_2.rst` |
 | 1.1 | 05fedb8 (record at f1d8a79 and e62c100) | `runs/release_1_1.rst` |
@@ -81,7 +82,7 @@ and the specification's uncertainty. Where the grades differ, the 1.1 GHz figure
 | No control output unknown after reset | four-state simulation | none unknown | the same | met | `make xcheck` on RTL and the routed netlist |
 | Equivalence of the stitched and routed netlists | equal to the RTL | equivalent (`scan_en` = 0) | the same | met | `make equiv-stitch`, `make equiv-final`, sign-off `equiv`, `rtl` |
 | Line and branch coverage | at least 90% | 99.3%, 99.0% | the same | met | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 100% (95% where mutant 110 is counted, see below) | 93.3%, 100% | met | sign-off `mutants` |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 100% (95% in the release runs, where the design's own bench alone binds, and where mutant 110 is counted, see below) | 93.3%, 100% | met | sign-off `mutants` |
 | Routing, DRC, LVS | no marker, no open | none | none | met | sign-off `routing`, `drc`, `lvs` |
 | Global routing | no edge over the held-back capacity | 2 edges after repair (10 at the first route), all with free tracks | 109 (110) | open | layout flow, `signoff/pending` |
 | Slew, capacitance | Liberty's limits | within | within | met | sign-off `electrical` |
