@@ -604,7 +604,8 @@ binds: lines 98.96%, branches 98.69%, all mutants 93.3% and control mutants 95% 
 survives, since the bench of its own that catches it does not count, and mutant 110 was set aside by rule.
 
 ``.ci/run`` with an empty ``HOME`` and a bare environment in a clean clone of commit 209b9dc, beside the two
-release runs, passed 19 of 19 steps in 16 min 47 s (the two early sign-off runs took 13 min 19 s of it).
+release runs, passed 19 of 19 steps in 16 min 47 s (the two early sign-off runs took 13 min 19 s of it). Alone on the
+machine, in a clean clone of commit 85d8b21, it passed 19 of 19 steps in 11 min 42 s.
 
 
 Left open or unchecked
