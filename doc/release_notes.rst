@@ -47,7 +47,8 @@ Known limits of release 2.1
   paths against a reference register chosen without wires, and on the worst setup path two of those delay cells,
   135.5 ps together at SS, stand on ``s_axis_tuser[0]``'s way to ``ingress.row_bitmap[12]``.
 - Mutants 22 and 33 count as survivors in sign-off's check. Mutant 110 is set aside by sign-off's own rule where
-  its analysis of it finishes, as in this release's runs (control mutants 100%, 20 of 20), and counted as a
+  its analysis of it finishes, as in this release's whole sign-off runs (control mutants 100%, 20 of 20; 95% in
+  the release runs, where the design's own bench alone binds and mutant 109 survives), and counted as a
   survivor where the analysis ends without a result within its CPU limit, as on a clean rebuild of release 2.0's layout at
   commit 4562889 (95%, 19 of 20), so its verdict depends on the machine. Each of the three has a finished proof of the
   project's own (``make proofs``) that it changes no output. Mutant 109 needs 131,072 tiles, and the bench of its

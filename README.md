@@ -82,7 +82,7 @@ and the specification's uncertainty. Where the grades differ, the 1.1 GHz figure
 | No control output unknown after reset | four-state simulation | none unknown | the same | met | `make xcheck` on RTL and the routed netlist |
 | Equivalence of the stitched and routed netlists | equal to the RTL | equivalent (`scan_en` = 0) | the same | met | `make equiv-stitch`, `make equiv-final`, sign-off `equiv`, `rtl` |
 | Line and branch coverage | at least 90% | 99.3%, 99.0% | the same | met | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 93.3%, 100% (95% in the release runs, where the design's own bench alone binds, and where mutant 110 is counted, see below) | 93.3%, 100% | met | sign-off `mutants` |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 100% (95% in the release runs, where the design's own bench alone binds and mutant 109 survives; 95% also where mutant 110 is counted, see below) | 93.3%, 100% | met | sign-off `mutants` |
 | Routing, DRC, LVS | no marker, no open | none | none | met | sign-off `routing`, `drc`, `lvs` |
 | Global routing | no edge over the held-back capacity | 2 edges after repair (10 at the first route), all with free tracks | 109 (110) | open | layout flow, `signoff/pending` |
 | Slew, capacitance | Liberty's limits | within | within | met | sign-off `electrical` |
