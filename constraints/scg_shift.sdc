@@ -76,8 +76,13 @@ set_false_path -hold -to [get_cells -hierarchical {*request_sync.stage* *acknowl
 set_max_delay $clk_period -ignore_clock_latency -from [get_cells -hierarchical {*request_write* *request_index* *request_data*}] -to [get_clocks clk]
 # Hold does not apply between asynchronous clocks
 set_false_path -hold -from [get_cells -hierarchical {*request_write* *request_index* *request_data*}] -to [get_clocks clk]
-# The response is loaded with the acknowledge and read only after that has passed its synchronizer,
-# at least one apb_pclk period later, so one clk period bounds it with room to spare.
+# The response data is loaded with the acknowledge and held while it is high. The APB side loads it at
+# every apb_pclk edge while it waits. The last load, at the edge at which the synchronized acknowledge
+# rises, comes an apb_pclk cycle after the first synchronizer stage took the acknowledge, so with one
+# clk period bounding the path the data has settled for most of a cycle. The response error is held too
+# unless rst_n falls: the main reset sets it to 1 at the first clk edge after the fall, which may land
+# at that last load. The error flag then has most of an apb_pclk cycle to resolve before the master
+# samples apb_pslverr, and either value is allowed, since the reset and the load fall on the same edge.
 set_max_delay $clk_period -ignore_clock_latency -from [get_cells -hierarchical {*response_data* *response_error*}] -to [get_clocks apb_pclk]
 # Hold does not apply between asynchronous clocks
 set_false_path -hold -from [get_cells -hierarchical {*response_data* *response_error*}] -to [get_clocks apb_pclk]

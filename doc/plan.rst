@@ -179,7 +179,11 @@ and acknowledge. Control values cross toward ``clk`` and counter snapshots towar
 handshake is not used, because a reset of one side alone would make the other side see a false request. Single
 bits cross through a two-flop synchronizer behind the ``scg_sync`` wrapper. Each crossing path is bounded with
 ``set_max_delay -ignore_clock_latency`` of one ``clk`` period and cut for hold with ``set_false_path -hold``. No clock group
-is declared, so a crossing that is not bounded shows up as a failing path.
+is declared, so a crossing that is not bounded shows up as a failing path. The response's data and error bit are
+held while the acknowledge is high, with one exception: when ``rst_n`` falls, the main reset sets the error bit at
+the next ``clk`` edge, which may land at the APB side's last load of it. The error flag then has most of an
+``apb_pclk`` cycle to resolve before ``apb_pslverr`` is sampled, and either value is correct, since the reset and
+the load fall on the same edge.
 
 Each reset acts on its own domain, with the outcomes in "Interface of the scg block", Resets. ``rst_n`` is asserted
 asynchronously and released through a two-flop reset synchronizer. Main-domain control flip-flops use a

@@ -189,8 +189,10 @@ module scg_apb (
     end
   end
 
-  // Show the main domain every access that waits for it, raised or not, so that an access begun
-  // before a short main reset is answered with an error even if its request rises after the reset.
+  // Show the main domain every access that waits for it, raised or not, so that an access is answered
+  // with an error when rst_n is low at the apb_pclk edge that ends its setup phase or falls while it
+  // waits, even if its request rises only after the reset. A reset that has ended before that edge may
+  // go unseen, and the access then completes normally and acts after the reset.
   assign pending_request = main_pending;
 
   // response

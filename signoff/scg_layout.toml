@@ -57,8 +57,13 @@ reason = "request fields are held while the request is high and read only after 
 
 [[crossing]]
 scheme = "qualified"
-from = ["regs.response_data", "regs.response_error"]
-reason = "the response is held while the acknowledge is high and read only after the acknowledge has passed its synchronizer"
+from = ["regs.response_data"]
+reason = "the response data is loaded with the acknowledge and held while it is high; the APB side loads it at every apb_pclk edge while it waits, and the last load, at the edge at which the synchronized acknowledge rises, comes at least an apb_pclk cycle less the one clk period that bounds its path after the data settled"
+
+[[crossing]]
+scheme = "qualified"
+from = ["regs.response_error"]
+reason = "the response error is held while the acknowledge is high unless rst_n falls: the main reset sets it to 1 at the first clk edge after the fall, which may land at the APB side's last load, at the edge at which the synchronized acknowledge rises; the error flag loaded then has most of an apb_pclk cycle to resolve before the master samples apb_pslverr, and either value is allowed, since the reset and the load fall on the same edge"
 
 # Resets
 [[crossing]]
