@@ -446,7 +446,7 @@ figures are in the release 2.0 record in ``runs/``.
        slot serves one row every seven cycles. A tile at 25% then takes about 1,108 cycles against 1,034, and the
        bench fails on the tile time and on ``s_axis_tready`` during row beats.
      - serious
-     - ``ROB_DEPTH`` stays 28, as built. The gather rate is min(4, ``ROB_DEPTH`` / 7) rows a cycle.
+     - ``ROB_DEPTH`` stays 28, as built. The gather rate is min(4, 4 x floor(``ROB_DEPTH`` / 4) / 7) rows a cycle.
      - bench ``workload``, sign-off goal ``bench_tile_cycles``
      - passes: 1,025 cycles a tile at both grades (sign-off of release 2.0)
    * - G2

@@ -82,10 +82,13 @@ Resets
 ``rst_n`` and ``apb_presetn`` are active low, asserted asynchronously and released through synchronizers inside
 the block. Each acts on its own domain ("Interface of the scg block", Resets), so you may assert and release them
 in any order. A domain leaves reset through a two-flop synchronizer, so its clock must run when its reset is
-released. Reset the consumer of the egress stream with ``rst_n``, because a tile that the reset cuts off has no ``tlast``.
-The producer of the ingress stream needs no reset, because the block drops row beats after a reset until a
-``tlast`` has passed and then waits for a column beat. An APB access to a main-domain register while ``rst_n`` is
-low completes with ``apb_pslverr`` = 1.
+released. ``clk`` must also run until three ``apb_pclk`` cycles after ``rst_n`` falls, and until every access to a
+main-domain register begun by then has completed, since such an access waits for the main domain's answer. Reset the
+consumer of the egress stream with ``rst_n``, because a tile that the reset cuts off has no ``tlast``. The producer
+of the ingress stream needs no reset, because the block drops row beats after a reset until a ``tlast`` has passed
+and then waits for a column beat. An APB access to a main-domain register while ``rst_n`` is low completes with
+``apb_pslverr`` = 1: at once, whether ``clk`` runs or not, if its setup phase ends three ``apb_pclk`` cycles or more
+after the fall, and otherwise once ``clk`` has run as above.
 
 Port timing
 -----------

@@ -132,15 +132,18 @@ arrives while its last full beat waits, the tile ends with a separate null beat.
 
 - ``rst_n`` is low, or the block is still leaving reset (see Resets);
 - the column write stage is full, because a column write waits for the gather (see Shared resources);
-- the word queue could overflow if another row beat entered, which happens above 25% selectivity or when the egress
-  is held off;
+- the word queue could overflow if another row beat entered, which happens above 25% selectivity, when the egress
+  is held off, or when replays slow the gather (see Shared resources);
 - a row beat waits for the gather to finish the previous tile (see Shared resources);
 - ``CTRL.hold`` is 1 and no tile is in progress;
-- fifteen tile-end markers are in flight, which only a run of one-beat malformed tiles against a held egress can
-  cause.
+- fifteen tile-end markers have entered the ingress and not yet left G1, which only a run of one-beat malformed
+  tiles against a held egress can cause.
 
-With the egress always ready and at most 4 selected rows in each row beat, ``s_axis_tready`` stays 1 through the row
-beats of a tile, and a stream of back-to-back tiles takes at most 1,034 cycles a tile.
+With ``ROB_DEPTH`` = 28, the egress always ready, at most 4 selected rows in each row beat and no replay (no group of
+four positions with two lines on one macro, see Shared resources), ``s_axis_tready`` stays 1 through the row beats of
+a tile, and a stream of back-to-back tiles takes at most 1,034 cycles a tile, which is also the workload's limit at
+25% selectivity. Replays have no stated bound: at a tile's end they delay the next tile's column writes, and a group
+that takes several cycles ahead of dense row beats can fill the word queue and stop the ingress during row beats.
 
 Framing and errors
 ------------------
@@ -221,18 +224,21 @@ Resets
 
 Each reset acts on its own domain.
 
-**Main reset** (``rst_n``). While ``rst_n`` is low, and for three ``clk`` cycles after it rises, ``s_axis_tready`` and
-``m_axis_tvalid`` are low, and they fall as soon as ``rst_n`` falls, without a clock edge. The tile in progress is
-dropped, with no ``tlast`` on the egress, and the control, status and counter registers of the main domain return to
-their reset values. After the reset the ingress waits for a column beat: it accepts and drops row beats until one
-with ``s_axis_tlast`` = 1 has passed, without setting an error bit, and a column beat starts a new tile. The
-consumer on the egress must be reset with ``rst_n``, because a tile cut by the reset has no ``tlast``.
+**Main reset** (``rst_n``). While ``rst_n`` is low, and at the first three rising edges of ``clk`` after it rises,
+``s_axis_tready`` and ``m_axis_tvalid`` are low, and they fall as soon as ``rst_n`` falls, without a clock edge. The
+tile in progress is dropped, with no ``tlast`` on the egress, and the control, status and counter registers of the
+main domain return to their reset values. After the reset the ingress waits for a column beat: it accepts and drops
+row beats until one with ``s_axis_tlast`` = 1 has passed, without setting an error bit, and a column beat starts a new
+tile. The consumer on the egress must be reset with ``rst_n``, because a tile cut by the reset has no ``tlast``.
 
-APB accesses to a register of the main domain while the main domain is in reset complete with ``apb_pslverr`` = 1 and
-have no effect. An access that has started and whose response the APB side has not yet taken when ``rst_n`` falls
-completes with ``apb_pslverr`` = 1 and no effect, however short the reset, even if its request reaches the main
-domain only after the reset has ended. An access whose response was taken before the reset completes normally, and
-the reset then clears its effect.
+An APB access to a register of the main domain is refused (``apb_pslverr`` = 1, no effect) if ``rst_n`` is low at
+the ``apb_pclk`` edge that ends its setup phase, or falls between that edge and the APB side taking its response,
+however short the reset, even if its request reaches the main domain only after the reset has ended. A reset that
+has ended before that edge may go unseen, and the access then completes normally and acts after the reset. An
+access that starts within three ``apb_pclk`` cycles after ``rst_n`` rises may still be refused. An access whose
+response was taken before the reset completes normally, and the reset then clears its effect. An access in flight
+when ``rst_n`` falls, or whose setup phase ends by the second ``apb_pclk`` edge after the fall, completes only
+once ``clk`` runs ("Integration notes", Resets).
 
 ``CTRL`` and the other registers of the main domain exist only in that domain, and the APB side keeps no copy of
 them, so a register always reads back the value that the datapath uses. After ``rst_n`` alone ``CTRL`` reads 0 and
@@ -250,7 +256,7 @@ Registers
 
 Addresses are byte addresses in ``apb_paddr``. An access to an address that is not listed completes with
 ``apb_pslverr`` = 1 and no effect. ``apb_pstrb`` is ignored: every write writes all 32 bits. Reserved bits read 0
-and ignore writes.
+and ignore writes. A write to a read-only register completes normally and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -284,14 +290,16 @@ and ignore writes.
      - main
      - WO
      - Writing 1 to bit 0 clears ``TILES``, ``ROWS`` and ``ERRORS``; bit 1 clears ``LATENCY``; bit 2 clears the sticky
-       bits of ``STATUS`` (``done`` and the error bits). Reads 0.
+       bits of ``STATUS`` (``done`` and the error bits). Bits 0 and 1 act one ``clk`` cycle after bit 2. Reads 0.
    * - 0x010
      - ``STATUS``
      - main
      - RO
-     - Bit 0 ``busy``: a tile is in the block (accepted and not yet ended on the egress). Bit 1 ``held``: ``hold`` has
-       stopped the ingress. Bit 2 ``done`` (from release 1.2): sticky, a tile has ended on the egress. Bit 4
-       ``err_type``, bit 5 ``err_early``, bit 6 ``err_late``: sticky error bits.
+     - Bit 0 ``busy``: a tile is in the block (accepted and not yet ended on the egress). Bit 1 ``held``: reads 1
+       while ``hold`` is 1 and no tile is in progress, whether a beat waits or not, which includes the drop of row
+       beats after a reset and not the drop of the rest of a malformed tile. Bit 2 ``done`` (from release 1.2):
+       sticky, a tile has ended on the egress. Bit 4 ``err_type``, bit 5 ``err_early``, bit 6 ``err_late``: sticky
+       error bits.
    * - 0x014
      - ``TILES``
      - main
@@ -314,9 +322,9 @@ and ignore writes.
      - Bits 3:0: largest gather latency of a first-try position since the last clear, saturating at 15. Bits 31:16:
        number of positions that were replayed since the last clear, saturating at 0xFFFF.
 
-The first three errors of ``STATUS`` are set in the cycle in which the faulty beat moves. ``TILES`` and ``ROWS``
-count in the cycle in which the egress beat moves. A clear through ``CMD`` and a count in the same cycle give the
-cleared value.
+The error bits of ``STATUS`` are set, and ``ERRORS`` counts, in the cycle in which the faulty beat moves. ``TILES``
+and ``ROWS`` count in the cycle in which the egress beat moves. A clear through ``CMD`` and a count in the same cycle
+give the cleared value.
 
 ``done`` is set in the cycle in which an egress beat with ``m_axis_tlast`` = 1 moves, the event that counts
 ``TILES``, and stays set until a write of 1 to ``CMD`` bit 2 or ``rst_n`` clears it. It tells that at least one
@@ -326,10 +334,12 @@ the tile is sent and then poll ``STATUS``. A tile that ends between a read of ``
 mark in ``done``, though it counts in ``TILES``, so use ``TILES`` where every tile must be seen.
 
 Every access to a register of the main domain crosses to ``clk`` through a four-phase handshake and takes from 3 to 6
-``apb_pclk`` cycles, with ``apb_pready`` low while it waits. A read of ``TILES``, ``ROWS``, ``ERRORS``, ``LATENCY``
-or ``STATUS`` returns a snapshot taken in one ``clk`` cycle during the access. Accesses to ``ID`` and ``SCRATCH``
-complete without a wait state. The snapshot holds the registers' values before the ``clk`` edge at which it is
-taken, so a tile that ends at that edge shows in ``TILES`` and in ``done`` only from the next read on.
+``apb_pclk`` cycles, with ``apb_pready`` low while it waits, except one that starts while the APB side sees the main
+domain in reset, which completes in 2 cycles with no wait state and ``apb_pslverr`` = 1. A read of ``TILES``,
+``ROWS``, ``ERRORS``, ``LATENCY`` or ``STATUS`` returns a snapshot taken in one ``clk`` cycle during the access.
+Accesses to ``ID`` and ``SCRATCH`` complete without a wait state. The snapshot holds the registers' values before the
+``clk`` edge at which it is taken, so a tile that ends at that edge shows in ``TILES`` and in ``done`` only from the
+next read on.
 
 Changes in release 1.2
 ----------------------
@@ -398,13 +408,13 @@ This section lists every place where two requests can meet on one address or res
    * - Requests
      - Outcome
    * - Column write of the next tile against a read that is still pending for the current tile
-     - The next tile's column beats are accepted as soon as the current tile's last beat has moved. A column write
-       to line *L* waits in the column write stage while any position of an earlier tile that has not yet issued
-       lies on line *L* or below. The bound is the lowest valid position held in G1, else the position after the
-       last one that entered G1. It is lifted when the earlier tile's end marker leaves G1. While no position of
-       the earlier tile has entered G1 (a tile with no selected row, or one whose rows still wait in the packer),
-       the bound is line 0, so the next tile's column writes wait for the marker. While the write waits,
-       ``s_axis_tready`` falls once the column write stage is full.
+     - The next tile's column beats are accepted as soon as the current tile's last beat has moved. The earlier tile
+       is the oldest tile whose end marker has not left G1. A column write to line *L* waits in the column write stage
+       while any position of the earlier tile that has not yet issued lies on line *L* or below. The bound is the
+       lowest valid position held in G1, else the position after the last one that entered G1. It is lifted when the
+       earlier tile's end marker leaves G1. While no position of the earlier tile has entered G1 (a tile with no
+       selected row, or one whose rows still wait in the packer), the bound is line 0, so the next tile's column
+       writes wait for the marker. While the write waits, ``s_axis_tready`` falls once the column write stage is full.
    * - Read and column write on one macro in the same cycle
      - The read goes first. A column beat writes one macro in each bank, and the whole beat waits one cycle if any
        of its four macros is read in that cycle.
@@ -436,7 +446,8 @@ This section lists every place where two requests can meet on one address or res
      - The output queue holds two beats. While both are full, rows do not retire, slots are not freed, and the
        gather stops issuing once ``ROB_DEPTH`` slots are reserved.
    * - APB access to the main domain against ``rst_n``
-     - See Resets: the access completes with ``apb_pslverr`` = 1 and no effect.
+     - See Resets: the access is refused (``apb_pslverr`` = 1, no effect) unless the reset ended before the edge
+       that ends its setup phase.
    * - Clear through ``CMD`` against a count in the same cycle
      - The register reads the cleared value.
    * - Clear of ``done`` through ``CMD`` against a tile's last egress beat in the same cycle
@@ -449,5 +460,7 @@ Reorder buffer depth
 
 ``ROB_DEPTH`` sets the reorder buffer's entries, from 16 to 28, and is 28 by default. A slot is held for six cycles
 from its reservation in G1 to its retirement, and the reserved count is taken from registers, so a freed slot can
-be reserved again one cycle later. Each slot therefore serves one row every seven cycles, and the gather sustains
-``min(4, ROB_DEPTH / 7)`` rows a cycle. Four rows a cycle, the rate of 25% selectivity, need 28 entries.
+be reserved again one cycle later. Each slot therefore serves one row every seven cycles, and a group of four enters
+G1 only if its rows fit, so at most ``floor(ROB_DEPTH / 4)`` full groups hold slots and the gather sustains
+``min(4, 4 x floor(ROB_DEPTH / 4) / 7)`` rows a cycle. Four rows a cycle, the rate of 25% selectivity, need 28
+entries.

@@ -109,25 +109,39 @@ the block must take 460.8 x 1.1 = 506.9 Gb/s. A tile is 1,024 beats of 512 bits,
 506.9 Gb/s is 1,034.3 ns. At 1.0 GHz a tile may therefore take at most 1,034 cycles (507.0 Gb/s, 10.0% above
 460.8). The ideal 1,024 cycles would leave 11.1%.
 
-A slot is reserved as its group enters G1 at *g* + 1 and freed when its row retires at *g* + 7, six cycles
-later. The count of reserved slots that admits a group is taken from registers, so a slot freed at one edge is
-reserved again at the next edge at the earliest, and each slot serves one row every seven cycles. With
-``ROB_DEPTH`` slots the gather sustains ``ROB_DEPTH`` / 7 rows a cycle, and a group holds at most four positions,
-so the rate is min(4, ``ROB_DEPTH`` / 7). At 25% selectivity a tile keeps 2,048 rows, which the row beats bring at
-four a cycle. At 28 entries the gather keeps that pace. At 24 entries it takes 3.43 rows a cycle, and a smoke test
-of the gather measured 1,108 cycles a tile. Counting a cycle's frees in the same cycle would restore the six-cycle
-turnaround, but it puts the reorder buffer's retire logic on the word queue's pop path, across the band. The depth
-is therefore 28, the top of the accepted range, which is also the depth whose cell count comes nearest 50,000
-(see the first synthesis record in ``runs/``).
+A slot is reserved as its group enters G1 at *g* + 1 and freed when its row retires at *g* + 7, six cycles later. The
+count of reserved slots that admits a group is taken from registers, so a slot freed at one edge is reserved again at
+the next edge at the earliest, and each slot serves one row every seven cycles. A group of four enters G1 only if its
+rows fit, so at most floor(``ROB_DEPTH`` / 4) full groups hold slots, and the gather sustains min(4, 4 x
+floor(``ROB_DEPTH`` / 4) / 7) rows a cycle. At 25% selectivity a tile keeps 2,048 rows, which the row beats bring at
+four a cycle. At 28 entries the gather keeps that pace. At 24 entries it takes 3.43 rows a cycle, and a smoke test of
+the gather measured 1,108 cycles a tile. Counting a cycle's frees in the same cycle would restore the six-cycle
+turnaround, but it puts the reorder buffer's retire logic on the word queue's pop path, across the band. The depth is
+therefore 28, the top of the accepted range, which is also the depth whose cell count comes nearest 50,000 (see the
+first synthesis record in ``runs/``).
 
-At 25% the ingress sets the pace. A tile takes its 1,024 beats plus the cycles that the next tile's first column
-writes lose to the current tile's last reads. The first column write reaches the macros at *e* + 4 after the last
-row beat at *e*, and the last group reads at about *e* + 10, so they overlap for about six cycles. A column beat
-that meets a read of one of its four macros waits one cycle. At 25% the reads alternate between the halves as the
-column writes do, so one wait puts the following writes out of step with the reads. The estimate is about 1,028
-cycles a tile, six cycles (0.6%) inside the limit. A stage added in front of the gather, or a conflict at the tile
-boundary, spends this margin. Above 25% the gather sets the pace at four rows a cycle, and a tile with every row
-kept takes about 512 + 8,192 / 4 = 2,560 cycles.
+At 25% the ingress sets the pace, and a tile takes its 1,024 beats plus the cycles that the next tile's first column
+writes lose to the current tile's last reads. Let the tile's last row beat move at edge *e*, and take ``ROB_DEPTH`` =
+28, the egress always ready, at most four rows in each row beat and no replay (no group of four with two lines on
+one macro). G1 then takes a group every cycle, since 28 slots serve four rows a cycle. A word of eight rows is
+completed at most every second row beat, because a beat keeps at most four, so a word's two groups never wait
+behind the word before, the word queue never fills, and ``s_axis_tready`` stays 1 through the row beats. A word
+completed by the beat at edge *b* reads at *b* + 9 and *b* + 10. The last word, closed by the beat at *e*, reads at
+*e* + 9 and *e* + 10, or one cycle later when a full word was completed at *e* - 1. The next tile's first column
+beat moves at *e* + 1 at the earliest and writes at *e* + 3. Reads at *e* + 3 or later come from words completed at
+*e* - 7 or later, which are at most four full words and the last one, and they keep G1 busy from *e* + 3 to *e* + 11
+at most: nine cycles. A read on the half of the column write at the head of the column write stage holds that
+write and every later one for a cycle, which costs the ingress at most that cycle. The tile-end marker leaves G1
+after the last read, and in the one cycle before the ingress sees it leave, the column write waits on a bound of
+line 0. A tile without replays therefore takes at most 1,024 + 9 + 1 = 1,034 cycles. That is also the limit of the
+workload at 25% selectivity, which takes 1,025 cycles (bench run ``workload`` in release 2.1's sign-off).
+
+Replays break both parts of that bound. A group of four rows on four lines of one macro, one row in every second
+beat, takes four cycles of G1, so a word of two such groups, which spans at least thirteen beats, brings eight
+cycles of work at once. Row beats of four rows that follow it fill the word queue while G1 works, and the ingress
+stops during row beats. At a tile's end the same work delays the next tile's column writes beyond the nine cycles
+above. No bound is derived for tiles with replays. Above 25% the gather sets the pace at four rows a cycle, and a
+tile with every row kept takes about 512 + 8,192 / 4 = 2,560 cycles.
 
 The gather latency of a first-try position is seven cycles, from its group's load into G0 at *g* to its write at
 *g* + 7, which is the requirements' limit. There is no room for a register between a pair's two macros and the
@@ -397,8 +411,8 @@ the routed netlist), placement inside the outline, the clock tree, hold repair a
 The two grades' functional constraints differ only in ``clk``'s period. Each configuration sets the period, and
 synthesis and the layout close at 0.909 ns. The bounds of the crossings and resets are one ``clk`` period, 909 ps
 at 1.1 GHz. Since the tile time is counted in cycles, the 1.1 GHz grade carries 10% more than the 1.0 GHz grade,
-524,288 bits in 1,034 cycles of 0.909 ns (557.8 Gb/s). The gather keeps its rate of min(4, ``ROB_DEPTH`` / 7) =
-4 rows a cycle.
+524,288 bits in 1,034 cycles of 0.909 ns (557.8 Gb/s). The gather keeps its rate of min(4, 4 x
+floor(``ROB_DEPTH`` / 4) / 7) = 4 rows a cycle.
 
 The port budgets stay at 400 ps in and 450 ps out in absolute time, because they stand for the neighbours'
 clock-to-output, logic and top-level wire, which do not shrink with this block's period. They count from the mean

@@ -55,6 +55,9 @@ Known limits of release 2.1
   own that catches it does not count at a release.
 - The timing models leave out the full adders' CON to SN arcs. On this layout the ingress inputs keep
   +42.1 ps of setup slack at SS at 1.1 GHz, above the 6.5 ps that the models may read too high.
+- The tile time of at most 1,034 cycles is derived for row beats of at most four rows without replays. Replays
+  can take a tile at 25% selectivity or less beyond it and stop the ingress during row beats, and no bound is
+  stated for them ("Interface of the scg block", Stream handshakes), as in every release before.
 
 Release 2.0
 -----------
