@@ -411,10 +411,11 @@ This section lists every place where two requests can meet on one address or res
      - The next tile's column beats are accepted as soon as the current tile's last beat has moved. The earlier tile
        is the oldest tile whose end marker has not left G1. A column write to line *L* waits in the column write stage
        while any position of the earlier tile that has not yet issued lies on line *L* or below. The bound is the
-       lowest valid position held in G1, else the position after the last one that entered G1. It is lifted when the
-       earlier tile's end marker leaves G1. While no position of the earlier tile has entered G1 (a tile with no
-       selected row, or one whose rows still wait in the packer), the bound is line 0, so the next tile's column
-       writes wait for the marker. While the write waits, ``s_axis_tready`` falls once the column write stage is full.
+       lowest valid position held in G1, else the position after the last one that entered G1. It is lifted one cycle
+       after the earlier tile's end marker leaves G1, in which cycle the bound is line 0. While no position of the
+       earlier tile has entered G1 (a tile with no selected row, or one whose rows still wait in the packer), the
+       bound is line 0, so the next tile's column writes wait for the marker. While the write waits, ``s_axis_tready``
+       falls once the column write stage is full.
    * - Read and column write on one macro in the same cycle
      - The read goes first. A column beat writes one macro in each bank, and the whole beat waits one cycle if any
        of its four macros is read in that cycle.
