@@ -122,24 +122,27 @@ first synthesis record in ``runs/``).
 
 At 25% the ingress sets the pace, and a tile takes its 1,024 beats plus the cycles that the next tile's first column
 writes lose to the current tile's last reads. Let the tile's last row beat move at edge *e*, and take ``ROB_DEPTH`` =
-28, the egress always ready, at most four rows in each row beat and no replay (no group of four with two lines on
-one macro). G1 then takes a group every cycle, since 28 slots serve four rows a cycle. A word of eight rows is
-completed at most every second row beat, because a beat keeps at most four, so a word's two groups never wait
-behind the word before, the word queue never fills, and ``s_axis_tready`` stays 1 through the row beats. A word
-completed by the beat at edge *b* reads at *b* + 9 and *b* + 10. The last word, closed by the beat at *e*, reads at
-*e* + 9 and *e* + 10, or one cycle later when a full word was completed at *e* - 1. The next tile's first column
-beat moves at *e* + 1 at the earliest and writes at *e* + 3. Reads at *e* + 3 or later come from words completed at
-*e* - 7 or later, which are at most four full words and the last one, and they keep G1 busy from *e* + 3 to *e* + 11
-at most: nine cycles. A read on the half of the column write at the head of the column write stage holds that
-write and every later one for a cycle, which costs the ingress at most that cycle. The tile-end marker leaves G1
-after the last read, and in the one cycle before the ingress sees it leave, the column write waits on a bound of
-line 0. A tile without replays therefore takes at most 1,024 + 9 + 1 = 1,034 cycles. That is also the limit of the
-workload at 25% selectivity, which takes 1,025 cycles (bench run ``workload`` in release 2.1's sign-off).
+28, the egress always ready, at most four rows in each row beat and no replay (no group of four with two lines on one
+macro). G1 then takes a group every cycle, since 28 slots serve four rows a cycle. A word of eight rows is completed
+at most every second row beat, because a beat keeps at most four, so a word's two groups never wait behind the word
+before, the word queue never fills, and ``s_axis_tready`` stays 1 through the row beats. A word completed by the beat
+at edge *b* reads at *b* + 9 and *b* + 10. The next tile's first column beat moves at *e* + 1 at the earliest and
+writes at *e* + 3. Its column writes can be held only by this tile, since the next tile reads nothing before its row
+beats: by a read of their half, by the bound while a position of this tile waits on their line or below, and by the
+bound of line 0 in the cycle after this tile's end marker leaves G1, after which nothing holds them. The marker leaves
+G1 in the cycle after the tile's last read. The last word, closed by the beat at *e*, reads by *e* + 10, so the marker
+leaves by *e* + 11 and the writes can be held at the edges from *e* + 3 to *e* + 12 at most: ten cycles. Only when a
+full word was completed at *e* - 1 does the last word read at *e* + 10 and *e* + 11, and the marker leave at *e* + 12;
+at *e* + 12 G1 then holds only the marker, with a bound at line 255 or above, which holds none of the next tile's
+first lines, so again at most ten edges hold a write. A held write holds every later one for that cycle, which costs
+the ingress at most that cycle. A tile without replays therefore takes at most 1,024 + 10 = 1,034 cycles. That is also
+the limit of the workload at 25% selectivity, which takes 1,025 cycles (bench run ``workload`` in release 2.1's
+sign-off).
 
 Replays break both parts of that bound. A group of four rows on four lines of one macro, one row in every second
 beat, takes four cycles of G1, so a word of two such groups, which spans at least thirteen beats, brings eight
 cycles of work at once. Row beats of four rows that follow it fill the word queue while G1 works, and the ingress
-stops during row beats. At a tile's end the same work delays the next tile's column writes beyond the nine cycles
+stops during row beats. At a tile's end the same work delays the next tile's column writes beyond the ten cycles
 above. No bound is derived for tiles with replays. Above 25% the gather sets the pace at four rows a cycle, and a
 tile with every row kept takes about 512 + 8,192 / 4 = 2,560 cycles.
 
