@@ -34,3 +34,5 @@ estimates. The other files of this folder are the records of the runs.
    23, "423055a to 74c2787, before commit", "routed, ECO, sign-off of slack and more (trial layouts of release 2.1, and release 2.1's placement on release 2.0's grid)", 220, "+36.0 to +64.8 (flow and sign-off)", 0, "+7.8 to +12.6", "7 to 24 edges at the first route, 2 to 19 after repair, all with free tracks", "0 router", not recorded, release_2_1.rst
    24, 74c2787, "routed, ECO, GDS, make signoff, both whole sign-offs at 0.909 and 1.0 ns (PASS)", 220, "+42.1 (0.909 ns), +133.1 (1.0 ns)", 0, "+11.9", "10 edges at the first route, 2 after repair, all with free tracks", "0 router, 0 DRC", "9,751", release_2_1.rst
    25, 209b9dc, "release runs of both grades on the build of row 24 (PASS)", 220, "+42.1 (0.909 ns), +133.1 (1.0 ns)", 0, +11.9, "10 edges at the first route, 2 after repair, all with free tracks", "0 router, 0 DRC", "9,751", release_2_1.rst
+   26, 98d88b2, "make signoff after the response waiver's reason was restated: release 2.1's layout again, both whole sign-offs (PASS)", 220, "+42.1 (0.909 ns), +133.1 (1.0 ns)", 0, +11.9, "10 edges at the first route, 2 after repair, all with free tracks", "0 router, 0 DRC", "9,751", release_2_1.rst
+   27, b421e66, "release runs of both grades on the build of row 26 (PASS)", 220, "+42.1 (0.909 ns), +133.1 (1.0 ns)", 0, +11.9, "10 edges at the first route, 2 after repair, all with free tracks", "0 router, 0 DRC", "9,751", release_2_1.rst

@@ -608,6 +608,38 @@ release runs, passed 19 of 19 steps in 16 min 47 s (the two early sign-off runs 
 machine, in a clean clone of commit 85d8b21, it passed 19 of 19 steps in 11 min 42 s.
 
 
+Sign-off after the response waiver's reason was restated
+--------------------------------------------------------
+
+Commit 98d88b2 changes text only: the crossing waiver of the response in ``signoff/scg_layout.toml``, now one entry
+for ``regs.response_data`` and one for ``regs.response_error`` with the reason that holds for each, the comments
+above the bound on the response in both mode constraints, and a comment in the APB unit. The constraints' commands
+do not change. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of commit 98d88b2 with an empty
+``build/`` took 52 min 15 s and ended in::
+
+  SIGNOFF PASS scg_1g1: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS scg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It rebuilt release 2.1's layout: ``6_final.def`` has the MD5 ``0742bfcef5e065cbe65825c4ce64b932`` of the sign-off
+above, and the netlists (synthesis and routed), the database, the abstract and every hand-off view but the GDS equal,
+byte for byte, those of a build of commit 8f83d38 (``make layout handoff THREADS=8`` in a clone of its own, run once
+for this comparison). The two GDS files differ only in their date stamps: a layout comparison of the two in the
+layout viewer's Python module found them equal. The recorded figures came out the same, so ``--record`` left
+``runs/signoff.csv`` unchanged. The crossing check read 9 of 9 items (215 crossings), with the response's two
+entries as items of their own (``qualified/regs.response_data``: 32 crossings, ``qualified/regs.response_error``:
+1), and ``sdc``, ``constrained`` and ``exceptions`` (22 exceptions, each with its reason) passed at both grades.
+
+The release runs of both configurations on that build, side by side with four threads each at commit b421e66,
+whose later changes since commit 98d88b2 are to documents only, took 44 min 19 s and ended in::
+
+  SIGNOFF PASS scg_1g1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS scg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``record`` at 20 of 20 items and the same survivors as the earlier release runs (22 and 33, and 109 among the
+control mutants, with 110 set aside by rule). ``.ci/run`` with an empty ``HOME``, a bare environment and six threads
+in a clean clone of commit b421e66, beside those runs, passed 19 of 19 steps in 8 min 38 s.
+
+
 Left open or unchecked
 ----------------------
 

@@ -22,14 +22,16 @@ inputs against sign-off's reference register. The one layout is judged at 1.1 GH
 clean clone of commit 74c2787 with an empty `build/` built the layout once, passed every check of the project's
 own, and ended in `SIGNOFF PASS scg_1g1: 28 passed` and `SIGNOFF PASS scg: 28 passed` side by side (`runs/release_2_1.rst`, figures in
 `runs/signoff.csv`). The release runs of both configurations on that build, at commit 209b9dc, ended in
-`SIGNOFF PASS scg_1g1: 29 passed` and `SIGNOFF PASS scg: 29 passed`. `ID` reads 0x5C470002, and the hand-off manifest gives base 4, metal 1.
+`SIGNOFF PASS scg_1g1: 29 passed` and `SIGNOFF PASS scg: 29 passed`. With the crossing waiver of the response
+restated (commit 98d88b2, text only), `make signoff` rebuilt the same layout and passed both configurations again,
+and so did the release runs at commit b421e66. `ID` reads 0x5C470002, and the hand-off manifest gives base 4, metal 1.
 `signoff/pending` lists no sign-off item, and one open target of the project's own: global routing ends with 2
 edges over its held-back capacity (109 in release 2.0), where the target is none. The release notes
 (`doc/release_notes.rst`) list the hand-off views of each release with the known limits.
 
 | Release | Commit it was built from | Record |
 |---|---|---|
-| 2.1 | 74c2787 (release runs at 209b9dc) | `runs/release_2_1.rst` |
+| 2.1 | 74c2787 (release runs at 209b9dc; sign-off again at 98d88b2 and release runs at b421e66, with the response waiver restated) | `runs/release_2_1.rst` |
 | 2.0 | 64a5eee (release runs at e69613c) | `runs/release_2_0.rst` |
 | 1.2 | 14c6da6 (record and release run at 8c51360; the change's scripts last mended at 8a8eda8) | `runs/release_1_2.rst` |
 | 1.1 | 05fedb8 (record at f1d8a79 and e62c100) | `runs/release_1_1.rst` |
