@@ -447,8 +447,8 @@ This section lists every place where two requests can meet on one address or res
      - The output queue holds two beats. While both are full, rows do not retire, slots are not freed, and the
        gather stops issuing once ``ROB_DEPTH`` slots are reserved.
    * - APB access to the main domain against ``rst_n``
-     - See Resets: the access is refused (``apb_pslverr`` = 1, no effect) unless the reset ended before the edge
-       that ends its setup phase.
+     - See Resets: the access is refused (``apb_pslverr`` = 1, no effect) unless the reset ended before the edge that
+       ends its setup phase or began after its response was taken.
    * - Clear through ``CMD`` against a count in the same cycle
      - The register reads the cleared value.
    * - Clear of ``done`` through ``CMD`` against a tile's last egress beat in the same cycle

@@ -128,16 +128,16 @@ at most every second row beat, because a beat keeps at most four, so a word's tw
 before, the word queue never fills, and ``s_axis_tready`` stays 1 through the row beats. A word completed by the beat
 at edge *b* reads at *b* + 9 and *b* + 10. The next tile's first column beat moves at *e* + 1 at the earliest and
 writes at *e* + 3. Its column writes can be held only by this tile, since the next tile reads nothing before its row
-beats: by a read of their half, by the bound while a position of this tile waits on their line or below, and by the
-bound of line 0 in the cycle after this tile's end marker leaves G1, after which nothing holds them. The marker leaves
-G1 in the cycle after the tile's last read. The last word, closed by the beat at *e*, reads by *e* + 10, so the marker
-leaves by *e* + 11 and the writes can be held at the edges from *e* + 3 to *e* + 12 at most: ten cycles. Only when a
-full word was completed at *e* - 1 does the last word read at *e* + 10 and *e* + 11, and the marker leave at *e* + 12;
-at *e* + 12 G1 then holds only the marker, with a bound at line 255 or above, which holds none of the next tile's
-first lines, so again at most ten edges hold a write. A held write holds every later one for that cycle, which costs
-the ingress at most that cycle. A tile without replays therefore takes at most 1,024 + 10 = 1,034 cycles. That is also
-the limit of the workload at 25% selectivity, which takes 1,025 cycles (bench run ``workload`` in release 2.1's
-sign-off).
+beats: by a read of their half, by the bound, which lies at or below the line of this tile's first position not yet
+issued (line 0 while none of its positions has entered G1), and by the bound of line 0 in the cycle after this tile's
+end marker leaves G1, after which nothing holds them. The marker leaves G1 in the cycle after the tile's last read.
+The last word, closed by the beat at *e*, reads by *e* + 10, so the marker leaves by *e* + 11 and the writes can be
+held at the edges from *e* + 3 to *e* + 12 at most: ten cycles. Only when a full word was completed at *e* - 1 does
+the last word read at *e* + 10 and *e* + 11, and the marker leave at *e* + 12; at *e* + 12 G1 then holds only the
+marker, with a bound at line 255 or above, which holds none of the next tile's first lines, so again at most ten edges
+hold a write. A held write holds every later one for that cycle, which costs the ingress at most that cycle. A tile
+without replays therefore takes at most 1,024 + 10 = 1,034 cycles. That is also the limit of the workload at 25%
+selectivity, which takes 1,025 cycles (bench run ``workload`` in release 2.1's sign-off).
 
 Replays break both parts of that bound. A group of four rows on four lines of one macro, one row in every second
 beat, takes four cycles of G1, so a word of two such groups, which spans at least thirteen beats, brings eight
