@@ -34,7 +34,7 @@ module scg #(
   output logic [8:0]   scan_out
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 11;
 
   // Scan chains are stitched in the layout.
   logic unused_scan;

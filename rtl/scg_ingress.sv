@@ -1,6 +1,6 @@
 // Ingress and column write stage
 module scg_ingress #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 11
 ) (
   input  logic         clk,
   input  logic         rst_n,

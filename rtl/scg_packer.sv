@@ -1,6 +1,6 @@
 // Offset carry and packer stage K
 module scg_packer #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 11
 ) (
   input  logic         clk,
   input  logic         rst_n,

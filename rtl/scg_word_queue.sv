@@ -1,6 +1,6 @@
 // Word queue stage Q
 module scg_word_queue #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 11
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,7 +25,8 @@ module scg_word_queue #(
   input  logic         q_pop
 );
 
-  // The head is a register of its own; the ring behind it holds the rest.
+  // The head is a register of its own; the ring behind it holds the rest. DEPTH must be odd, so that the
+  // ring's entries alternate in parity all the way round.
   localparam int RING = DEPTH - 1;
   localparam int ENTRY_BITS = 365;
 
@@ -40,6 +41,7 @@ module scg_word_queue #(
   logic [ENTRY_BITS-1:0] ring [RING];
   logic [RING-1:0]       read_select;
   logic [RING-1:0]       write_select;
+  logic                  write_odd;
   logic [4:0]            ring_count;
 
   // Every slot is written into the ring, so that only the head enable and the pointers wait for
@@ -74,6 +76,14 @@ module scg_word_queue #(
   assign write_first = first_valid ? write_select : '0;
   assign write_second = second_valid ? write_select_after : '0;
 
+  // Load the even entries from one bus and the odd entries from the other. The first slot goes to the
+  // entry at the write pointer and the second to the one after it, so the pointer's parity picks each bus.
+  logic [ENTRY_BITS-1:0] even_entry;
+  logic [ENTRY_BITS-1:0] odd_entry;
+
+  assign even_entry = write_odd ? second_entry : first_entry;
+  assign odd_entry = write_odd ? first_entry : second_entry;
+
   // ring entries
   for (genvar entry = 0; entry < RING; entry++) begin : g_ring
     logic                  entry_clk;
@@ -86,10 +96,8 @@ module scg_word_queue #(
       .gated_clk (entry_clk)
     );
 
-    // Select by the write pointer alone, since an entry that the second slot can write is never the one that
-    // the first slot writes, and second_valid arrives too late for the select of 365 bits.
     always_ff @(posedge entry_clk) begin
-      data <= write_select_after[entry] ? second_entry : first_entry;
+      data <= entry % 2 == 0 ? even_entry : odd_entry;
     end
 
     assign ring[entry] = data;
@@ -160,6 +168,7 @@ module scg_word_queue #(
       head_valid <= 1'b0;
       read_select <= RING'(1);
       write_select <= RING'(1);
+      write_odd <= 1'b0;
       ring_count <= 5'd0;
       occupancy <= 5'd0;
     end else begin
@@ -168,10 +177,23 @@ module scg_word_queue #(
         read_select <= {read_select[RING-2:0], read_select[RING-1]};
       end
       write_select <= write_select_next;
+      write_odd <= write_odd ^ written[0];
       ring_count <= head_load ? ring_count_taken : ring_count_kept;
       occupancy <= pop ? occupancy_popped : occupancy_kept;
     end
   end
+
+  // Check that the parity flag follows the write pointer
+  logic [RING-1:0] odd_entries;
+
+  always_comb begin
+    for (int entry = 0; entry < RING; entry++) begin
+      odd_entries[entry] = entry % 2 == 1;
+    end
+  end
+
+  write_parity: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+    (write_odd == |(write_select & odd_entries)));
 
   assign q_valid = head_valid;
   assign q_marker = head[364];

@@ -18,7 +18,7 @@ module scg_credit_cut #(
   output logic         forecast_unreset
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 11;
 
   // Hold the port reset low until the first clock edge, so that the main reset is applied first
   logic started = 1'b0;
@@ -326,7 +326,8 @@ module scg_credit_cut #(
                         && (word_queue.head_valid || word_queue.ring_count == 5'd0)
                         && word_queue.ring_count <= 5'(RING)
                         && $countones(word_queue.read_select) == 1
-                        && word_queue.write_select == write_expected;
+                        && word_queue.write_select == write_expected
+                        && word_queue.write_odd == |(word_queue.write_select & word_queue.odd_entries);
 
   // Keep the ingress's decoded count marks in step with its beat count, as its own assertion states
   logic ingress_lemmas;
@@ -362,10 +363,10 @@ module scg_credit_cut #(
   assign ends_ahead = markers_k != 4'd0 || compact_end || butterfly.middle_end || popcount_end;
   assign credit_lemmas = credits == occupancy + fill_words + (rows_ahead >> 3)
                          && (ends_ahead ? ingress.shadow_offset == 3'd0 : ingress.shadow_offset == rows_ahead[2:0])
-                         && credits <= 7'd8
+                         && credits <= 7'(QUEUE_DEPTH)
                          && (!(s_axis_tready && ingress.beat_count[9] && !ingress.dropping)
-                             || credits + beat_words <= 7'd6)
-                         && (!(row_valid_i && rows_i != 7'd0) || credits <= 7'd6);
+                             || credits + beat_words <= 7'(QUEUE_DEPTH - 2))
+                         && (!(row_valid_i && rows_i != 7'd0) || credits <= 7'(QUEUE_DEPTH - 2));
 
   // Every end marker accepted by the ingress is in one stage until g_marker_done takes it off, and none is
   // left once a tile's row beats have begun
