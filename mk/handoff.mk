@@ -33,11 +33,11 @@ HANDOFF_COPIES := $(HANDOFF_DIR)/scg.gds $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_
 	$(HANDOFF_DIR)/scan_chains.txt
 
 # The layout's release and its base and metal revision. The base revision counts
-# new base-layer layouts (1.0: 1, 1.1: 2, 2.0: 3, 2.1: 4), the metal revision the metal
+# new base-layer layouts (1.0: 1, 1.1: 2, 2.0: 3, 2.1: 4, 2.2: 5), the metal revision the metal
 # changes on one base (1.2 was metal revision 2 of base 2). The register
 # interface ID is read from the RTL.
-LAYOUT_RELEASE := 2.1
-LAYOUT_BASE_REVISION := 4
+LAYOUT_RELEASE := 2.2
+LAYOUT_BASE_REVISION := 5
 LAYOUT_METAL_REVISION := 1
 REGISTER_ID_SOURCE := rtl/scg_apb.sv
 REGISTER_ID_CASES := $(BUILD)/handoff-cases/register_id
