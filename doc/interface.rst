@@ -335,8 +335,9 @@ mark in ``done``, though it counts in ``TILES``, so use ``TILES`` where every ti
 
 Every access to a register of the main domain crosses to ``clk`` through a four-phase handshake and takes from 3 to 6
 ``apb_pclk`` cycles, with ``apb_pready`` low while it waits, except one that starts while the APB side sees the main
-domain in reset, which completes in 2 cycles with no wait state and ``apb_pslverr`` = 1. A read of ``TILES``,
-``ROWS``, ``ERRORS``, ``LATENCY`` or ``STATUS`` returns a snapshot taken in one ``clk`` cycle during the access.
+domain in reset, which completes in 2 cycles with no wait state (in 3 cycles with one wait state if it starts in the
+first cycle after ``apb_presetn`` rises) and ``apb_pslverr`` = 1. A read of ``TILES``, ``ROWS``, ``ERRORS``,
+``LATENCY`` or ``STATUS`` returns a snapshot taken in one ``clk`` cycle during the access.
 Accesses to ``ID`` and ``SCRATCH`` complete without a wait state. The snapshot holds the registers' values before the
 ``clk`` edge at which it is taken, so a tile that ends at that edge shows in ``TILES`` and in ``done`` only from the
 next read on.
