@@ -759,3 +759,65 @@ release 2.1 record in ``runs/``.
        neighbours' hold is mended by the ECO's floors and counted in the hold cells by class.
      - the final stage's spread at both corners; ``make hold-cells``; sign-off ``slack``
      - passes: 1,091 functional hold cells; least internal hold at FF +12.4 ps by sign-off
+
+Word queue depth
+----------------
+
+Release 2.1's word queue held eight words, and the bench's replay case (each 29 row beats bring a word of eight
+lines on one macro ahead of 14 beats of four rows) took 1,101 cycles a tile, with ``s_axis_tready`` low during row
+beats (R70). Release 2.2's plan mends it with a queue of eleven words and derives the bounds in
+Throughput and latency. That change was worked from the requirements and the changed plan alone, and the review
+found R71 to R73. It found no fault in the bound of seven words in credit during row beats (a case reaches seven),
+in the reorder slots, in the bound on the cycles of consecutive groups, or in the parity of the ring's two buses.
+The status column gives the result on release 2.2's layout, whose figures are in the release 2.2 record in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R70
+     - A word of two groups with four lines of one macro each brings eight cycles of G1 work at once. Row beats of
+       four rows behind it bring a group a cycle, G1's whole rate, and the eight-word queue, with four words kept
+       for the beats on their way, fills within about four beats. The ingress stops during row beats and never
+       makes the cycles up: 1,101 cycles a tile against 1,034.
+     - serious
+     - The queue holds eleven words, which covers the seven words that can be in credit with at most four rows a
+       beat. Its even and odd entries load from two buses, so that the datapath utilization stays within the
+       target (48.4%).
+     - bench run ``random25`` (``tile_cycles_replays`` at most 1,034)
+     - passes: 1,033 cycles, ``s_axis_tready`` at 1 through the row beats
+   * - R71
+     - The new bound of 1,041 cycles a tile with replays lies above the 1,034 cycles of the 10% target. All rows
+       in bank 0 half 0, a word of eight lines closed 15 beats before a tile's end and groups of three rows of one
+       beat and one of the next after it keep G1 reading half 0 through the next tile's first writes, and the
+       tile takes 1,038 cycles (9.6%).
+     - serious
+     - Only replaying reads in a tile's last row beats take a tile above 1,034, by at most seven cycles. The plan
+       and the interface state the bound, and the README lists it beside the target. Letting the next tile's
+       column writes go ahead of the earlier tile's reads would remove it, but it changes the replays and the
+       latencies of the earlier tile's last positions, which the bench's reference model counts.
+     - bench run ``random25``; the derivation in Throughput and latency
+     - bound of 1,041 cycles (9.3%) stated; 1,038 the most reached
+   * - R72
+     - "At most seven words in credit" does not hold after a tile's last row beat: with seven full words in
+       credit, the beat with ``tlast`` also closes a partial word, and the end marker follows.
+     - minor
+     - The plan counts the partial word and the marker, and states that the next tile's column beats keep at
+       most two words in reserve, so nine words never stop them.
+     - bench runs ``random25`` and ``workload``
+     - done
+   * - R73
+     - The count of held edges included *F* + 2, at which G1 holds only the end marker, and the case in which the
+       beat with ``tlast`` completes a full word and a partial one was not named.
+     - minor
+     - The plan counts the edges from *e* + 3 to *F* + 3 less *F* + 2 once *F* is *e* + 10 or later, and names
+       both cases in which *F* is *e* + 10 without replays.
+     - the derivation in Throughput and latency
+     - done

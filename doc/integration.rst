@@ -45,13 +45,13 @@ Power
 lands. The specification's limit is a static drop of 2% per rail (14 mV at 0.7 V). Because the drops of the two
 levels add, the block takes at most 0.5% (3.5 mV) from its M9 pins to any cell, and the chip's grid gets 1.5%
 (10.5 mV) down to those pins. With 64 slices on the chip each slice draws its own current through its own pins,
-so the share does not change with the slice count. Release 2.1 measured 0.37% (2.56 mV) at 1.1 GHz and 0.33%
-(2.33 mV) at 1.0 GHz with every M9 pin taken as a source, with the worst point at the root buffer of the port
-groups' clock branch (``runs/release_2_1.rst``; release 2.0: 0.46% and 0.42%).
+so the share does not change with the slice count. Release 2.2 measured 0.47% (3.31 mV) at 1.1 GHz and 0.43%
+(3.02 mV) at 1.0 GHz with every M9 pin taken as a source, with the worst point on ``VSS`` at a macro clock gate's
+tap (``runs/release_2_2.rst``; release 2.1: 0.37% and 0.33%).
 
-The block draws 73.3 mW at 1.1 GHz and 70.5 mW at 1.0 GHz in the workload of the bench at TT (release 2.1): 51.0 mW
+The block draws 72.9 mW at 1.1 GHz and 70.1 mW at 1.0 GHz in the workload of the bench at TT (release 2.2): 51.0 mW
 and 50.2 mW in the eight SRAMs, of which sign-off's power check and its drop analysis take 5 mW each by their own
-rule, and 22.3 mW and 20.4 mW in the standard cells. Each SRAM is
+rule, and 21.8 mW and 20.0 mW in the standard cells. Each SRAM is
 clocked only in the cycles in which it is read or written, about 40% of the workload's cycles, so its clock pin
 takes 1.09 mW rather than 2.69 mW. The SRAMs' current therefore follows the gather's load and peaks when the
 gather runs at its full rate.
@@ -69,12 +69,12 @@ The block's clock tree reaches the port registers within a budget that your cloc
 delay of at most 350 ps at SS and 250 ps at FF from the clock pin, spread over at most 30 ps within the ingress,
 the egress and the APB registers. ``make check-port-clocks`` holds the routed block to it. The registers of both
 stream groups hang on a branch of the tree that is balanced on its own to 8 ps before the rest of the tree is
-built around it. Release 2.1 measured 322.8 ps at SS and 192.1 ps at FF, with a spread of at most 8.2 ps, in the
-egress group at SS (``runs/release_2_1.rst``). The timing models carry the insertion in their arcs.
+built around it. Release 2.2 measured 321.3 ps at SS and 189.1 ps at FF, with a spread of at most 7.9 ps, in the
+ingress group at SS (``runs/release_2_2.rst``). The timing models carry the insertion in their arcs.
 
 Each SRAM's clock passes its own clock gate, which stands at the macro's clock pin and is fed from a net near the
-root of the tree, so that the macro's edge comes 53.1 to 76.0 ps ahead of its input registers at FF. 137 clock gates
-in all carry 96.4% of the registers, so the clock tree's load, and the current it draws, follow the traffic.
+root of the tree, so that the macro's edge comes 59.2 to 77.8 ps ahead of its input registers at FF. 140 clock gates
+in all carry 96.6% of the registers, so the clock tree's load, and the current it draws, follow the traffic.
 
 Resets
 ------
@@ -145,10 +145,10 @@ Scan
 ----
 
 The block has nine chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 7 shift on ``clk`` and chain 8 on
-``apb_pclk``. In release 2.1 chains 0 and 4 hold 1,597 flip-flops, chains 1, 2, 3, 5, 6 and 7 hold 1,598, and
+``apb_pclk``. In release 2.2 chains 0, 2, 4 and 6 hold 1,735 flip-flops, chains 1, 3, 5 and 7 hold 1,736, and
 chain 8 holds 77 (``scan_chains.txt`` in the hand-off gives the order, from ``scan_in`` on). The order follows each
 layout's clock tree, so patterns must be generated again from each release's scan order. To shift, hold both resets high, set ``scan_en`` to 1 and run both clocks at 10 ns. Clock gates
-pass the clock while ``scan_en`` is 1. A load takes 1,598 cycles, 15.98 us at 100 MHz. Every stage is
+pass the clock while ``scan_en`` is 1. A load takes 1,736 cycles, 17.36 us at 100 MHz. Every stage is
 a flip-flop with an inverting scan output, so a bit arrives at ``scan_out`` inverted once for each stage it passed.
 Synchronizer and reset synchronizer flip-flops are on no chain, so keep both resets high through capture as well.
 ``scan_out`` reads 0 while ``scan_en`` is 0.
@@ -162,7 +162,7 @@ Spare cells
 -----------
 
 The block holds 63 groups of spare cells for a metal-only change after tape-out, 693 cells and 72.6 um2 in all,
-1.23% of its 56,149 cells (release 2.1, ``runs/release_2_1.rst``). Each group holds two NAND2x1, two NOR2x1, two
+1.24% of its 55,968 cells (release 2.2, ``runs/release_2_2.rst``). Each group holds two NAND2x1, two NOR2x1, two
 INVx1, a BUFx2, an AO22x1, an OA21x2 and an SDFHx1, all RVT, with every input on the group's own TIELOx1 and every
 output open. The flip-flop's clock is tied low too, so it is no sink of the clock tree and on no scan chain. 39
 groups stand on a grid over the standard-cell area at a pitch of 21.1 um, 8 along the datapath band between the
@@ -220,20 +220,20 @@ inside their check and clock-to-output arcs, with the block's 5% on-chip variati
 derate them again. A derate on the instance does not reach those arcs.
 
 ``make check-handoff`` compares each view with the layout it comes from, with each grade's constraints, by
-interface and by port bus. On the release 2.1 layout the models agree with flat timing of the routed block within
-5.9 ps at SS and FF (6.3 ps on release 2.0's), and show no negative slack at any port at either grade; the least
-port slack is +12.1 ps in the model and +12.4 ps in flat timing, APB input hold at FF. One limit is known:
+interface and by port bus. On the release 2.2 layout the models agree with flat timing of the routed block within
+6.1 ps at SS and FF (5.9 ps on release 2.1's), and show no negative slack at any port at either grade; the least
+port slack is +10.2 ps in the model and +10.3 ps in flat timing, APB input hold at FF. One limit is known:
 
 - The model writer leaves out the full adders' arcs from CON to SN, which the block's flat timing follows. On the
-  ``s_axis_tuser`` inputs the model therefore reads input setup too high, by 3.4 ps at SS on the release 2.1
-  layout, 1.3 ps on release 2.0's and up to 6.5 ps on release 1.1's. Keep 6.5 ps more setup margin on those
-  inputs.
+  ``s_axis_tuser`` inputs the model therefore reads input setup too high, by 4.1 ps at SS on the release 2.2
+  layout, 3.4 ps on release 2.1's, 1.3 ps on release 2.0's and up to 6.5 ps on release 1.1's. Keep 6.5 ps more
+  setup margin on those inputs.
 
 The model's ``clk`` pin is a lumped load, so your clock reaches it a few ps later than it reaches the flat
 netlist. On the release 1.0 layout that moved input setup and output hold 3 to 4 ps and input hold and output setup
 4 to 6 ps. On the release 1.1 layout every figure but the one above agreed within 1 ps, on the release 2.0
-layout the largest difference is 6.2 ps at SS and 5.5 ps at FF, and on the release 2.1 layout 5.9 ps at SS and
-5.0 ps at FF.
+layout the largest difference is 6.2 ps at SS and 5.5 ps at FF, on the release 2.1 layout 5.9 ps at SS and
+5.0 ps at FF, and on the release 2.2 layout 6.1 ps at SS and 5.2 ps at FF.
 
 The SRAM has only a typical timing view, which every corner uses with a 10% derate. Every path through a macro,
 in the block's timing and in its models, and the macros' share of the power and the drop, are therefore estimates.

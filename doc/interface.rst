@@ -132,18 +132,18 @@ arrives while its last full beat waits, the tile ends with a separate null beat.
 
 - ``rst_n`` is low, or the block is still leaving reset (see Resets);
 - the column write stage is full, because a column write waits for the gather (see Shared resources);
-- the word queue could overflow if another row beat entered, which happens above 25% selectivity, when the egress
-  is held off, or when replays slow the gather (see Shared resources);
+- the word queue could overflow if another row beat entered, which can happen with more than four selected rows in
+  a row beat (above 25% selectivity), when the egress is held off, or with ``ROB_DEPTH`` below 28;
 - a row beat waits for the gather to finish the previous tile (see Shared resources);
 - ``CTRL.hold`` is 1 and no tile is in progress;
 - fifteen tile-end markers have entered the ingress and not yet left G1, which only a run of one-beat malformed
   tiles against a held egress can cause.
 
-With ``ROB_DEPTH`` = 28, the egress always ready, at most 4 selected rows in each row beat and no replay (no group of
-four positions with two lines on one macro, see Shared resources), ``s_axis_tready`` stays 1 through the row beats of
-a tile, and a stream of back-to-back tiles takes at most 1,034 cycles a tile, which is also the workload's limit at
-25% selectivity. Replays have no stated bound: at a tile's end they delay the next tile's column writes, and a group
-that takes several cycles ahead of dense row beats can fill the word queue and stop the ingress during row beats.
+With ``ROB_DEPTH`` = 28, the egress always ready and at most 4 selected rows in each row beat, ``s_axis_tready`` stays
+1 through the row beats of a tile, and a stream of back-to-back tiles takes at most 1,041 cycles a tile (9.3% above
+460.8 Gb/s). Without replays (no group of four positions with two lines on one macro, see Shared resources) it takes
+at most 1,034 cycles a tile, which is also the workload's limit at 25% selectivity. Replays add cycles only where
+they come in a tile's last row beats, since the next tile's column writes wait for those reads.
 
 Framing and errors
 ------------------
@@ -365,6 +365,17 @@ absolute time, ``apb_pclk``, the gather latency and the cycle behaviour at every
 chains are stitched again in the new layout, so their lengths and order are those of release 2.0's hand-off views,
 and scan patterns of release 1.2 do not serve it.
 
+Changes in release 2.2
+----------------------
+
+Release 2.2 is a new layout whose word queue holds eleven words in place of eight. With at most four selected rows
+in each row beat and the egress ready, ``s_axis_tready`` now stays 1 through the row beats of a tile when groups
+replay as well, where release 2.1 and earlier could drop it while a replaying word held the gather. Wherever the
+gather falls behind the row beats for other reasons, the ingress stops when three more words wait than in release
+2.1. The ports, the pin order, the registers, ``ID`` (0x5C470002), the port timing budgets, ``apb_pclk``, the gather latency and the
+function are release 2.1's. The scan chains are stitched again and hold more flip-flops, so scan patterns of release
+2.1 do not serve release 2.2.
+
 Releases
 --------
 
@@ -395,6 +406,14 @@ that base).
    * - 2.0
      - 0x5C470002
      - base 3, metal 1
+     - As release 1.2
+   * - 2.1
+     - 0x5C470002
+     - base 4, metal 1
+     - As release 1.2
+   * - 2.2
+     - 0x5C470002
+     - base 5, metal 1
      - As release 1.2
 
 Shared resources

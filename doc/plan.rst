@@ -32,7 +32,7 @@ B1, B2   compaction butterfly    1,200        Four stages of 2:1 lane moves by 1
                                               36 bits a lane (code pair and 4-bit lane number)
 K        offset carry, packer    1,100        3-bit running offset, rotation of the packed rows into a 24-lane window,
                                               full 8-row words out, partial word and tile-end marker on ``tlast``
-Q        word queue              2,900        Eight words of eight 45-bit rows (code pair and 13-bit position)
+Q        word queue              4,050        Eleven words of eight 45-bit rows (code pair and 13-bit position)
 G0 to G6 banked gather           900          Decode, arbitration, replay, slot reservation, macro access, word and bank
                                               select, alignment
 R        reorder buffer          1,900        ``ROB_DEPTH`` entries of 64 bits in flip-flops (1,792 at 28 entries),
@@ -43,10 +43,17 @@ A        register file           450          APB slave, control, status, counte
 
 The first estimate was about 9,500 flip-flops and 770 cells a reorder entry. Synthesis of the frozen RTL gives
 50,711 cells and 13,379 flip-flops at ``ROB_DEPTH`` = 28, with about 400 cells an entry (the first synthesis
-record in ``runs/`` has the count by unit). The word queue holds eight words rather than four, because its ready
-is registered: two beats of up to two words each are in flight before the ingress sees the queue fill, and about
-three entries are in use at 25%. ``ROB_DEPTH`` was set within 24 to 28 from that count, to come nearest 50,000,
-and the gather rate asks for 28 as well (see Throughput and latency).
+record in ``runs/`` has the count by unit). ``ROB_DEPTH`` was set within 24 to 28 from that count, to come nearest
+50,000, and the gather rate asks for 28 as well (see Throughput and latency).
+
+The word queue holds eleven words, a head register and a ring of ten. Its ready is registered, so the credit check
+keeps four words for the two beats that can still enter (up to two words each), and the other seven cover the words
+that can wait while G1 works through replays with at most four rows a beat (see Throughput and latency). The two
+words of a cycle always go to ring entries of opposite parity, because the ring's size is even, so the even entries
+load from one bus and the odd entries from the other, each bus picked once by a registered parity flag instead of
+a select in front of every entry. Release 2.2's RTL synthesizes to 50,056 cells and 13,977 flip-flops, and its
+datapath utilization at placement is 48.4%. A twelve-word queue with a select in front of every entry gave 53,668
+cells and 51.5%, outside the target (``runs/release_2_2.rst``).
 
 Every register group of 32 bits or more that shares an enable is clocked through an ICG cell behind the
 ``scg_clock_gate`` wrapper, with its test enable on ``scan_en``. These are the reorder entries, the packer window,
@@ -107,7 +114,8 @@ Throughput and latency
 The target is two 7.2 Gb/s pseudo-channels of 32 bits, 2 x 32 x 7.2 = 460.8 Gb/s, with about 10% to spare, so
 the block must take 460.8 x 1.1 = 506.9 Gb/s. A tile is 1,024 beats of 512 bits, 524,288 bits, which at
 506.9 Gb/s is 1,034.3 ns. At 1.0 GHz a tile may therefore take at most 1,034 cycles (507.0 Gb/s, 10.0% above
-460.8). The ideal 1,024 cycles would leave 11.1%.
+460.8). The ideal 1,024 cycles would leave 11.1%. Replaying reads in a tile's last row beats can take it to at most
+1,041 cycles (9.3%), as derived below.
 
 A slot is reserved as its group enters G1 at *g* + 1 and freed when its row retires at *g* + 7, six cycles later. The
 count of reserved slots that admits a group is taken from registers, so a slot freed at one edge is reserved again at
@@ -122,29 +130,59 @@ first synthesis record in ``runs/``).
 
 At 25% the ingress sets the pace, and a tile takes its 1,024 beats plus the cycles that the next tile's first column
 writes lose to the current tile's last reads. Let the tile's last row beat move at edge *e*, and take ``ROB_DEPTH`` =
-28, the egress always ready, at most four rows in each row beat and no replay (no group of four with two lines on one
-macro). G1 then takes a group every cycle, since 28 slots serve four rows a cycle. A word of eight rows is completed
-at most every second row beat, because a beat keeps at most four, so a word's two groups never wait behind the word
-before, the word queue never fills, and ``s_axis_tready`` stays 1 through the row beats. A word completed by the beat
-at edge *b* reads at *b* + 9 and *b* + 10. The next tile's first column beat moves at *e* + 1 at the earliest and
-writes at *e* + 3. Its column writes can be held only by this tile, since the next tile reads nothing before its row
-beats: by a read of their half, by the bound, which lies at or below the line of this tile's first position not yet
-issued (line 0 while none of its positions has entered G1), and by the bound of line 0 in the cycle after this tile's
-end marker leaves G1, after which nothing holds them. The marker leaves G1 in the cycle after the tile's last read.
-The last word, closed by the beat at *e*, reads by *e* + 10, so the marker leaves by *e* + 11 and the writes can be
-held at the edges from *e* + 3 to *e* + 12 at most: ten cycles. Only when a full word was completed at *e* - 1 does
-the last word read at *e* + 10 and *e* + 11, and the marker leave at *e* + 12; at *e* + 12 G1 then holds only the
-marker, with a bound at line 255 or above, which holds none of the next tile's first lines, so again at most ten edges
-hold a write. A held write holds every later one for that cycle, which costs the ingress at most that cycle. A tile
-without replays therefore takes at most 1,024 + 10 = 1,034 cycles. That is also the limit of the workload at 25%
-selectivity, which takes 1,025 cycles (bench run ``workload`` in release 2.1's sign-off).
+28, the egress always ready and at most four rows in each row beat. Without replays (no group of four with two
+lines on one macro) G1 takes a group every cycle, since 28 slots serve four rows a cycle. A word of eight rows is
+completed at most every second row beat, because a beat keeps at most four, so a word's two groups never wait behind
+the word before, the word queue never fills, and ``s_axis_tready`` stays 1 through the row beats. A word completed by
+the beat at edge *b* reads at *b* + 9 and *b* + 10. The next tile's first column beat moves at *e* + 1 at the
+earliest and writes at *e* + 3. Its column writes can be held only by this tile, since the next tile reads nothing
+before its row beats: by a read of their half, by the bound, which lies at or below the line of this tile's first
+position not yet issued (line 0 while none of its positions has entered G1), and by the bound of line 0 in the cycle
+after this tile's end marker leaves G1, after which nothing holds them.
 
-Replays break both parts of that bound. A group of four rows on four lines of one macro, one row in every second
-beat, takes four cycles of G1, so a word of two such groups, which spans at least thirteen beats, brings eight
-cycles of work at once. Row beats of four rows that follow it fill the word queue while G1 works, and the ingress
-stops during row beats. At a tile's end the same work delays the next tile's column writes beyond the ten cycles
-above. No bound is derived for tiles with replays. Above 25% the gather sets the pace at four rows a cycle, and a
-tile with every row kept takes about 512 + 8,192 / 4 = 2,560 cycles.
+Let G1 take the item after the tile's last group, the end marker, at edge *F*. The last read is at *F* + 1, the
+marker leaves G1 at *F* + 2 and the bound is line 0 at *F* + 3, so the writes can be held at the edges from *e* + 3
+to *F* + 3, *F* - *e* + 1 edges. At *F* + 2 G1 holds only the marker, whose bound lies after the tile's last
+position. When *F* is *e* + 10 or later, G1 worked on rows of the tile's last row beats, so that position lies far
+above the next tile's first lines and *F* + 2 holds no write, which leaves *F* - *e* edges. Without replays the last
+word is taken at *e* + 7 and *F* is *e* + 9, or *e* + 10 when the beat at *e* - 1 completes a full word or the beat
+at *e* completes a full word and a partial one, so at most ten edges hold a write. A held write holds every later
+one for that cycle, which costs the ingress at most that cycle. A tile without replays therefore takes at most
+1,024 + 10 = 1,034 cycles. That is also the limit of the workload at 25% selectivity, which takes 1,025 cycles
+(bench run ``workload`` in release 2.2's sign-off).
+
+Replays lengthen G1's work. G1 holds a group for as many cycles as the most lines that its positions hold on one
+macro. Positions on one macro and different lines come from row beats of one parity, so a group whose rows lie in
+the row beats from *s* to *t* takes at most 1 + floor((*t* - *s*) / 2) cycles, which is at most *t* - *s* when *t* >
+*s*. A group of four rows within one beat takes one cycle and fills that beat, so the groups before and after it
+lie in other beats. Groups that follow each other in a tile, with their rows in the beats from *a* to *b*,
+therefore take at most *b* - *a* + 1 cycles in all, and one more where the last is a tile's partial group. A word
+of two groups takes at most 8 cycles. A replayed row is written into the reorder buffer six cycles after it issues,
+so a group that enters G1 at *s* finds only the rows of the groups whose last issue lies from *s* - 6 to *s* - 1,
+at most six groups, and 28 slots never hold G1.
+
+A word holds a credit from the cycle in which the beat that completes it is in I until G1 takes its first group,
+at least seven edges after that beat moved. Let *u* be the last word that G1 has taken, with its last rows in row
+beat *r'*, and let G1's run of busy cycles up to it have begun with word *k*, completed by row beat *r* at edge *c*,
+at *c* + 7. Words *k* + 1 to *u* take at most *r'* - *r* + 1 cycles, so G1 takes the word after *u* by *c* + 8 +
+*C* + *r'* - *r*, where *C* is at most 8 for word *k*. Since beats move at most one a cycle, every word still in
+credit before then was completed at most 6 + *C*, at most 14, row beats after *r'*, and its rows lie in those beats
+and in *r'* itself: at most 15 beats and 60 rows, so at most seven full words. A word of eight lines on one macro
+followed by beats of four rows reaches seven. The credit check keeps four words more for the two beats that can
+still enter, so a queue of eleven words never stops a row beat. With ``ROB_DEPTH`` = 28, the egress always ready
+and at most four rows in each row beat, ``s_axis_tready`` therefore stays 1 through the row beats of a tile,
+replays or not. The tile's partial word and end marker add two words after its last row beat, and the next tile's
+column beats keep at most two words in reserve, so these nine words never stop them.
+
+At a tile's end the same work delays the next tile's column writes. By the run above, *F* is at most *c* + 7 + *C*
++ (*e* - *c*) + 2, at most *e* + 17, so at most 17 edges hold a write and a tile takes at most 1,041 cycles
+(503.6 Gb/s, 9.3% above 460.8), a few cycles over the 1,034 of the target, which only replaying reads in a tile's
+last row beats cause. The bench's replay case, in which each 29 row beats bring a word of eight lines on one macro
+ahead of 14 beats of four rows, takes 1,033 cycles (bench run ``random25`` in release 2.2's sign-off). A probe
+simulation outside the repository timed 8,400 tiles of at most four rows a beat at the ingress, most of them built
+to end in a word of eight lines on one macro, and measured at most 1,038 cycles a tile, with ``s_axis_tready`` at 1
+through every row beat. Above 25% the gather sets the pace at four rows a cycle, and a tile with every row kept
+takes about 512 + 8,192 / 4 = 2,560 cycles.
 
 The gather latency of a first-try position is seven cycles, from its group's load into G0 at *g* to its write at
 *g* + 7, which is the requirements' limit. There is no room for a register between a pair's two macros and the
@@ -578,40 +616,43 @@ Figures from later runs
 The RTL was frozen at commit 6478967 for release 1.0, and the box was then resized to the frozen netlist. Release
 1.1 changed the RTL for power only (gated macro clocks, held addresses, more gated groups, codes out at G2).
 Release 2.0 keeps release 1.2's RTL and closes a new layout at 0.909 ns, and release 2.1 builds a new base layout
-of it. Each figure names its run record in ``runs/``, and the newest release's figure comes first.
+of it. Release 2.2 deepens the word queue to eleven words and builds a new base layout. Each figure names its run
+record in ``runs/``, and the newest release's figure comes first.
 
 ========================================== ============================================ ==========================
 Figure                                     Value                                        Record
 ========================================== ============================================ ==========================
-Cell count                                 49,930 synthesized for 2.1, with the bank    ``release_2_1.rst``
+Cell count                                 50,056 synthesized for 2.2 (50,048 in        ``release_2_2.rst``
+                                           sign-off); 49,930 for 2.1, with the bank     ``release_2_1.rst``
                                            pairs kept as modules; 49,025 for 2.0;       ``release_2_0.rst``
                                            50,711 synthesized (50,663 in sign-off)      ``first_synthesis.rst``
                                            for release 1.0, 49,012 in sign-off for 1.1  ``release_1_1.rst``
 ``ROB_DEPTH``                              28                                           ``first_synthesis.rst``
 Frozen outline                             220 x 220 um box, L of 36,300 um2            ``outline.rst``
-Utilization at placement                   47.0% datapath in 2.1 and 2.0 (46.3% in      ``release_2_1.rst``
-                                           release 1.1)
-Scan chain lengths                         two of 1,597 and six of 1,598 on ``clk``,    ``release_2_1.rst``
+Utilization at placement                   48.4% datapath in 2.2, 47.0% in 2.1 and 2.0  ``release_2_2.rst``
+                                           (46.3% in release 1.1)
+Scan chain lengths                         four of 1,735 and four of 1,736 on ``clk``,  ``release_2_2.rst``
                                            77 on ``apb_pclk``
-Macro clock advance on the routed layout   53.1 to 76.0 ps at FF (43.8 to 82.2 ps in    ``release_2_1.rst``
-                                           2.0, 34.0 to 83.7 ps in 1.1)
-Hold cells                                 3,180, all delay cells, 2,053 on input       ``release_2_1.rst``
-                                           paths (2,928 in 2.0, 2,149 in 1.1)
-Registers behind a clock gate              12,411 of 12,875 (96.4%)                     ``release_2_1.rst``
-Spare cells                                63 groups, 693 cells, 1.23% of 56,149        ``release_2_1.rst``
-                                           (59 groups, 649 cells, 1.18% in 2.0)
-Worst setup slack at SS, hold at FF        +42.1 ps at 0.909 ns, +133.1 ps at 1.0 ns,   ``release_2_1.rst``
-                                           +11.9 ps in 2.1; +66.3 ps, +157.3 ps,        ``release_2_0.rst``
-                                           +4.2 ps in 2.0
-Port group clock spread                    at most 8.2 ps in 2.1 (29.6 ps in 2.0)       ``release_2_1.rst``
-Tile cycles at 25%                         1,025                                        ``release_2_1.rst``
-Gather latency                             7 on RTL and both netlists                   ``release_2_1.rst``
-Edges over the held-back capacity          2 after repair, 10 at the first route, in    ``release_2_1.rst``
-                                           2.1 (109 and 110 in 2.0)
-Static drop                                0.37% (2.56 mV) at 1.1 GHz in 2.1, 0.46%     ``release_2_1.rst``
-                                           (3.25 mV) in 2.0
-Workload power                             73.3 mW at 1.1 GHz, 22.3 mW of it in the     ``release_2_1.rst``
-                                           standard cells; 70.5 mW and 20.4 mW at
-                                           1.0 GHz (72.5 mW and 69.7 mW in 2.0, 69.6 mW
-                                           in 1.1, 85.2 mW in 1.0)
+Macro clock advance on the routed layout   59.2 to 77.8 ps at FF (53.1 to 76.0 ps in    ``release_2_2.rst``
+                                           2.1, 34.0 to 83.7 ps in 1.1)
+Hold cells                                 2,986, all delay cells, 2,024 on input       ``release_2_2.rst``
+                                           paths (3,180 in 2.1, 2,928 in 2.0)
+Registers behind a clock gate              13,506 of 13,977 (96.6%); 12,411 of 12,875  ``release_2_2.rst``
+                                           in 2.1
+Spare cells                                63 groups, 693 cells, 1.24% of 55,968        ``release_2_2.rst``
+                                           (1.23% in 2.1)
+Worst setup slack at SS, hold at FF        +50.9 ps at 0.909 ns, +141.9 ps at 1.0 ns,   ``release_2_2.rst``
+                                           +9.7 ps in 2.2; +42.1 ps, +133.1 ps,         ``release_2_1.rst``
+                                           +11.9 ps in 2.1
+Port group clock spread                    at most 7.9 ps in 2.2 (8.2 ps in 2.1)        ``release_2_2.rst``
+Tile cycles at 25%                         1,025, and 1,033 in the replay case          ``release_2_2.rst``
+Gather latency                             7 on RTL and both netlists                   ``release_2_2.rst``
+Edges over the held-back capacity          1 after repair, 2 at the first route, in     ``release_2_2.rst``
+                                           2.2 (2 and 10 in 2.1)
+Static drop                                0.47% (3.31 mV) at 1.1 GHz in 2.2, 0.37%     ``release_2_2.rst``
+                                           (2.56 mV) in 2.1
+Workload power                             72.9 mW at 1.1 GHz, 21.8 mW of it in the     ``release_2_2.rst``
+                                           standard cells; 70.1 mW and 20.0 mW at
+                                           1.0 GHz (73.3 mW and 70.5 mW in 2.1, 72.5 mW
+                                           and 69.7 mW in 2.0, 85.2 mW in 1.0)
 ========================================== ============================================ ==========================
