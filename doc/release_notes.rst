@@ -1,6 +1,57 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 of the scg block is a new base layout (base revision 5, metal revision 1) of release 2.1, built at
+commit b9bd31b with a word queue of eleven words in place of eight (``runs/release_2_2.rst``). It serves the same
+two speed grades on one layout: 1.1 GHz (``scg_1g1``) and 1.0 GHz (``scg``). ``make signoff`` built it in a clean
+clone and passed, with the whole sign-off runs ending in ``SIGNOFF PASS scg_1g1: 28 passed`` and ``SIGNOFF PASS
+scg: 28 passed``, and the release runs on that build, at commit 577a250, ended in ``SIGNOFF PASS scg_1g1: 29
+passed`` and ``SIGNOFF PASS scg: 29 passed``. The ports, the pins, the pin order, the outline, the registers,
+``ID`` 0x5C470002, the constraints and the power goals are release 2.1's, and the abstract is the same file, byte
+for byte. The changes:
+
+- With ``ROB_DEPTH`` = 28, the egress always ready and at most four selected rows in each row beat,
+  ``s_axis_tready`` stays 1 through the row beats of a tile when groups replay as well. Release 2.1 and earlier
+  could drop it while a word of two replaying groups held the gather: the bench's replay case took 1,101 cycles a
+  tile there and takes 1,033 now. A stream of such tiles takes at most 1,041 cycles a tile, and at most 1,034
+  without replays in a tile's last row beats ("Interface of the scg block", Stream handshakes).
+- Wherever the gather falls behind the row beats for other reasons, the ingress stops when three more words wait
+  than in release 2.1. Function and the gather latency are release 2.1's.
+- The word queue's even and odd entries load from two buses. Synthesis gives 50,056 cells and 13,977 flip-flops
+  (49,922 and 12,875 in release 2.1), and the datapath utilization at placement is 48.4%.
+- The scan chains hold 13,961 stages in nine chains (four of 1,735, four of 1,736 and one of 77), so scan patterns
+  must be generated again from the hand-off's scan order. The placement, the clock tree, the hold cells (2,986) and
+  the spare cells (63 groups, 693 cells) are new.
+- Each grade's workload power at TT: 72.88 mW (21.84 mW of standard cells) at 1.1 GHz, 70.13 mW (19.95 mW) at
+  1.0 GHz.
+
+Known limits of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAM has a typical timing view only. Every path through a macro, the macros' power and the drop that it
+  causes are estimates, and the read cycle's margin at 1.1 GHz (at least +240.1 ps) rests on that view.
+- The power check takes its activity from a simulation without cell delays, so glitch power is left out.
+- Scan does not reach the SRAMs or their clock gates, and a scan test loses the SRAMs' contents.
+- The static drop is 0.47% (3.31 mV on VSS, at a macro clock tap) at 1.1 GHz, within the block's own share of 0.5%
+  by 0.03 points (0.37% in release 2.1).
+- Global routing ends with one edge over the capacity held back for detailed routing, with free tracks, in the
+  band at (81.5, 97.5) um. Detailed routing is clean.
+- A tile whose last row beats bring replaying groups can take up to 1,041 cycles, 9.3% above 460.8 Gb/s where the
+  target asks for about 10%. The bound is derived in the design plan. The bench times one replay case (1,033
+  cycles), and the most that a probe simulation outside the repository reached was 1,038 cycles.
+- The word queue has no spare entry: with at most four rows a beat up to seven words can be in credit, and the
+  credit check keeps four more for the beats on their way.
+- Mutant 22 counts as a survivor in sign-off's check. Mutant 110 is set aside by sign-off's own rule where its
+  analysis of it finishes, as in this release's whole sign-off runs, and counted as a survivor where the analysis
+  ends without a result within its CPU limit, so its verdict depends on the machine. Each has a finished proof of
+  the project's own (``make proofs``) that it changes no output. Mutant 109 needs 131,072 tiles, and the bench of
+  its own that catches it does not count at a release.
+- The timing models leave out the full adders' CON to SN arcs. On this layout the ingress inputs keep +49.8 ps of
+  setup slack at SS at 1.1 GHz, above the 6.5 ps that the models may read too high.
+
 Release 2.1
 -----------
 

@@ -36,3 +36,6 @@ estimates. The other files of this folder are the records of the runs.
    25, 209b9dc, "release runs of both grades on the build of row 24 (PASS)", 220, "+42.1 (0.909 ns), +133.1 (1.0 ns)", 0, +11.9, "10 edges at the first route, 2 after repair, all with free tracks", "0 router, 0 DRC", "9,751", release_2_1.rst
    26, 98d88b2, "make signoff after the response waiver's reason was restated: release 2.1's layout again, both whole sign-offs (PASS)", 220, "+42.1 (0.909 ns), +133.1 (1.0 ns)", 0, +11.9, "10 edges at the first route, 2 after repair, all with free tracks", "0 router, 0 DRC", "9,751", release_2_1.rst
    27, b421e66, "release runs of both grades on the build of row 26 (PASS)", 220, "+42.1 (0.909 ns), +133.1 (1.0 ns)", 0, +11.9, "10 edges at the first route, 2 after repair, all with free tracks", "0 router, 0 DRC", "9,751", release_2_1.rst
+   28, "48fdc34, trials before commit", "synthesis and detailed placement of word queues of 12 and 16 words with a select in front of every entry (16: synthesis only), and of 11 words with two buses", 220, "-3.8 (11 words, placement at 0.909 ns)", not recorded, not run, not run, not run, "53,668, 56,816 and 50,056 cells synthesized; datapath 51.5% (12 words) and 48.4% (11 words)", release_2_2.rst
+   29, b9bd31b, "routed, ECO, GDS, make signoff, both whole sign-offs at 0.909 and 1.0 ns (PASS)", 220, "+50.9 (0.909 ns), +141.9 (1.0 ns)", 0, +9.7, "2 edges at the first route, 1 after repair, with free tracks", "0 router, 0 DRC", "10,020", release_2_2.rst
+   30, 577a250, "release runs of both grades on the build of row 29 (PASS)", 220, "+50.9 (0.909 ns), +141.9 (1.0 ns)", 0, +9.7, "2 edges at the first route, 1 after repair, with free tracks", "0 router, 0 DRC", "10,020", release_2_2.rst
