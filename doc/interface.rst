@@ -248,8 +248,8 @@ using it. Neither reset sends anything across the handshake when it ends.
 **APB reset** (``apb_presetn``). While ``apb_presetn`` is low, the APB side returns to its defaults (``SCRATCH`` = 0,
 no request in flight), ``apb_pready`` is 0, and the datapath keeps running on its last control values. A write in
 flight when ``apb_presetn`` falls is applied whole or not at all. An access that starts in the first cycle after
-``apb_presetn`` rises completes normally, with wait states. From the first rising edge of ``apb_pclk`` with
-``apb_presetn`` low until the next access begins, ``apb_prdata`` and ``apb_pslverr`` are 0.
+``apb_presetn`` rises completes with wait states, and otherwise as it would in any other cycle. From the first rising
+edge of ``apb_pclk`` with ``apb_presetn`` low until the next access begins, ``apb_prdata`` and ``apb_pslverr`` are 0.
 
 Registers
 ---------
