@@ -368,11 +368,11 @@ and scan patterns of release 1.2 do not serve it.
 Changes in release 2.2
 ----------------------
 
-Release 2.2 is a new layout whose word queue holds eleven words in place of eight. With at most four selected rows
-in each row beat and the egress ready, ``s_axis_tready`` now stays 1 through the row beats of a tile when groups
-replay as well, where release 2.1 and earlier could drop it while a replaying word held the gather. Wherever the
-gather falls behind the row beats for other reasons, the ingress stops when three more words wait than in release
-2.1. The ports, the pin order, the registers, ``ID`` (0x5C470002), the port timing budgets, ``apb_pclk``, the gather latency and the
+Release 2.2 is a new layout whose word queue holds eleven words in place of eight. With at most four selected rows in
+each row beat and the egress ready, ``s_axis_tready`` now stays 1 through the row beats of a tile when groups replay
+as well, where release 2.1 and earlier could drop it while a replaying word held the gather. Wherever the gather falls
+behind the row beats for other reasons, the ingress stops when three more words wait than in release 2.1. The ports,
+the pin order, the registers, ``ID`` (0x5C470002), the port timing budgets, ``apb_pclk``, the gather latency and the
 function are release 2.1's. The scan chains are stitched again and hold more flip-flops, so scan patterns of release
 2.1 do not serve release 2.2.
 

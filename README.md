@@ -25,10 +25,10 @@ judged at 1.1 GHz (`clk` at 0.909 ns, `signoff/scg_1g1.toml`) and at 1.0 GHz (`s
 layout, passed every check of the project's own, and ended in `SIGNOFF PASS scg_1g1: 28 passed` and
 `SIGNOFF PASS scg: 28 passed` side by side (`runs/release_2_2.rst`, figures in `runs/signoff.csv`). The release
 runs of both configurations on that build, at commit 577a250, ended in `SIGNOFF PASS scg_1g1: 29 passed` and
-`SIGNOFF PASS scg: 29 passed`. `ID` reads 0x5C470002, and the hand-off manifest gives base 5, metal 1. `signoff/pending` lists no sign-off item,
-and one open target of the project's own: global routing ends with 1 edge over its held-back capacity (2 in release
-2.1), where the target is none. The release notes (`doc/release_notes.rst`) list the hand-off views of each release
-with the known limits.
+`SIGNOFF PASS scg: 29 passed`. `ID` reads 0x5C470002, and the hand-off manifest gives base 5, metal 1.
+`signoff/pending` lists no sign-off item, and one open target of the project's own: global routing ends with 1 edge
+over its held-back capacity (2 in release 2.1), where the target is none. The release notes (`doc/release_notes.rst`)
+list the hand-off views of each release with the known limits.
 
 | Release | Commit it was built from | Record |
 |---|---|---|
